@@ -1,0 +1,407 @@
+Interface of the hot-stripe reinterleave engine
+================================================
+
+The block sits between the host port arbiter (west) and the eight DDR5
+channel schedulers (east). Every host request passes through a fixed
+four-cycle remap pipeline. Software controls the block over AXI4-Lite
+(north). The block copies hot stripes onto idle channels over the swap port
+(east), and keeps the mapping of every swapped stripe in its override table.
+
+All times below are in cycles of ``clk_core`` unless a register or port on
+``clk_cfg`` is named. A cycle ``n`` is the period between rising edges ``n``
+and ``n+1``. An input is sampled at the rising edge that ends the cycle in
+which it is driven.
+
+Addresses
+---------
+
+A request address is 46 bits. The block uses three fields of it.
+
+========== ============ ==================================================
+Field      Bits         Meaning
+========== ============ ==================================================
+stripe     addr[45:14]  16 KB stripe number, 32 bits
+line       addr[13:6]   64-byte line within the stripe, 256 lines
+offset     addr[5:0]    byte within the line, passed unchanged
+========== ============ ==================================================
+
+The channel of a physical stripe is its three low bits (stripe[2:0]). A
+stripe lives at its own number ("at home") unless the block has swapped it.
+The mapping is a set of disjoint transpositions: when stripe A and stripe B
+are swapped, requests for A go to B's place and requests for B go to A's.
+
+Ports
+-----
+
+====================== ===== ========= ==========================================
+Port                   Dir   Clock     Description
+====================== ===== ========= ==========================================
+clk_core               in              1.0 GHz core clock
+clk_cfg                in              500 MHz, clk_core divided by 2, rising edges aligned
+scan_clk               in              100 MHz scan shift clock
+rst_n                  in    clk_core  synchronous reset, active low, resets both domains
+scan_mode              in    static    1 selects scan_clk for every flop
+scan_en                in    scan_clk  1 shifts the scan chains
+scan_in[7:0]           in    scan_clk  scan chain inputs
+scan_out[7:0]          out   scan_clk  scan chain outputs
+req_valid              in    clk_core  west request valid, no backpressure
+req_data[71:0]         in    clk_core  {opcode[7:0], tag[15:0], host[1:0], addr[45:0]}
+rmp_valid              out   clk_core  east remapped request valid
+rmp_data[75:0]         out   clk_core  {swapped, channel[2:0], opcode, tag, host, addr}
+swp_out_cmd_valid      out   clk_core  swap command valid
+swp_out_cmd[47:0]      out   clk_core  {op[1:0], id[5:0], line address[39:0]}
+swp_out_data_valid     out   clk_core  write data beat valid
+swp_out_data[255:0]    out   clk_core  write data beat
+swp_out_credit         in    clk_core  one pulse per command slot freed by the channel controllers
+swp_in_cmd_valid       in    clk_core  read response valid, carries beat 0
+swp_in_cmd[47:0]       in    clk_core  {op[1:0], id[5:0], line address[39:0]} of the read
+swp_in_data_valid      in    clk_core  read data beat valid
+swp_in_data[255:0]     in    clk_core  read data beat
+swp_in_credit          out   clk_core  one pulse per read response absorbed by the block
+axil_awvalid           in    clk_cfg   AXI4-Lite write address valid
+axil_awready           out   clk_cfg   write address ready
+axil_awaddr[11:0]      in    clk_cfg   write byte address
+axil_wvalid            in    clk_cfg   write data valid
+axil_wready            out   clk_cfg   write data ready
+axil_wdata[31:0]       in    clk_cfg   write data
+axil_wstrb[3:0]        in    clk_cfg   write byte strobes
+axil_bvalid            out   clk_cfg   write response valid
+axil_bready            in    clk_cfg   write response ready
+axil_bresp[1:0]        out   clk_cfg   OKAY (00) or SLVERR (10)
+axil_arvalid           in    clk_cfg   read address valid
+axil_arready           out   clk_cfg   read address ready
+axil_araddr[11:0]      in    clk_cfg   read byte address
+axil_rvalid            out   clk_cfg   read data valid
+axil_rready            in    clk_cfg   read data ready
+axil_rdata[31:0]       out   clk_cfg   read data
+axil_rresp[1:0]        out   clk_cfg   OKAY (00) or SLVERR (10)
+====================== ===== ========= ==========================================
+
+The AXI4-Lite port has no protection inputs (AxPROT). Every access is taken
+as a privileged data access.
+
+Host requests
+-------------
+
+``req_data`` holds ``{opcode[7:0], tag[15:0], host[1:0], addr[45:0]}``. The
+block reads only ``opcode[1:0]``:
+
+=========== =================================================
+opcode[1:0] Meaning for the block
+=========== =================================================
+00          read
+01          full-line write (all 64 bytes)
+10          partial write
+11          read-modify-write, treated as a partial write
+=========== =================================================
+
+Every other bit of opcode, the tag and the host pass through unchanged.
+
+Remap
+-----
+
+A request driven on the west port in cycle ``n`` appears on the east port in
+cycle ``n+5``: the west port flop captures it at edge ``n+1`` and the east
+port flop at edge ``n+5``, exactly four cycles later. This holds for every
+request, whatever the traffic, table writes or swaps, and the block never
+drops or delays an accepted request.
+
+``rmp_data`` carries ``{swapped, channel[2:0], opcode, tag, host, addr}``.
+``addr`` is the request address with ``addr[45:14]`` replaced by the physical
+stripe. ``channel`` is the physical stripe's bits [2:0]. ``swapped`` is 1 when
+the physical stripe differs from the request's stripe.
+
+The physical stripe of a request for stripe ``S`` and line ``i`` is found in
+this order:
+
+1. If ``S`` is stripe A or B of an active swap slot, the slot's line bit
+   ``i`` decides. For a swap, 0 means the line is still at home and 1 means
+   it has moved to the partner's place. For a restore, 1 means it is still at
+   the partner's place and 0 means it is back home.
+2. Otherwise, if the override table holds a valid entry for ``S``, the
+   request goes to the entry's physical stripe.
+3. Otherwise the request goes to ``S``.
+
+Override table
+--------------
+
+The table has 256 sets of four ways. The set of stripe ``S`` is ``S[7:0]``.
+
+========= ===================================================
+Bits      Field of a table entry
+========= ===================================================
+63        valid
+62:39     tag, the logical stripe's bits [31:8]
+38:7      physical stripe, 32 bits
+6:0       zero
+========= ===================================================
+
+A swap of A and B writes two entries (A in A's set pointing at B, B in B's
+set pointing at A). A restore invalidates both. Table reads and writes use
+only idle west cycles (``req_valid`` = 0), which the arbiter guarantees at
+least once in 256 cycles. One idle cycle serves one table access of all
+four ways of one set.
+
+Swap port
+---------
+
+The swap port moves data between the block's staging buffer and the channel
+controllers. Commands and responses share one format:
+
+========== ====================================================
+Bits       Field of ``swp_out_cmd`` and ``swp_in_cmd``
+========== ====================================================
+47:46      op: 01 read, 10 write, 11 read response
+45:40      id, returned unchanged with the read response
+39:0       line address {physical stripe[31:0], line[7:0]}
+========== ====================================================
+
+Outbound. The block sends a command only while it holds a credit, and it
+holds 8 credits after reset. Each ``swp_out_credit`` pulse returns one. A
+write command is followed by exactly two data beats on ``swp_out_data``
+(bytes 0 to 31, then bytes 32 to 63). Data beats follow write commands in
+command order, and the first beat of a write is never earlier than the
+cycle of its command. The channel controller must accept a command and its
+beats in any cycle.
+
+Inbound. A read response carries beat 0 in the cycle of
+``swp_in_cmd_valid`` and beat 1 in the next cycle, both with
+``swp_in_data_valid`` = 1. The controller sends a response only while it
+holds a credit. It holds 2 credits after reset, and each ``swp_in_credit``
+pulse returns one. Responses may return in any order. ``op`` of a response
+is 11 and its line address is the one of the read.
+
+Ordering contract
+-----------------
+
+The east port and the swap port share one issue order. Within one cycle the
+swap-port command comes before the east-port request. Schedulers and
+channel controllers must keep the order of requests to the same line in that
+issue order. The block relies on this to copy a line while host traffic to
+it continues.
+
+Swaps
+-----
+
+A swap exchanges stripe A (hot) and stripe B (cold) line by line through the
+32-line staging buffer. For each line ``i`` the block reads A[i] and B[i],
+then writes A's data to B's place and B's data to A's place on consecutive
+swap commands, and flips line bit ``i``.
+
+The move of line ``i`` is decided when a request stands at the ownership
+stage (S2 to S3). It goes ahead only if no host write to line ``i`` of A or
+B has passed the ownership stage since the read command of that line, and
+none was in S3 or on the east port when that read command was sent.
+Otherwise the line is read again (a recopy). The request at the ownership
+stage when the move is decided leaves the east port between the two write
+commands, so the move waits a cycle if that request is to line ``i`` of A or
+B. The first request that uses the new mapping leaves the east port after
+the second write command.
+
+A line that is written faster than the read round trip would be recopied
+without end. Once line ``i`` has been recopied RECOPY_LIMIT times, a
+full-line host write (opcode 01) to line ``i`` of A or B that reaches the
+ownership stage while the partner's line is staged clean makes the move
+itself: the block sends the partner's staged data to the vacated place on
+the swap port, the host write goes to its new place in the same cycle on the
+east port, and line bit ``i`` flips for that write and every later request.
+
+When every line has moved, the block writes both table entries in idle west
+cycles and releases the slot after the last lookup that read the old table
+has left S3. A restore runs the same way with the line bits starting at 1,
+and invalidates both entries at its end.
+
+Start of an automatic swap. When CONTROL.AUTO_SWAP_EN and
+STATUS.RANGE_VALID are 1 and a slot is free, the block takes the first
+eligible hot entry (estimate at or above HOT_THRESHOLD, not marked blocked)
+and the first eligible cold entry (figure at or below COLD_THRESHOLD, on
+another channel than the hot stripe, not marked blocked). Both stripes lie
+inside the installed range. It reads both table sets. A stripe that
+already has a table entry leaves its list. A set with no free way, after
+the ways that active slots have reserved, marks its entry blocked, and the
+start tries again with the next eligible entry. Blocked marks clear when a
+restore frees a way. Otherwise the start reserves one way in each set (two
+when both stripes share a set), removes every host's entry of the hot
+stripe from the hot list and the cold stripe from the cold list, and the
+slot becomes active.
+
+Two swap slots run side by side. A stripe is never in two slots, nor in a
+slot and the table at once (a restore slot excepted, whose stripes keep
+their entries until its end).
+
+Sampling, sketch and lists
+--------------------------
+
+While CONTROL.TRACK_EN is 1, the block samples requests that leave S3. It
+takes at most one sample in two cycles. The sample's key is ``{host,
+stripe}``. Samples of stripes that are swapped or in an active slot update
+the sketch but never enter a list.
+
+The count-min sketch has four rows of 1,024 16-bit counters. Each row hashes
+the key to its own counter. On each sample the counters equal to the
+minimum of the four are incremented (saturating at 65,535), and the estimate
+is that minimum plus one. Every EPOCH_LENGTH samples an epoch ends: every
+hot and cold list figure is halved at once, and the sketch halves its
+counters one word per maintenance slot over the following 256 maintenance
+slots. An estimate read from a word not yet halved enters the list as read,
+and the list stays sorted.
+
+The hot list holds HOT_DEPTH (40) entries ``{key, estimate}`` sorted by
+descending estimate. A new estimate for a key that is already listed
+replaces that entry. A new key enters at the slot given by the number of
+entries whose estimate is at or above the new one; the last entry falls out
+if the list is full. An estimate below every entry of a full list is
+dropped. Among equal estimates the older entry comes first.
+
+The cold list holds 32 entries ``{stripe, figure}`` sorted by ascending
+figure. A cold figure is the sum of the four hosts' estimates of a stripe,
+from four sketch probes that do not increment. The block probes stripes of
+the least-loaded channel of the last epoch, walking the installed range, in
+maintenance slots and, while sampling is live, in idle sample slots up to
+PROBE_BUDGET probes an epoch. A sampled stripe that sits in the cold list
+leaves it.
+
+Sampling is live while a request has left the east port in the last 256
+cycles. When it is not live, the block takes no samples, makes no probes and
+updates no list, and the sketch and list clocks stop.
+
+Registers
+---------
+
+All registers are 32 bits at word addresses. Unused bits read 0. Byte
+strobes apply to every read-write register. A read of an unmapped address
+returns 0 with SLVERR, and a write there is ignored with SLVERR.
+
+======= ================= ===== ============ ======================================
+Offset  Name              Type  Reset        Fields
+======= ================= ===== ============ ======================================
+0x000   ID                RO    0x48524501   block identifier
+0x004   CONTROL           RW    0            [0] TRACK_EN, [1] AUTO_SWAP_EN
+0x008   STATUS            RO    0            see below
+0x00C   EPOCH_LENGTH      RW    0x1000       [19:0] samples per epoch, 0 means 2^20
+0x010   HOT_THRESHOLD     RW    0x40         [15:0] least estimate of an eligible hot entry
+0x014   COLD_THRESHOLD    RW    0x8          [17:0] greatest figure of an eligible cold entry
+0x018   PROBE_BUDGET      RW    0x100        [9:0] idle-slot probes per epoch
+0x01C   RECOPY_LIMIT      RW    0x4          [7:0] recopies before a full-line write may move a line
+0x020   STRIPE_BASE       RW    0            [31:0] lowest installed stripe
+0x024   STRIPE_LIMIT      RW    0            [31:0] highest installed stripe; a write sets RANGE_VALID
+0x030   SWAP_A            RW    0            [31:0] stripe A of a software command
+0x034   SWAP_B            RW    0            [31:0] stripe B of a software swap
+0x038   SWAP_COMMAND      WO    -            [1:0] 01 swap A and B, 10 restore A
+0x03C   SWAP_RESULT       RO    0            [1:0] result, [7:4] reason
+0x040   SWAP_COUNT        RO    0            [31:0] swaps and restores completed
+0x044   RECOPY_COUNT      RO    0            [31:0] lines read again
+0x048   EPOCH_COUNT       RO    0            [31:0] epochs ended
+0x04C   ENTRY_COUNT       RO    0            [10:0] valid table entries
+0x050   READ_INDEX        RW    0            [13:12] space, [9:0] index; a write starts a read
+0x054   READ_DATA0        RO    0            see below
+0x058   READ_DATA1        RO    0            see below
+0x05C   READ_DATA2        RO    0            {space, index} of the last completed read
+0x060   SLOT0_A           RO    0            stripe A of slot 0
+0x064   SLOT0_B           RO    0            stripe B of slot 0
+0x068   SLOT0_STATE       RO    0            [0] active, [1] restore, [24:16] lines moved
+0x070   SLOT1_A           RO    0            stripe A of slot 1
+0x074   SLOT1_B           RO    0            stripe B of slot 1
+0x078   SLOT1_STATE       RO    0            [0] active, [1] restore, [24:16] lines moved
+======= ================= ===== ============ ======================================
+
+STATUS fields:
+
+===== ============== =====================================================
+Bit   Name           Meaning
+===== ============== =====================================================
+0     READY          bring-up sweep finished, requests are accepted
+1     SLOT0_ACTIVE   swap slot 0 is active
+2     SLOT1_ACTIVE   swap slot 1 is active
+3     LIVE           sampling is live
+4     RANGE_VALID    STRIPE_LIMIT has been written since reset
+5     COMMAND_BUSY   a software command is pending
+6     READ_BUSY      an indirect read is pending
+===== ============== =====================================================
+
+SWAP_RESULT holds the outcome of the last software command: result 0 none,
+1 started, 2 refused. Reasons of a refusal:
+
+====== ===========================================================
+Reason Meaning
+====== ===========================================================
+1      range not valid, or a stripe outside the installed range
+2      a stripe is not at home (in the table or in a slot), or A = B
+3      no free slot
+4      no free way in a set
+5      restore of a stripe that has no table entry
+====== ===========================================================
+
+A write to SWAP_COMMAND while COMMAND_BUSY is 1 is ignored and answered
+with SLVERR. A software swap needs neither AUTO_SWAP_EN nor TRACK_EN, but it
+needs RANGE_VALID.
+
+Indirect reads. READ_INDEX selects a space and an index. Space 0 is the
+table, with index {set[7:0], way[1:0]}. Space 1 is the hot list and space 2
+the cold list, with the entry number counted from the head. Writing
+READ_INDEX sets READ_BUSY. When it clears, READ_DATA0 to READ_DATA2 hold the
+result:
+
+===== ===================== ============================== ==================
+Space READ_DATA0            READ_DATA1                     READ_DATA2
+===== ===================== ============================== ==================
+0     entry[31:0]           entry[63:32]                   {space, index}
+1     stripe                [31] valid, [17:16] host,      {space, index}
+                            [15:0] estimate
+2     stripe                [31] valid, [17:0] figure      {space, index}
+===== ===================== ============================== ==================
+
+Reset and bring-up
+------------------
+
+``rst_n`` must be held low for at least 8 cycles of ``clk_core``. That
+covers the reset flop, the clock-gate enable flops, the gates, the remap
+pipeline and two ``clk_cfg`` edges. A reset clears every register of both
+domains, the override table, the swap slots, the lists and the sketch.
+
+After ``rst_n`` rises the block sweeps its memories for 256 cycles, writing
+every table set invalid and every sketch word zero. Let cycle ``r`` be the
+first cycle with ``rst_n`` high. A request driven in cycle ``r+256`` or later
+is accepted. The arbiter must keep ``req_valid`` low before that. A request
+driven earlier is dropped without an east-port output. The AXI port answers from the first
+``clk_cfg`` edge after the reset has ended, and STATUS.READY rises when
+requests are accepted.
+
+While ``rst_n`` is low no port accepts a transfer. ``rmp_valid``,
+``swp_out_cmd_valid``, ``swp_out_data_valid``, ``swp_in_credit``,
+``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and
+``axil_rvalid`` are 0 from the sixth ``clk_core`` edge of reset on, and stay
+0 until the reset ends.
+
+A reset loses the swap map while memory keeps the swapped data. Reset the
+block only together with a reinitialisation of the expander memory, or
+after software has restored every swap (ENTRY_COUNT = 0 and no slot
+active). A reset during a swap leaves the pair's lines split between the
+two places.
+
+Where requests meet
+-------------------
+
+================================== ========================================================
+Case                               Outcome
+================================== ========================================================
+host write and the swap copy of    The move waits for a clean copy, as described under
+the same line                      Swaps. Every host read returns the last data written.
+table write and a lookup of the    A lookup that read the set before the write uses the old
+same set                           entry. The slot of the swapped pair covers it, because it
+                                   stays active until that lookup has left S3.
+software swap or restore against   Refused with reason 2 if a stripe is in a slot, reason 3
+an active slot                     if both slots are busy. The active slot is unaffected.
+AXI table or list read against     A table read waits for an idle west cycle. A list read
+traffic                            returns one entry as it stood in one cycle. Entries can
+                                   move between reads of two indices.
+a sample against the list insert   The next estimate's compare is corrected for the insert
+of the same key                    in flight, so a key never holds two entries.
+epoch boundary against samples in  List figures and the insert in flight are halved in the
+flight                             same cycle. Estimates from words not yet halved enter as
+                                   read. Both lists stay sorted.
+a sample of a stripe that has just The list drops an insert whose stripe is in an active
+entered a slot                     slot.
+AXI write and AXI read at once     Their order is free. A read that follows the write
+                                   response sees the write.
+================================== ========================================================
