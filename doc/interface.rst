@@ -244,7 +244,9 @@ is that minimum plus one. Every EPOCH_LENGTH samples an epoch ends: every
 hot and cold list figure is halved at once, and the sketch halves its
 counters one word per maintenance slot over the following 256 maintenance
 slots. An estimate read from a word not yet halved enters the list as read,
-and the list stays sorted.
+and the list stays sorted. An epoch does not end while a halving pass is
+still running: its end waits for the pass, so every counter is halved
+exactly once per epoch.
 
 The hot list holds HOT_DEPTH (40) entries ``{key, estimate}`` sorted by
 descending estimate. A new estimate for a key that is already listed
@@ -254,8 +256,10 @@ if the list is full. An estimate below every entry of a full list is
 dropped. Among equal estimates the older entry comes first.
 
 The cold list holds 32 entries ``{stripe, figure}`` sorted by ascending
-figure. A cold figure is the sum of the four hosts' estimates of a stripe,
-from four sketch probes that do not increment. The block probes stripes of
+figure. A cold figure is the sum of the four hosts' counts of a stripe,
+from four sketch probes. A probe reads the minimum of the four counters of
+its key and increments nothing, so a stripe that nobody has touched has the
+figure 0. The block probes stripes of
 the least-loaded channel of the last epoch, walking the installed range, in
 maintenance slots and, while sampling is live, in idle sample slots up to
 PROBE_BUDGET probes an epoch. A sampled stripe that sits in the cold list
@@ -331,6 +335,11 @@ Reason Meaning
 4      no free way in a set
 5      restore of a stripe that has no table entry
 ====== ===========================================================
+
+STRIPE_BASE and STRIPE_LIMIT should be written once after reset. A later
+write applies to probes and swaps that start after it. Swaps already in the
+table keep their entries, and a restore of them is not checked against the
+new range.
 
 A write to SWAP_COMMAND while COMMAND_BUSY is 1 is ignored and answered
 with SLVERR. A software swap needs neither AUTO_SWAP_EN nor TRACK_EN, but it

@@ -1,0 +1,626 @@
+Hot-stripe reinterleave engine
+==============================
+
+The hot-stripe reinterleave engine (``hre``) sits in a four-head pooled CXL
+memory expander, between the host port arbiter and the eight DDR5 channel
+schedulers. Memory is interleaved over the channels in 16 KB stripes, and the
+channel of a stripe is its three low bits. When a few stripes take most of the
+traffic, their channels saturate while others idle. The block counts traffic
+per stripe, picks the hot stripes and swaps each of them with a cold stripe on
+a lightly loaded channel. It copies the data over its swap port while host
+traffic continues, and every host request leaves the block with its stripe
+replaced where a swap has moved it.
+
+For example, say stripe 0x1205 (channel 5) is hot and stripe 0x3302 (channel
+2) is cold. Once they are swapped, a read of any line of 0x1205 leaves the
+east port with stripe 0x3302, channel 2 and ``swapped`` set, and a request for
+0x3302 goes to 0x1205.
+
+The block takes one request per cycle at 1.0 GHz and never stalls, which is 64
+GB/s of 64-byte accesses less the idle cycle in 256 that the arbiter leaves
+for table writes (63.75 GB/s). The ports, the registers and the outcomes seen
+at them are given in the interface specification.
+
+Units
+-----
+
+=========== ============= ===================================================
+Region      Module        Contents
+=========== ============= ===================================================
+remap       hre_remap     four-cycle lookup pipeline, override table
+sketch      hre_sketch    sampling, count-min sketch, epochs, cold probes
+lists       hre_lists     hot and cold candidate lists
+swap        hre_swap      two swap slots, line bits, staging buffer, swap port
+config      hre_config    AXI4-Lite registers (clk_cfg)
+(trunk)     hre_trunk     scan muxes, regional gates, enable and reset flops,
+                          bring-up sweep
+=========== ============= ===================================================
+
+Each region runs on its own gated branch of the clock trunk. The SRAM macros,
+clock gates and clock muxes sit behind wrappers (``hre_sram_256x64``,
+``hre_sram_64x256``, ``hre_clock_gate``, ``hre_clock_mux``).
+
+Remap
+~~~~~
+
+A request moves west to east through five register edges. It is captured at E0
+and leaves at E4, four cycles later, whatever else the block is doing. The
+schedulers are built on this latency, so no stage can stall or hold a request.
+
+==== ============================= ===============================================
+Edge Register                      Work in the cycle before the edge
+==== ============================= ===============================================
+E0   west port flops (ungated)     port buffer and wire from the west pins
+E1   table address, S1             set index stripe[7:0] to the four way macros
+E2   S2                            macro read, four 24-bit tag compares, way select
+E3   S3                            ownership stage, final physical stripe, channel
+E4   east port flops               output format, wire to the east pins
+==== ============================= ===============================================
+
+The override table is four ``fakeram_256x64`` macros, one per way, with 256
+sets indexed by stripe[7:0]. A lookup hits way w when the entry is valid and
+its tag equals stripe[31:8]. The mapping is a set of disjoint transpositions.
+A swap of A and B writes two entries (A in A's set pointing at B, and B in B's
+set pointing at A), so a lookup of either stripe finds its partner. A restore
+invalidates both. A stripe with no entry and no active slot is at home.
+
+The table has a single port. In a cycle with ``req_valid`` low (an idle west
+cycle) E0 captures no request, and E1 serves one access of all four ways of
+one set in place of a lookup. The bring-up sweep has the port first, then the
+swap engine, then a software read. The arbiter leaves at least one idle cycle
+in 256, so an access can wait up to 256 cycles for its turn.
+
+The ownership stage is the logic between S2 and S3. It compares the request's
+stripe with stripes A and B of both swap slots. On a match, the slot's line
+bit for the request's line (addr[13:6]) overrides the table result. A bit of 0
+sends the request home and 1 sends it to the partner's place. The swap engine
+can also force the bit to 1 for the request at the ownership stage (the
+recopy-limit move below). A slot keeps one 256-bit vector for both of its
+stripes, because line i of A and line i of B move in the same step. The
+vectors live in the swap region, and their 256:1 select is placed next to S3.
+
+Count-min sketch
+~~~~~~~~~~~~~~~~
+
+Requests leaving the east port are sampled while CONTROL.TRACK_EN is set. The
+key of a sample is {host, logical stripe} (34 bits). The sketch has four rows
+of 1,024 16-bit counters, one ``fakeram_256x64`` per row with four counters to
+a word. Each row hashes the key with a different XOR fold to a 10-bit index
+(word index[9:2], lane index[1:0]).
+
+The sketch works in slots of two cycles, a read of all four rows and then a
+write back. On a sample the smallest of the four counters, m, is found, every
+counter equal to m becomes m+1 (saturating at 65,535), and m+1 goes to the
+lists as the estimate. This is the conservative update. A slot can read a word
+that the previous slot is still writing, so the min-of-four, the increment and
+forwarding from the sample in flight form a loop of two cycles. Forwarding
+compares word addresses row by row, and the minimum is registered to split the
+loop. Samples are chosen so that the cycle parity of a request does not bias
+them.
+
+One slot in eight is a maintenance slot. After an epoch ends (every
+EPOCH_LENGTH samples), each maintenance slot halves one word of all four rows,
+and the pass takes 256 maintenance slots (4,096 cycles). Otherwise a
+maintenance slot makes a cold probe. A slot with no sample also probes while
+sampling is live, up to PROBE_BUDGET probes an epoch. Sampling is live while a
+request has left the east port within the last 256 cycles. When it is not, the
+sketch takes no samples, makes no probes and sends nothing to the lists, so
+the sketch and lists gates can close.
+
+A probe reads the minimum of the four counters of one {host, stripe} key and
+increments nothing. Four probes (hosts 0 to 3) give the cold figure of a
+stripe, their sum (18 bits). The probe walk steps through the stripes of the
+installed range that belong to the least-loaded channel of the last epoch,
+found from eight per-channel counts of requests leaving the east port.
+
+Each sample carries the table-hit and slot-match bits from the remap. A stripe
+that is swapped, mid-swap or outside the installed range updates the sketch
+but never enters a list.
+
+Candidate lists
+~~~~~~~~~~~~~~~
+
+===== ============ ========================================== ====================
+List  Entries      Entry                                      Order
+===== ============ ========================================== ====================
+hot   HOT_DEPTH    key (34), estimate (16), valid, blocked    descending estimate
+cold  32           stripe (32), figure (18), valid, blocked   ascending figure
+===== ============ ========================================== ====================
+
+Both lists are register arrays kept sorted in every cycle, and a testbench
+assertion checks that. A new value is placed by an associative compare rather
+than a search. The new estimate is compared with every entry at once, and each
+entry gives Equal, More and Less, as the memory cell does in the FPGA
+associative coprocessor article (Associative coprocessor module based on FPGA
+for specialized computer systems, section Functional description of the
+associative coprocessor module). In the hot list the responders are the
+entries whose estimate is at or above the new one, leaving out the entry that
+holds the same key. Their number is the new entry's slot, so among equal
+estimates the older entry stays first. The responders are counted by an adder
+tree, the cascade-of-adders form of the match counter in the same section,
+which counts in one cycle where the shift-register form takes a cycle per
+entry.
+
+The key-match vector passes a first-responder resolver that keeps the
+lowest-numbered match, as the multiple-match resolver of that section and the
+first-responder commands of the STARAN chapter (section The STARAN computing
+system, commands for multiple responses: find first responder and reset other
+responders) do. With the vector correction described below a key never holds
+two entries, and the resolver keeps a stray second match out of the count. The
+article builds its resolver as a ripple chain in which each responder blocks
+the lines above it. At 40 entries that chain takes about 1.2 ns, so we build
+the same function as a prefix-OR tree. The same resolver picks the first
+eligible entry for a swap start.
+
+An update takes three stages:
+
+1. Compare. The responder and key-match vectors are registered.
+2. Count. The adder tree has a full cycle.
+3. Insert. The key's old entry is removed, the entries between the old and new
+   positions shift by one, and the new entry is written at its slot. The entry
+   and its slot are broadcast to every flop of the array, so the broadcast is
+   duplicated by column.
+
+Estimates arrive at most one per two cycles, so the compare of the next
+estimate meets the list before the insert in flight has landed. Its two
+vectors are corrected before the count by the same moves that the insert makes
+on the list (removing the old entry and shifting by one position at the insert
+slot). The bit at the insert slot comes from one compare of the new estimate
+against the entry being inserted.
+
+For example, take a hot list [300, 201 (key K), 150, 120, 90] and a new
+estimate of 105 for K after an epoch. The entries at or above 105 are 300,
+201, 150 and 120, but 201 belongs to K, so the count is 3. K's old entry is
+removed and the result is [300, 150, 120, 105, 90]. Counting K's own entry
+would have put 105 after 90.
+
+At an epoch end every estimate and figure in the lists, and every estimate in
+flight in the three stages, is halved in the same cycle. Halving keeps the
+order, so slots found before it stay right. Estimates read from sketch words
+not yet halved enter as read.
+
+The cold list works the same way with the order reversed and the stripe as the
+key. A probe result replaces the figure of a stripe already listed, and a
+sample of a stripe in the cold list removes that entry. Either list drops an
+insert whose stripe is in an active slot.
+
+HOT_DEPTH is 40. The hot list is the largest flop array in the block (52 flops
+an entry, about 3,700 flops in both lists), so its depth moves the area more
+than anything else, and any depth from 32 to 44 is accepted. Throughput does
+not depend on it.
+
+Swap engine
+~~~~~~~~~~~
+
+Two swap slots run side by side. Each holds stripes A (hot) and B (cold), a
+restore flag and the 256-bit line vector. The staging buffer is one
+``fakeram7_64x256`` (64 words of 256 bits, 32 lines of two beats), shared by
+both slots.
+
+Installed range. Software writes STRIPE_BASE and then STRIPE_LIMIT, and the
+second write sets RANGE_VALID. Until it is set, no swap starts, software swaps
+included, and no probe is made. Probes draw stripes only from the range, and
+both stripes of every swap are checked against it.
+
+A swap starts when a slot is free, CONTROL.AUTO_SWAP_EN and RANGE_VALID are
+set, and the resolvers find an eligible pair in the lists:
+
+* the first hot entry that is valid, not blocked and at or above
+  HOT_THRESHOLD,
+* the first cold entry that is valid, not blocked, at or below COLD_THRESHOLD
+  and on another channel than the hot stripe.
+
+The engine reads both table sets in idle west cycles. A stripe found in the
+table leaves its list. Each active slot has reserved one way in each of its
+two sets, and every free-way check subtracts those reservations. A set with no
+free way marks its entry blocked (hot or cold), because a swap that cannot
+write its entries must not start. A free way in the hot stripe's set is
+therefore part of hot eligibility. The start is then tried again with the next
+eligible entry, so one hot stripe in a full set does not stop the others. The
+blocked marks clear when a restore frees a way. Otherwise the slot reserves
+one way in each set, every host's entry of the hot stripe leaves the hot list,
+the cold stripe leaves the cold list, and the slot becomes active with its
+line bits at 0.
+
+A software swap takes the same checks and the same reservations, but needs
+neither list nor AUTO_SWAP_EN. When both of its stripes fall in one set it
+needs two free ways there. A stripe is never in two slots, nor in a slot and
+the table at once, except for the stripes of a restore, which keep their
+entries until the restore ends. The reasons for a refusal are listed in the
+interface specification.
+
+Line pairs. For each line i the engine reads A[i] and B[i] over the swap port
+into staging, and later writes A's data to B's place and B's data to A's
+place. From the read command on, it watches every host write to line i of A or
+B at the ownership stage, and it also counts writes to the line that were
+already in S3 or at the east port when the read command left. The move of line
+i is decided at the ownership stage, in a cycle m with the request R(m)
+standing there. It goes ahead only if the line pair is clean (no write seen),
+the engine holds credits for both writes, and R(m) is not to line i of A or B.
+Otherwise it waits a cycle, or if the pair is dirty the lines are read again
+(a recopy, counted in RECOPY_COUNT).
+
+====== ======================================================================
+Cycle  Event
+====== ======================================================================
+m      R(m) at the ownership stage uses the old mapping, the move is decided
+m+1    line bit i is set, so R(m+1) uses the new mapping
+m+2    swap port writes A[i] data to B's place, then R(m) leaves the east port
+m+3    swap port writes B[i] data to A's place, then R(m+1) leaves
+====== ======================================================================
+
+Each write command carries two data beats that follow it in command order.
+R(m) is the one request that leaves between the two writes, which is why it
+must not be to line i. Requests that used the old mapping have all left by
+cycle m+2, and those that use the new one leave after the second write.
+Correctness therefore rests on the ordering contract of the interface
+specification (one issue order for both ports, the swap command first within a
+cycle, and same-line order kept downstream). No idle west cycle is needed for
+a move. A pair takes eight staging accesses (four beats in and four out), so a
+pair can move every 8 cycles and a swap of 256 pairs takes about 2,048 cycles.
+
+Recopy limit. A line that is written more often than the read round trip would
+be recopied without end and hold its slot. After RECOPY_LIMIT recopies of line
+i, a full-line host write (opcode 01) to line i of A or B that reaches the
+ownership stage while the partner's line is staged clean makes the move
+itself. The engine forces line bit i for that write, sends the partner's
+staged data to the vacated place on the swap port, and the host write leaves
+the east port for its new place in the same cycle. The bit stays set for every
+later request. No copy of the written line is needed, because the host write
+replaces all 64 bytes.
+
+End of a swap. When all 256 lines have moved, the engine writes both table
+entries into the reserved ways in idle west cycles. It releases the slot only
+after the last lookup that read the old table has left S3, because until then
+that request still depends on the slot's line bits. A restore (software only,
+SWAP_COMMAND with stripe A) runs the same way with the line bits starting at 1
+and the partner taken from the table, and it invalidates both entries at the
+end.
+
+Credits. The engine holds 8 outbound credits after reset and issues a command
+only while it holds one. It moves a line pair only while it holds credits for
+both writes. The channel controllers hold 2 inbound credits for read
+responses. ``swp_out_credit`` is captured in an ungated flop, since the swap
+gate can be closed when it arrives.
+
+Configuration
+~~~~~~~~~~~~~
+
+The config region is an AXI4-Lite slave on clk_cfg holding the control and
+threshold registers, the installed range, the software command registers and
+the indirect read-back of the table and lists. Core logic reads the
+configuration flops directly, and the config region reads core status and
+counters directly. Every path between clk_core and clk_cfg is a single-cycle
+timed path of 1 ns, and there is no synchronizer.
+
+A clk_cfg edge comes with every other clk_core edge, so a clk_core signal must
+hold for two clk_core cycles to be seen by clk_cfg. Only levels and toggles
+cross between the domains. A software command or an indirect read sets a
+request toggle in the config region, the core region that does the work
+compares it with a seen flop of its own, and an acknowledge toggle returns
+with the result. A pending request (toggle and seen flop differ) also keeps
+the target region's gate open. A register write lands at a clk_cfg edge, and
+clk_core logic sees the new value from the next clk_core edge.
+
+Clocks and trunk
+----------------
+
+Three clocks enter at the center of the north edge: clk_core (1.0 GHz),
+clk_cfg (500 MHz, clk_core divided by 2 outside the block with its rising
+edges aligned) and scan_clk (100 MHz, scan shift only). None is asynchronous
+to another.
+
+clk_core and clk_cfg each pass a root mux (``u_trunk/u_mux_core``,
+``u_trunk/u_mux_cfg``) that selects scan_clk when ``scan_mode`` is 1. The
+clk_core trunk runs from the root down the center line of the die to four
+taps, with the trunk and every clock wire on M5 to M7. At each tap one
+regional clock gate (``u_trunk/u_gate_<region>``, an ICG whose test enable is
+``scan_en``) drives the leaf tree of its region. clk_cfg has a single tap and
+gate, ``u_trunk/u_gate_config``, in the north strip. The tree builder grows
+the leaf trees below the gates and gets the tap nets as its clock nets.
+
+====== ================= ======== =================================================
+Region Gate              Root     Leaves
+====== ================= ======== =================================================
+remap  u_gate_remap      clk_core S1 to E4, table access, the four table macros
+sketch u_gate_sketch     clk_core sample and slot logic, the four sketch macros
+lists  u_gate_lists      clk_core hot and cold arrays, update stages
+swap   u_gate_swap       clk_core slots, line vectors, swap port, staging macro
+config u_gate_config     clk_cfg  AXI4-Lite slave and registers
+====== ================= ======== =================================================
+
+The macros hang on the gated leaf tree of their region, not on a separate
+macro tree. A few flops stay ungated and hang on a balanced ungated net at
+their region's tap: the 73 west port flops, the ``swp_out_credit`` capture
+flop, the five enable flops, the two reset flops and the 10 flops of the
+bring-up sweep.
+
+Each gate enable is registered one cycle ahead, in a flop placed at its tap.
+The busy terms come from leaf flops all over the region, and the gate latches
+its enable at the tap clock, which is earlier than the leaves by the leaf tree
+delay. Registering the enable near the gate keeps that lost delay off the long
+path. The enable flop resets to 1 and is also forced on by reset and the
+bring-up sweep, so every gated flop sees its synchronous reset and the macros
+see the sweep. The remap enable takes the ``req_valid`` port itself, so a
+request caught at edge n finds its gate open at edge n+1, and it also takes
+the next-state valids of the pipeline and the east valid flop, so that
+``rmp_valid`` falls before the gate closes. The swap enable is on while a slot
+is active, a software command is pending, reads or credits are outstanding, or
+the credit input flop is set. The sketch gate is also opened by the remap when
+tracking is on, and the lists gate by the sketch and the swap engine, because
+a pulse sent into a stopped region would be lost.
+
+The root muxes, gates and tree buffers are LVT, with SLVT where the insertion
+delay needs it, whatever threshold synthesis uses for the logic. These few
+hundred cells do not move the SLVT share. On the routed database at SS and FF,
+our scripts measure the insertion delay to every flop and macro pin (at most
+350 ps) and the skew within each clock (at most 80 ps). The clk_cfg leaves are
+balanced to the mean insertion of clk_core, so that the crossings between the
+two keep their hold margin.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+===== ============================ ==========================================
+Mode  Settings                     Clocking
+===== ============================ ==========================================
+func  scan_mode = 0, scan_en = 0   clk_core and clk_cfg, gates follow enables
+shift scan_mode = 1, scan_en = 1   every flop on scan_clk, every gate open
+===== ============================ ==========================================
+
+There are eight scan chains, stitched by location after placement. Each chain
+stays within one clock tree, so chains 0 to 6 hold clk_core flops and chain 7
+the clk_cfg flops. The scan flop (SDFH) has only an inverted output, so the
+chains invert and a shift test must expect the parity of each chain.
+
+Reset and bring-up
+------------------
+
+The block has one reset, ``rst_n``, synchronous to clk_core and active low. It
+resets both domains, and there is no reset of one domain alone. ``rst_n`` is
+captured in the clk_core reset flop, and the clk_cfg reset flop takes the
+result over the timed 2:1 crossing. Every functional flop has a synchronous
+reset or none, because the kit's scan flops have no asynchronous reset.
+
+The interface specification requires ``rst_n`` low for at least 8 clk_core
+cycles. The figure is the sum of the steps a reset must pass:
+
+============================================================== ==============
+Step                                                           clk_core edges
+============================================================== ==============
+reset flop captures ``rst_n``                                  1
+enable flops are forced on                                     1
+gates pass the next edge                                       1
+gated flops take the reset (pipeline, swap port, credits)      1
+clk_cfg reset flop, then the config flops (two clk_cfg edges)  4
+============================================================== ==============
+
+In practice the clk_cfg steps overlap the clk_core steps. In the worse phase
+of clk_cfg every flop of both domains is in reset after the fifth edge, and
+the outputs are low from the sixth. A reset of 8 cycles gives each domain at
+least two edges of its gated clock in reset.
+
+After ``rst_n`` rises, a sweep of 256 cycles clears the table and the sketch,
+using the macro ports unconditionally. Let r be the first cycle with ``rst_n``
+high. In cycle r+1+k (k from 0 to 255) the sweep writes set k of all four
+table ways invalid and word k of all four sketch rows to zero, and
+STATUS.READY is set from cycle r+257. A request driven in cycle r+256 is
+captured at E0 at the end of that cycle and enters S1 with READY set, after
+the last table set has been written. Requests driven earlier are dropped. The
+clk_cfg domain leaves reset at the first clk_cfg edge after the clk_core reset
+flop falls.
+
+``rst_n`` clears the override table and the slots, while memory keeps the
+swapped data. The interface specification allows it only together with a
+reinitialisation of the expander memory, or after software has restored every
+swap.
+
+Floorplan
+---------
+
+The outline is a rectangle with the north-south side 1.5 times the east-west
+side, at 53% utilization counted on the scan-inserted netlist:
+
+   core area = (cell area + macro area) / 0.53
+
+The macro area is 8 x 16.72 x 42.0 + 33.25 x 46.8 = 7,174 um2. With about
+5,500 um2 of cells the core is 23,900 um2, which is 126 um east-west by 189 um
+north-south. Each 100 um2 of cells adds about 190 um2 of core. The trial
+synthesis fixes the cell area and with it the size. The limit on the aspect
+applies to the die, so the core-to-die margin on the north and south sides
+must be 1.5 times the margin on the east and west sides.
+
+Regions are placed from the data flow:
+
+* remap, a band across the upper middle, level with the ``req_`` pins (west)
+  and ``rmp_`` pins (east). The four table macros form two face-to-face pairs,
+  each pair facing a channel that holds its tag compares. The four macros take
+  67 um of the 126 um width, which leaves about 59 um for the two channels,
+  the west port flops and S1 at the west end, and the ownership select, S3 and
+  the east port flops at the east end.
+* sketch, lower west. The four row macros face one channel that holds the
+  hashes, the min-of-four and the update logic. The sketch has no fixed
+  latency, so it can sit far from the east port.
+* lists, lower center, under the trunk, between the sketch that sends
+  estimates and the swap engine that takes candidates. It is dense with flops
+  and holds no macros.
+* swap, lower east, beside the ``swp_`` pins. The staging macro faces east and
+  the line vectors sit at the north edge of the region, next to S3.
+* config, the west half of the north strip, under the ``axil_`` pins.
+
+::
+
+             axil_              clk_core clk_cfg scan_clk    rst_n scan_
+          +------------------------------------------------------------------+
+          | config                      root                                 |
+          |                              |                                   |
+          |        +--+    +--+          |          +--+    +--+             |
+   req_ ->|   E0 S1|W0|>  <|W1|      remap tap      |W2|>  <|W3| own S3 E4   | -> rmp_
+          |        +--+    +--+          |          +--+    +--+             |
+          |                              |                  line bits        |
+          | +--+    +--+                 |                       +---------+ |
+          | |R0|>  <|R1|                 |                       | staging |>| <- swp_
+          | +--+    +--+                 |                       +---------+ |
+          | |R2|>  <|R3|  sketch tap - lists tap - swap tap                  |
+          | +--+    +--+         hot and cold lists   swap engine            |
+          +------------------------------------------------------------------+
+
+The drawing is not to scale. W0 to W3 are the table ways, R0 to R3 the sketch
+rows, and > or < marks the pin edge of a macro.
+
+Both macro types have their pins on the M4 layer along the west edge of the
+master (the 42.0 um edge of ``fakeram_256x64`` and the 46.8 um edge of
+``fakeram7_64x256``), and they block M1 to M4 only, so M5 to M7 pass over
+them. The west macro of each pair (W0, W2, R0, R2) and the staging macro are
+placed mirrored (MY) so that their pins face east. The macro inputs need about
+50 ps of hold at every corner, so each pin edge keeps room for hold buffers.
+
+===== ============================================================ =====
+Side  Pins                                                         Count
+===== ============================================================ =====
+West  ``req_valid``, ``req_data``                                  73
+East  ``rmp_`` (upper, level with the remap band)                  77
+East  ``swp_`` (lower, beside the staging macro)                   614
+North ``axil_`` (west half)                                        106
+North ``clk_core``, ``clk_cfg``, ``scan_clk`` (center)             3
+North ``rst_n``, ``scan_mode``, ``scan_en``, ``scan_in``,          19
+      ``scan_out`` (east half)
+===== ============================================================ =====
+
+Pins go on M4 on the east and west edges and on M5 on the north edge. The east
+edge is the crowded one, with 691 pins. At a pitch of two M4 tracks (96 nm)
+the 614 swap port pins need 59 um, and the lower east edge has well over 100
+um.
+
+Power grid
+----------
+
+The rails are on M1 and M2, with straps up to M7 as the flow needs them and M5
+and M6 straps over the M4 supply stripes of each macro. The top grid uses M8
+and M9 only. The block is fed through segments of its M9 straps, each as long
+as a pad, placed at most 50 um apart on each rail, and the IR run takes those
+segments as its sources.
+
+For IR analysis each ``fakeram_256x64`` draws 3 mW and the ``fakeram7_64x256``
+5 mW, 29 mW of macros in about 0.024 mm2. With the cells the block runs at
+about 2.1 to 2.5 W/mm2 by estimate. Point feeds 50 um apart would give an
+estimated 3.5 to 4.2% drop at that density, which is why the feed is stated as
+strap segments. The static drop must stay within 3% of the supply on each
+rail, measured from the feed segments. In a hierarchy the drops of the levels
+add, so the limit is shared between them. The drop of the chip grid down to
+these segments comes out of the chip's share and is not part of the block's
+3%.
+
+Timing budgets
+--------------
+
+Budgets are at SS, 0.63 V and 100 C with 5% OCV. Hold is also checked at FF,
+with 8 ps of uncertainty. Port delays count from the mean clock arrival at the
+block's registers, and every port has a minimum delay of 0. The SRAM macros
+have a typical view only, so their 218 ps clock-to-output is derated by 10% to
+240 ps and every figure on a macro path is an estimate. For a flop-to-flop
+path on clk_core we take about 90 ps clock-to-output, 40 ps setup for the scan
+flop, 30 ps uncertainty and about 50 ps of OCV over a full cycle, which leaves
+about 790 ps of logic and wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Path
+     - Derivation (ps)
+     - Plan
+   * - table macro read to S2
+     - 1000 - 30 - 50 OCV - 240 - 40 setup = 640
+     - tag compares in the macro channels, the table clocked a little early
+       if needed
+   * - E0 to table address
+     - 1000 - 30 - 50 - 90 - 50 macro setup = 780
+     - set index wired across the band to the farthest way
+   * - west input
+     - 1000 - 450 - 30 = 520, including setup
+     - port flops at the west edge, and the same budget covers ``req_valid``
+       to the remap enable flop at the tap
+   * - east output
+     - 1000 - 400 - 30 = 570, from the E4 clock to the pin
+     - S3 and the east port flops at the east edge
+   * - swap port input
+     - 1000 - 500 - 30 = 470, including setup
+     - capture flops at the lower east edge
+   * - swap port output
+     - 1000 - 450 - 30 = 520, from the clock to the pin
+     - launch flops at the lower east edge
+   * - AXI4-Lite in and out
+     - 2000 - 900 - 40 = 1060
+     - config under the ``axil_`` pins
+   * - clk_core and clk_cfg crossings
+     - 1000 - 40 - setup - skew between the trees
+     - single cycle, both trees balanced to the same mean insertion
+   * - enable flop to its gate
+     - 1000 - 30 - 215 tap to leaf - 50 ICG setup - 90 = 615
+     - enable flop placed next to its gate
+   * - list compare, count, insert
+     - 790 each
+     - three stages, insert broadcast duplicated by column
+   * - sketch loop
+     - two cycles, 640 from the macro read to the registered minimum
+     - forwarding per row, minimum registered
+
+Crossings between clk_core and clk_cfg take the clk_cfg uncertainty (40 ps) in
+both directions. Their hold check is on the shared edge, so the difference
+between the arrivals of the two trees is the whole hold margin. This is why
+the clk_cfg leaves are balanced to the clk_core mean.
+
+The clock tree has 350 ps to the farthest leaf. An RVT tree would need about
+430 ps, so the budget below assumes LVT cells throughout, and SLVT where the
+measurement needs it, first in the trunk repeaters and the top leaf level. In
+the kit's SS Liberty an LVT BUFx4 is about a fifth faster than the RVT one (59
+ps against 74 ps from a 40 ps slew into 23 fF), which on its own brings the
+tree to about 350 ps with nothing to spare.
+
+===================================================== ============ ======
+Stage (ps)                                            RVT estimate Budget
+===================================================== ============ ======
+root mux                                              45           45
+trunk, north edge to the farthest tap (about 145 um)  115          80
+regional gate                                         65 to 80     60
+leaf tree, four levels                                200          155
+total                                                 about 430    340
+===================================================== ============ ======
+
+The remap tap is nearer the root than the other three. Its leaf tree spans the
+width of the band and is balanced to the lower taps so that the skew over all
+clk_core leaves stays within 80 ps.
+
+Synthesis maps logic to RVT first and uses LVT and SLVT only for repair and
+the clock tree, which keeps SLVT under 32% of the cells.
+
+Gating and idle power
+---------------------
+
+At least 85% of the flops must sit behind a regional gate. Only the 91 ungated
+flops listed above are outside, against about 3,700 flops in the lists alone,
+so over 95% are gated.
+
+======= ==================================================================
+Gate    Open while
+======= ==================================================================
+remap   ``req_valid`` is high, a pipeline valid is set or about to be set,
+        the east valid must fall, or a table access is pending
+sketch  sampling is live with TRACK_EN set, a slot or halving pass is in
+        progress, or the remap is busy with TRACK_EN set
+lists   an update or read-back is in flight, or the sketch or swap engine is
+        busy
+swap    a slot is active, a software command is pending, reads or credits
+        are outstanding, or the credit input flop is set
+config  an AXI4-Lite transfer or a toggle handshake is in progress
+======= ==================================================================
+
+Every gate is open during reset and the bring-up sweep. With no traffic, the
+remap gate closes a few cycles after the last request leaves, and the sketch
+and lists gates close about 256 cycles later, when sampling stops being live.
+The swap gate closes once no slot is active and nothing is outstanding, and
+the config gate once the AXI port is quiet. Then only the two root muxes, the
+trunk to the taps, the clock pins of the five gates and the ungated flops keep
+switching, besides leakage. Idle standard-cell power (no traffic, sampling or
+swap) must be at most 18% of the power of the sustained workload.
