@@ -273,8 +273,12 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Unused bits read 0. Byte
-strobes apply to every read-write register. A read of an unmapped address
-returns 0 with SLVERR, and a write there is ignored with SLVERR.
+strobes apply to every read-write register. A read of an unmapped address,
+or of an address with ``addr[1:0]`` not zero, returns 0 with SLVERR, and a
+write there is ignored with SLVERR. A write to a read-only register is
+ignored and answered OKAY, and a read of SWAP_COMMAND returns 0 with OKAY.
+Any write to STRIPE_LIMIT sets RANGE_VALID, whatever its strobes.
+READ_DATA2 uses the layout of READ_INDEX.
 
 ======= ================= ===== ============ ======================================
 Offset  Name              Type  Reset        Fields
@@ -341,8 +345,11 @@ write applies to probes and swaps that start after it. Swaps already in the
 table keep their entries, and a restore of them is not checked against the
 new range.
 
-A write to SWAP_COMMAND while COMMAND_BUSY is 1 is ignored and answered
-with SLVERR. A software swap needs neither AUTO_SWAP_EN nor TRACK_EN, but it
+A write to SWAP_COMMAND while COMMAND_BUSY is 1, with an op other than 01
+or 10, or with ``wstrb[0]`` = 0 is ignored and answered with SLVERR. SWAP_A
+and SWAP_B are copied when a command starts, so software may load the next
+operands while it runs. A write to READ_INDEX while READ_BUSY is 1, or with
+space 3, is ignored and answered with SLVERR. A software swap needs neither AUTO_SWAP_EN nor TRACK_EN, but it
 needs RANGE_VALID.
 
 Indirect reads. READ_INDEX selects a space and an index. Space 0 is the
