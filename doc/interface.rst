@@ -244,9 +244,11 @@ is that minimum plus one. Every EPOCH_LENGTH samples an epoch ends: every
 hot and cold list figure is halved at once, and the sketch halves its
 counters one word per maintenance slot over the following 256 maintenance
 slots. An estimate read from a word not yet halved enters the list as read,
-and the list stays sorted. An epoch does not end while a halving pass is
-still running: its end waits for the pass, so every counter is halved
-exactly once per epoch.
+and the list stays sorted. An epoch that ends while a halving walk is
+still running adds another 256 words to it, so every counter is halved once
+per epoch. A walk takes 4,096 cycles, in which at most 1,792 samples are
+taken, so EPOCH_LENGTH must be at least 2,048. Shorter epochs can outrun
+the walk, and halvings beyond a backlog of 511 words are lost.
 
 The hot list holds HOT_DEPTH (40) entries ``{key, estimate}`` sorted by
 descending estimate. A new estimate for a key that is already listed
@@ -349,8 +351,8 @@ A write to SWAP_COMMAND while COMMAND_BUSY is 1, with an op other than 01
 or 10, or with ``wstrb[0]`` = 0 is ignored and answered with SLVERR. SWAP_A
 and SWAP_B are copied when a command starts, so software may load the next
 operands while it runs. A write to READ_INDEX while READ_BUSY is 1, or with
-space 3, is ignored and answered with SLVERR. A software swap needs neither AUTO_SWAP_EN nor TRACK_EN, but it
-needs RANGE_VALID.
+space 3, is ignored and answered with SLVERR. A software swap needs
+neither AUTO_SWAP_EN nor TRACK_EN, but it needs RANGE_VALID.
 
 Indirect reads. READ_INDEX selects a space and an index. Space 0 is the
 table, with index {set[7:0], way[1:0]}. Space 1 is the hot list and space 2
