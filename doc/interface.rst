@@ -206,6 +206,15 @@ itself: the block sends the partner's staged data to the vacated place on
 the swap port, the host write goes to its new place in the same cycle on the
 east port, and line bit ``i`` flips for that write and every later request.
 
+Dirty marks and re-reads are kept per side: a host write to A[i] makes
+only A's staged copy dirty, and only that side is read again. A write at the
+ownership stage in the cycle of the read command counts as later than the
+read. The move also waits for a read of line ``i`` at the ownership stage,
+not only for a write. The recopy count of a line covers both sides and is
+cleared only when the line moves. A forced move needs only the partner's
+copy staged and clean, and a read response of the forcing side that is
+still in flight is dropped when it arrives.
+
 When every line has moved, the block writes both table entries in idle west
 cycles and releases the slot after the last lookup that read the old table
 has left S3. A restore runs the same way with the line bits starting at 1,
