@@ -1,0 +1,68 @@
+# Layout settings of the hre block, by stage of the flow
+
+export DESIGN_NAME = hre
+
+# Platform
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# Slow corner, RVT first. The SRAM views are typical only.
+corner_libs = $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+export SLOW_LIB_FILES = $(call corner_libs,RVT,SS) $(call corner_libs,LVT,SS) $(call corner_libs,SLVT,SS)
+export FAST_LIB_FILES = $(call corner_libs,RVT,FF) $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF)
+export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cells. DFFHQx4 has no scan twin and the flops must map to DFFHQN so that
+# the scan swap finds an SDFH of the same drive. Flops with an asynchronous
+# control, negative-edge flops and latches have no use here.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+# LVT and SLVT serve the clock tree and timing repair only
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) *_ASAP7_75t_L *_ASAP7_75t_SL
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
+# Threads for every step
+export NUM_CORES = 8
+
+# Floorplan
+export PLACE_SITE = asap7sc7p5t
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 1.0
+export MACRO_PIN_KEEPOUT = 3.0
+export TAPCELL_DISTANCE = 20
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Routing layers: signal on M2 to M7 (M1 holds the cell pins), supply
+# only on M8 and M9
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export TOP_SUPPLY_LAYER = M9
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Scan
+export SCAN_CHAINS_CORE = 7
+export SCAN_CHAINS_CFG = 1
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
