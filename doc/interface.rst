@@ -352,9 +352,17 @@ Reason Meaning
 ====== ===========================================================
 
 STRIPE_BASE and STRIPE_LIMIT should be written once after reset. A later
-write applies to probes and swaps that start after it. Swaps already in the
-table keep their entries, and a restore of them is not checked against the
-new range.
+write applies to probes, swaps and restores that start after it. Swaps
+already in the table keep their entries, but a restore needs both of its
+stripes inside the range, so a pair outside a new range can only be
+restored after the range covers it again.
+
+A software command is checked in this order, and the first failing check
+gives the reason: the range (1), a stripe in a slot or A = B (2), a free
+slot (3), then after the table reads an existing entry (2) or, for a
+restore, a missing one (5), then a free way (4). A restore then checks its
+partner stripe the same way: out of range (1), in a slot (2), or an entry
+missing or not pointing back (5).
 
 A write to SWAP_COMMAND while COMMAND_BUSY is 1, with an op other than 01
 or 10, or with ``wstrb[0]`` = 0 is ignored and answered with SLVERR. SWAP_A

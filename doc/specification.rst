@@ -244,7 +244,7 @@ Otherwise it waits a cycle, or if the pair is dirty the lines are read again
 Cycle  Event
 ====== ======================================================================
 m      R(m) at the ownership stage uses the old mapping, the move is decided
-m+1    line bit i is set, so R(m+1) uses the new mapping
+m+1    line bit i flips, so R(m+1) uses the new mapping
 m+2    swap port writes A[i] data to B's place, then R(m) leaves the east port
 m+3    swap port writes B[i] data to A's place, then R(m+1) leaves
 ====== ======================================================================
@@ -263,9 +263,9 @@ Recopy limit. A line that is written more often than the read round trip would
 be recopied without end and hold its slot. After RECOPY_LIMIT recopies of line
 i, a full-line host write (opcode 01) to line i of A or B that reaches the
 ownership stage while the partner's line is staged clean makes the move
-itself. The engine forces line bit i for that write, sends the partner's
+itself. The engine flips line bit i for that write, sends the partner's
 staged data to the vacated place on the swap port, and the host write leaves
-the east port for its new place in the same cycle. The bit stays set for every
+the east port for its new place in the same cycle. The new bit holds for every
 later request. No copy of the written line is needed, because the host write
 replaces all 64 bytes.
 

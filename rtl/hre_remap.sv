@@ -317,7 +317,7 @@ module hre_remap (
 
     assign line_bit[s] = |(group_bit & s2_line_high);
     assign slot_hit[s] = s2_valid & own_active[s] & ((s2_stripe == stripe_a) | (s2_stripe == stripe_b));
-    assign moved[s] = slot_hit[s] & (line_bit[s] | own_force[s]);
+    assign moved[s] = slot_hit[s] & (line_bit[s] ^ own_force[s]);
     assign partner[s] = stripe_a ^ stripe_b ^ s2_stripe;
   end
 

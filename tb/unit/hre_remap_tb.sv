@@ -366,7 +366,7 @@ module hre_remap_tb;
         b = own_stripe_b[s*32 +: 32];
         if (s2_valid && own_active[s] && (stripe_of(s2_data) == a || stripe_of(s2_data) == b)) begin
           partner = stripe_of(s2_data) == a ? b : a;
-          bit_value = own_lines[s*256 + int'(s2_data[13:6])] | own_force[s];
+          bit_value = own_lines[s*256 + int'(s2_data[13:6])] ^ own_force[s];
           s3_match = 1'b1;
           s3_physical = bit_value ? partner : stripe_of(s2_data);
           overrides += int'(bit_value);
