@@ -56,13 +56,24 @@
   "bench": {
     "top": "hre_tb",
     "files": [
+      "tb/hre_model.sv",
+      "tb/hre_tb_pkg.sv",
       "tb/hre_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=bringup +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=axi",
+      "+test=swap_collisions",
+      "+test=three_hot",
+      "+test=lists",
+      "+test=reset_restore",
+      "+test=table_ways"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,2094 @@
+// Pins of the design as the bench sees them, and the bench itself.
+`timescale 1ns/1ps
+
+interface hre_tb_pins;
+  real          period_ns;
+  logic         clk_core;
+  logic         clk_cfg;
+  logic         rst_n;
+  logic         req_valid;
+  logic [71:0]  req_data;
+  logic         rmp_valid;
+  logic [75:0]  rmp_data;
+  logic         swp_out_cmd_valid;
+  logic [47:0]  swp_out_cmd;
+  logic         swp_out_data_valid;
+  logic [255:0] swp_out_data;
+  logic         swp_out_credit;
+  logic         swp_in_cmd_valid;
+  logic [47:0]  swp_in_cmd;
+  logic         swp_in_data_valid;
+  logic [255:0] swp_in_data;
+  logic         swp_in_credit;
+  logic         axil_awvalid;
+  logic         axil_awready;
+  logic [11:0]  axil_awaddr;
+  logic         axil_wvalid;
+  logic         axil_wready;
+  logic [31:0]  axil_wdata;
+  logic [3:0]   axil_wstrb;
+  logic         axil_bvalid;
+  logic         axil_bready;
+  logic [1:0]   axil_bresp;
+  logic         axil_arvalid;
+  logic         axil_arready;
+  logic [11:0]  axil_araddr;
+  logic         axil_rvalid;
+  logic         axil_rready;
+  logic [31:0]  axil_rdata;
+  logic [1:0]   axil_rresp;
+endinterface
+
+package hre_tb_pkg;
+
+  import hre_model_pkg::*;
+
+  class hre_bench;
+
+    // Run state
+    virtual hre_tb_pins pins;
+    hre_reference model;
+    string test_name = "workload";
+    int    cycle = 0;
+    int    watchdog_cycles = 200000;
+    int    error_count = 0;
+    int    error_limit = 20;
+    bit    finished = 1'b0;
+
+    function void fail(string text);
+      error_count++;
+      $display("BENCH FAIL [cycle %0d] %s", cycle, text);
+      if (error_count >= error_limit) begin
+        $display("BENCH FAIL [cycle %0d] %0d failures, stopping", cycle, error_count);
+        $finish;
+      end
+    endfunction
+
+    function void drain_model_errors();
+      while (model.errors.size() > 0) begin
+        fail(model.errors.pop_front());
+      end
+    endfunction
+
+    // Reset state. Cycle n runs from rising edge n to n+1. Inputs are driven
+    // at the falling edge of the cycle they belong to, and outputs are read
+    // there too.
+    int  reset_cycles_left = 10;
+    bit  reset_driven = 1'b1;
+    int  reset_start = 1;
+    int  reset_release = 1 << 30;
+    int  accept_cycle = 1 << 30;
+    bit  reinitialise_with_reset = 1'b1;
+
+    // Host traffic
+    typedef struct {
+      logic [31:0] first;
+      int          count;
+      int          stride;
+      int          weight;
+    } stripe_group_t;
+
+    typedef struct {
+      int          cycle;
+      logic [71:0] data;
+    } directed_t;
+
+    typedef struct {
+      int          drive_cycle;
+      int          out_cycle;
+      logic [71:0] data;
+    } expected_t;
+
+    int            traffic_percent = 0;
+    bit            traffic_steady = 1'b0;
+    int            steady_phase = 0;
+    int            full_write_percent = 15;
+    int            partial_percent = 15;
+    stripe_group_t groups [$];
+    directed_t     directed [$];
+    expected_t     expected [$];
+    bit            early_requests = 1'b0;
+    int            busy_run = 0;
+    int            requests_dropped = 0;
+    int            requests_out = 0;
+    int            latency_min = 1 << 30;
+    int            latency_max = -1;
+    int            sent_total = 0;
+    int            sent_key [logic [33:0]];
+    bit            sent_stripe [logic [31:0]];
+    int            late_directed = 0;
+
+    // Channel controller
+    typedef struct {
+      logic [5:0]    id;
+      line_address_t line;
+      token_t        token;
+      int unsigned   sequence_number;
+      int            ready_cycle;
+    } pending_read_t;
+
+    pending_read_t pending_reads [$];
+    int            credit_due [$];
+    int            block_credits = 8;
+    int            controller_credits = 2;
+    bit            second_beat = 1'b0;
+    logic [255:0]  second_beat_data = '0;
+    bit            credit_stall = 1'b0;
+    bit            responses_in_order = 1'b0;
+    int            read_latency_min = 70;
+    int            read_latency_max = 100;
+    int            credit_delay_min = 2;
+    int            credit_delay_max = 12;
+    int            responded [line_address_t];
+    bit            swap_port_quiet = 1'b0;
+    int            swap_timeout = 12000;
+
+    // Output checks around reset
+    function void check_reset_outputs();
+      if (pins.rmp_valid !== 1'b0 || pins.swp_out_cmd_valid !== 1'b0 || pins.swp_out_data_valid !== 1'b0 ||
+          pins.swp_in_credit !== 1'b0 || pins.axil_awready !== 1'b0 || pins.axil_wready !== 1'b0 ||
+          pins.axil_arready !== 1'b0 || pins.axil_bvalid !== 1'b0 || pins.axil_rvalid !== 1'b0) begin
+        fail($sformatf({"outputs not 0 in reset (cycle %0d of it): rmp_valid %b swp_out_cmd_valid %b ",
+                        "swp_out_data_valid %b swp_in_credit %b awready %b wready %b arready %b ",
+                        "bvalid %b rvalid %b"},
+                       cycle - reset_start, pins.rmp_valid, pins.swp_out_cmd_valid, pins.swp_out_data_valid,
+                       pins.swp_in_credit, pins.axil_awready, pins.axil_wready, pins.axil_arready, pins.axil_bvalid,
+                       pins.axil_rvalid));
+      end
+    endfunction
+
+    function void check_known_outputs();
+      if ($isunknown({pins.rmp_valid, pins.swp_out_cmd_valid, pins.swp_out_data_valid, pins.swp_in_credit,
+                      pins.axil_awready, pins.axil_wready, pins.axil_arready, pins.axil_bvalid, pins.axil_rvalid})) begin
+        fail("a control output is unknown after reset");
+      end
+    endfunction
+
+    // East port
+    function void check_east();
+      while (expected.size() > 0 && expected[0].out_cycle < cycle) begin
+        fail($sformatf("request driven in cycle %0d (%h) never left the east port",
+                       expected[0].drive_cycle, expected[0].data));
+        void'(expected.pop_front());
+      end
+      if (pins.rmp_valid === 1'b1) begin
+        if (expected.size() > 0 && expected[0].out_cycle == cycle) begin
+          expected_t entry;
+          int        latency;
+          entry = expected.pop_front();
+          latency = cycle - entry.drive_cycle - 1;
+          if (latency < latency_min) latency_min = latency;
+          if (latency > latency_max) latency_max = latency;
+          requests_out++;
+          model.east_request(entry.data, pins.rmp_data);
+        end else begin
+          fail($sformatf("east output %h with no request driven five cycles before", pins.rmp_data));
+        end
+      end else if (expected.size() > 0 && expected[0].out_cycle == cycle) begin
+        fail($sformatf("request driven in cycle %0d (%h) did not leave the east port in cycle %0d",
+                       expected[0].drive_cycle, expected[0].data, cycle));
+        void'(expected.pop_front());
+      end
+    endfunction
+
+    // Swap port, outbound
+    function void check_swap_port();
+      if (pins.swp_out_cmd_valid === 1'b1) begin
+        logic [1:0]    op;
+        line_address_t line;
+        if (swap_port_quiet) fail($sformatf("swap command %h in a run without swaps", pins.swp_out_cmd));
+        op = pins.swp_out_cmd[47:46];
+        line = pins.swp_out_cmd[39:0];
+        if (block_credits == 0) begin
+          fail($sformatf("swap command %h sent without a credit", pins.swp_out_cmd));
+        end else begin
+          block_credits--;
+        end
+        credit_due.push_back(cycle + $urandom_range(credit_delay_max, credit_delay_min));
+        if (op == OP_READ) begin
+          pending_read_t read;
+          read.id = pins.swp_out_cmd[45:40];
+          read.line = line;
+          read.ready_cycle = cycle + $urandom_range(read_latency_max, read_latency_min);
+          model.swap_read(line, read.token, read.sequence_number);
+          pending_reads.push_back(read);
+        end else if (op == OP_WRITE) begin
+          model.swap_write_command(line);
+        end else begin
+          fail($sformatf("swap command %h with op %b", pins.swp_out_cmd, op));
+        end
+      end
+      if (pins.swp_out_data_valid === 1'b1) begin
+        model.swap_beat(pins.swp_out_data);
+      end
+      if (pins.swp_in_credit === 1'b1) begin
+        controller_credits++;
+        if (controller_credits > 2) begin
+          fail("swp_in_credit returned more credits than responses sent");
+          controller_credits = 2;
+        end
+      end
+    endfunction
+
+    function void reset_controller();
+      pending_reads.delete();
+      credit_due.delete();
+      block_credits = 8;
+      controller_credits = 2;
+      second_beat = 1'b0;
+      credit_stall = 1'b0;
+    endfunction
+
+    // Swap port, inbound
+    function void drive_controller();
+      int choice;
+      pins.swp_out_credit = 1'b0;
+      pins.swp_in_cmd_valid = 1'b0;
+      pins.swp_in_data_valid = 1'b0;
+      if (!reset_driven && cycle > reset_release) begin
+        if (!credit_stall && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+          void'(credit_due.pop_front());
+          pins.swp_out_credit = 1'b1;
+          block_credits++;
+        end
+        if (second_beat) begin
+          pins.swp_in_data_valid = 1'b1;
+          pins.swp_in_data = second_beat_data;
+          second_beat = 1'b0;
+        end else if (controller_credits > 0) begin
+          int ready [$];
+          foreach (pending_reads[index]) begin
+            token_t token;
+            if (pending_reads[index].ready_cycle > cycle) begin
+              if (responses_in_order) break;
+              continue;
+            end
+            if (pending_reads[index].sequence_number != 0) begin
+              if (!model.resolve(pending_reads[index].sequence_number, token)) begin
+                if (responses_in_order) break;
+                continue;
+              end
+              pending_reads[index].token = token;
+              pending_reads[index].sequence_number = 0;
+            end
+            ready.push_back(index);
+            if (responses_in_order) break;
+          end
+          if (ready.size() > 0) begin
+            pending_read_t read;
+            choice = ready[$urandom_range(ready.size() - 1, 0)];
+            read = pending_reads[choice];
+            pending_reads.delete(choice);
+            pins.swp_in_cmd_valid = 1'b1;
+            pins.swp_in_cmd = {OP_RESPONSE, read.id, read.line};
+            pins.swp_in_data_valid = 1'b1;
+            pins.swp_in_data = beat_data(read.token, 0);
+            second_beat = 1'b1;
+            second_beat_data = beat_data(read.token, 1);
+            controller_credits--;
+            responded[read.line] = cycle;
+          end
+        end
+      end
+    endfunction
+
+    // West port
+    function logic [71:0] make_request(logic [31:0] stripe, logic [7:0] line,
+                                       logic [1:0] opcode, logic [1:0] host);
+      logic [5:0]  opcode_high;
+      logic [15:0] tag;
+      logic [5:0]  offset;
+      opcode_high = 6'($urandom);
+      tag = 16'($urandom);
+      offset = 6'($urandom);
+      return {opcode_high, opcode, tag, host, stripe, line, offset};
+    endfunction
+
+    function logic [1:0] random_opcode();
+      int draw;
+      draw = $urandom_range(99, 0);
+      if (draw < full_write_percent) return HOST_WRITE;
+      if (draw < full_write_percent + partial_percent) return ($urandom_range(1, 0) == 0) ? HOST_PARTIAL : HOST_RMW;
+      return HOST_READ;
+    endfunction
+
+    function logic [31:0] random_stripe();
+      int total;
+      int draw;
+      total = 0;
+      foreach (groups[index]) total += groups[index].weight;
+      draw = $urandom_range(total - 1, 0);
+      foreach (groups[index]) begin
+        if (draw < groups[index].weight) begin
+          return groups[index].first +
+                 groups[index].stride * $urandom_range(groups[index].count - 1, 0);
+        end
+        draw -= groups[index].weight;
+      end
+      return groups[0].first;
+    endfunction
+
+    function void add_group(logic [31:0] first, int count, int stride, int weight);
+      stripe_group_t group;
+      group.first = first;
+      group.count = count;
+      group.stride = stride;
+      group.weight = weight;
+      groups.push_back(group);
+    endfunction
+
+    function void drive_request();
+      bit          valid;
+      logic [71:0] data;
+      bit          idle_forced;
+      valid = 1'b0;
+      data = '0;
+      idle_forced = (busy_run >= 255) ||
+                    (traffic_steady && ((cycle - steady_phase) % 256) == 0);
+      if ((!reset_driven || early_requests) && (cycle >= accept_cycle || early_requests) && !idle_forced) begin
+        if (directed.size() > 0 && directed[0].cycle <= cycle) begin
+          directed_t entry;
+          entry = directed.pop_front();
+          if (entry.cycle > 0 && entry.cycle < cycle) late_directed++;
+          valid = 1'b1;
+          data = entry.data;
+        end else if (groups.size() > 0 &&
+                     (traffic_steady || $urandom_range(99, 0) < traffic_percent)) begin
+          valid = 1'b1;
+          data = make_request(random_stripe(), 8'($urandom), random_opcode(), 2'($urandom));
+        end
+      end
+      pins.req_valid = valid;
+      pins.req_data = valid ? data : 72'($urandom);
+      busy_run = valid ? busy_run + 1 : 0;
+      if (valid) begin
+        if (cycle >= accept_cycle && !reset_driven) begin
+          expected_t entry;
+          logic [33:0] key;
+          entry.drive_cycle = cycle;
+          entry.out_cycle = cycle + 5;
+          entry.data = data;
+          expected.push_back(entry);
+          key = {data[47:46], data[45:14]};
+          sent_total++;
+          if (sent_key.exists(key)) sent_key[key]++;
+          else sent_key[key] = 1;
+          sent_stripe[data[45:14]] = 1'b1;
+        end else begin
+          requests_dropped++;
+        end
+      end
+    endfunction
+
+    // Reset driver
+    function void drive_reset();
+      if (reset_cycles_left > 0) begin
+        if (!reset_driven) begin
+          reset_start = cycle;
+          reset_release = 1 << 30;
+          accept_cycle = 1 << 30;
+          // Requests still in the pipeline may or may not leave the east port
+          // before the sixth edge, so we stop expecting them.
+          while (expected.size() > 0 && expected[expected.size() - 1].out_cycle > cycle) begin
+            void'(expected.pop_back());
+          end
+          model.reset_block();
+          if (reinitialise_with_reset) model.reinitialise_memory();
+          reset_controller();
+          shadow_reset();
+          sent_key.delete();
+          sent_stripe.delete();
+          sent_total = 0;
+        end
+        reset_driven = 1'b1;
+        reset_cycles_left--;
+        pins.rst_n = 1'b0;
+      end else begin
+        if (reset_driven) begin
+          reset_release = cycle;
+          accept_cycle = cycle + 256;
+        end
+        reset_driven = 1'b0;
+        pins.rst_n = 1'b1;
+      end
+    endfunction
+
+    // Every cycle, at the falling edge of clk_core
+    task cycle_loop();
+      forever begin
+        @(negedge pins.clk_core);
+        cycle_step();
+      end
+    endtask
+
+    function void cycle_step();
+      cycle++;
+      model.cycle = cycle;
+      if (cycle > reset_start && cycle <= reset_start + 5) begin
+        // The sixth edge of reset clears the outputs: before it they are free.
+      end else if (cycle >= reset_start + 6 && cycle <= reset_release) begin
+        check_reset_outputs();
+      end else if (cycle > reset_release) begin
+        check_known_outputs();
+        check_swap_port();
+        check_east();
+        drain_model_errors();
+        foreach (model.active_episodes[index]) begin
+          if (cycle - model.active_episodes[index].first_move_cycle == swap_timeout) begin
+            fail($sformatf("swap of %h and %h still moving lines %0d cycles after its first move",
+                           model.active_episodes[index].stripe_x, model.active_episodes[index].stripe_y,
+                           swap_timeout));
+          end
+        end
+      end
+      if (cycle > watchdog_cycles && !finished) begin
+        fail($sformatf("watchdog: the run passed %0d cycles", watchdog_cycles));
+        $finish;
+      end
+      drive_reset();
+      drive_request();
+      drive_controller();
+    endfunction
+
+    // Waits, all ending just after a rising edge of clk_core
+    task wait_cycles(int count);
+      repeat (count) @(posedge pins.clk_core);
+    endtask
+
+    task wait_until(int target);
+      while (cycle < target) @(posedge pins.clk_core);
+    endtask
+
+    task wait_ready();
+      while (cycle < accept_cycle) @(posedge pins.clk_core);
+    endtask
+
+    // AXI4-Lite master on clk_cfg. It drives at the falling clk_core edge
+    // in the high half of clk_cfg and samples a quarter period later, so a
+    // ready that depends on valid has settled.
+    bit axi_aborted = 1'b0;
+    logic [31:0] shadow [logic [11:0]];
+    int  bready_delay_max = 0;
+    int  rready_delay_max = 0;
+
+    function void shadow_reset();
+      foreach (READ_WRITE_REGISTERS[index]) begin
+        shadow[READ_WRITE_REGISTERS[index]] = register_reset(READ_WRITE_REGISTERS[index]);
+      end
+    endfunction
+
+    task cfg_edge();
+      do begin
+        @(negedge pins.clk_core);
+      end while (pins.clk_cfg !== 1'b1);
+    endtask
+
+    task axi_write(input logic [11:0] address, input logic [31:0] data,
+                   input logic [3:0] strobe, output logic [1:0] response,
+                   input int order = 0);
+      bit address_done;
+      bit data_done;
+      bit address_now;
+      bit data_now;
+      bit done;
+      int waited;
+      int delay;
+      address_done = 1'b0;
+      data_done = 1'b0;
+      done = 1'b0;
+      waited = 0;
+      axi_aborted = 1'b0;
+      response = 2'bxx;
+      delay = $urandom_range(bready_delay_max, 0);
+      cfg_edge();
+      pins.axil_awaddr = address;
+      pins.axil_wdata = data;
+      pins.axil_wstrb = strobe;
+      pins.axil_awvalid = (order != 2);
+      pins.axil_wvalid = (order != 1);
+      pins.axil_bready = (delay == 0);
+      while (!done) begin
+        #(pins.period_ns / 4.0);
+        if (pins.rst_n !== 1'b1) begin
+          axi_aborted = 1'b1;
+          break;
+        end
+        if (pins.axil_bvalid === 1'b1 && !(address_done && data_done)) begin
+          fail($sformatf("AXI write to %h: bvalid before the address and data were taken", address));
+        end
+        if (pins.axil_bvalid === 1'b1 && pins.axil_bready === 1'b1) begin
+          response = pins.axil_bresp;
+          done = 1'b1;
+        end
+        address_now = pins.axil_awvalid && (pins.axil_awready === 1'b1);
+        data_now = pins.axil_wvalid && (pins.axil_wready === 1'b1);
+        cfg_edge();
+        if (address_now) address_done = 1'b1;
+        if (data_now) data_done = 1'b1;
+        if (address_done) pins.axil_awvalid = 1'b0;
+        else if (order == 2 && data_done) pins.axil_awvalid = 1'b1;
+        if (data_done) pins.axil_wvalid = 1'b0;
+        else if (order == 1 && address_done) pins.axil_wvalid = 1'b1;
+        if (delay > 0) delay--;
+        pins.axil_bready = !done && (delay == 0);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("AXI write to %h got no response", address));
+          break;
+        end
+      end
+      pins.axil_awvalid = 1'b0;
+      pins.axil_wvalid = 1'b0;
+      pins.axil_bready = 1'b0;
+      @(posedge pins.clk_core);
+    endtask
+
+    task axi_read(input logic [11:0] address, output logic [31:0] data,
+                  output logic [1:0] response);
+      bit address_done;
+      bit address_now;
+      bit done;
+      int waited;
+      int delay;
+      address_done = 1'b0;
+      done = 1'b0;
+      waited = 0;
+      axi_aborted = 1'b0;
+      data = 'x;
+      response = 2'bxx;
+      delay = $urandom_range(rready_delay_max, 0);
+      cfg_edge();
+      pins.axil_araddr = address;
+      pins.axil_arvalid = 1'b1;
+      pins.axil_rready = (delay == 0);
+      while (!done) begin
+        #(pins.period_ns / 4.0);
+        if (pins.rst_n !== 1'b1) begin
+          axi_aborted = 1'b1;
+          break;
+        end
+        if (pins.axil_rvalid === 1'b1 && !address_done) begin
+          fail($sformatf("AXI read of %h: rvalid before the address was taken", address));
+        end
+        if (pins.axil_rvalid === 1'b1 && pins.axil_rready === 1'b1) begin
+          data = pins.axil_rdata;
+          response = pins.axil_rresp;
+          done = 1'b1;
+        end
+        address_now = pins.axil_arvalid && (pins.axil_arready === 1'b1);
+        cfg_edge();
+        if (address_now) address_done = 1'b1;
+        if (address_done) pins.axil_arvalid = 1'b0;
+        if (delay > 0) delay--;
+        pins.axil_rready = !done && (delay == 0);
+        waited++;
+        if (waited > 2000) begin
+          fail($sformatf("AXI read of %h got no response", address));
+          break;
+        end
+      end
+      pins.axil_arvalid = 1'b0;
+      pins.axil_rready = 1'b0;
+      @(posedge pins.clk_core);
+    endtask
+
+    task write_register(logic [11:0] address, logic [31:0] data,
+                        logic [3:0] strobe = 4'hF);
+      logic [1:0] response;
+      axi_write(address, data, strobe, response);
+      if (axi_aborted) return;
+      if (response !== 2'b00) begin
+        fail($sformatf("write of %h to register %h answered %b", data, address, response));
+        return;
+      end
+      if (shadow.exists(address)) begin
+        shadow[address] = strobe_merge(shadow[address], data, strobe) & register_mask(address);
+      end
+      case (address)
+        REG_STRIPE_BASE:  model.range_base = shadow[address];
+        REG_STRIPE_LIMIT: begin
+          model.range_limit = shadow[address];
+          model.range_valid = 1'b1;
+        end
+        REG_RECOPY_LIMIT: model.recopy_limit = shadow[address];
+        default: ;
+      endcase
+    endtask
+
+    task read_register(input logic [11:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (axi_aborted) return;
+      if (response !== 2'b00) begin
+        fail($sformatf("read of register %h answered %b", address, response));
+      end
+      if ($isunknown(data)) begin
+        fail($sformatf("read of register %h returned %h", address, data));
+      end
+      if ((data & ~register_mask(address)) != 0) begin
+        fail($sformatf("register %h reads %h, with unused bits set", address, data));
+      end
+    endtask
+
+    task read_status(output logic [31:0] status);
+      read_register(REG_STATUS, status);
+    endtask
+
+    // Indirect reads
+    task read_indirect(input int space, input int index, output logic [31:0] data0,
+                       output logic [31:0] data1);
+      logic [31:0] status;
+      logic [31:0] data2;
+      int          polls;
+      write_register(REG_READ_INDEX, {18'b0, 2'(space), 2'b0, 10'(index)});
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+        if (polls > 400) begin
+          fail($sformatf("indirect read of space %0d index %0d never finished", space, index));
+          break;
+        end
+      end while (status[STATUS_READ_BUSY]);
+      read_register(REG_READ_DATA0, data0);
+      read_register(REG_READ_DATA1, data1);
+      read_register(REG_READ_DATA2, data2);
+      if (data2 != {18'b0, 2'(space), 2'b0, 10'(index)}) begin
+        fail($sformatf("READ_DATA2 is %h after a read of space %0d index %0d", data2, space, index));
+      end
+    endtask
+
+    task read_table_entry(input int set, input int way, output logic [63:0] entry);
+      logic [31:0] data0;
+      logic [31:0] data1;
+      read_indirect(0, set * 4 + way, data0, data1);
+      entry = {data1, data0};
+    endtask
+
+    typedef struct {
+      bit          valid;
+      logic [1:0]  host;
+      logic [31:0] stripe;
+      int          figure;
+    } list_entry_t;
+
+    task read_list(input int space, output list_entry_t entries [$]);
+      int depth;
+      depth = (space == 1) ? HOT_DEPTH : COLD_DEPTH;
+      entries.delete();
+      for (int index = 0; index < depth; index++) begin
+        logic [31:0] data0;
+        logic [31:0] data1;
+        list_entry_t entry;
+        read_indirect(space, index, data0, data1);
+        entry.valid = data1[31];
+        entry.stripe = data0;
+        if (space == 1) begin
+          entry.host = data1[17:16];
+          entry.figure = data1[15:0];
+          if (data1[30:18] != 0) fail($sformatf("hot entry %0d has unused bits set: %h", index, data1));
+        end else begin
+          entry.host = 2'b00;
+          entry.figure = data1[17:0];
+          if (data1[30:18] != 0) fail($sformatf("cold entry %0d has unused bits set: %h", index, data1));
+        end
+        entries.push_back(entry);
+      end
+    endtask
+
+    bit cold_untouched_zero = 1'b0;
+
+    task check_lists(output int hot_valid, output int cold_valid);
+      list_entry_t hot [$];
+      list_entry_t cold [$];
+      bit          seen_hot [logic [33:0]];
+      bit          seen_cold [logic [31:0]];
+      read_list(1, hot);
+      read_list(2, cold);
+      hot_valid = 0;
+      cold_valid = 0;
+      foreach (hot[index]) begin
+        logic [33:0] key;
+        if (!hot[index].valid) continue;
+        hot_valid++;
+        key = {hot[index].host, hot[index].stripe};
+        if (index > 0 && !hot[index - 1].valid) fail($sformatf("hot entry %0d is valid after an invalid one", index));
+        if (index > 0 && hot[index - 1].valid && hot[index - 1].figure < hot[index].figure) begin
+          fail($sformatf("hot list not sorted: entry %0d has %0d, entry %0d has %0d",
+                         index - 1, hot[index - 1].figure, index, hot[index].figure));
+        end
+        if (seen_hot.exists(key)) fail($sformatf("hot list holds key %h twice", key));
+        seen_hot[key] = 1'b1;
+        if (!sent_key.exists(key)) fail($sformatf("hot entry %0d has key %h, never requested since reset", index, key));
+        if (!model.in_range(hot[index].stripe)) fail($sformatf("hot entry %0d has stripe %h outside the installed range", index, hot[index].stripe));
+        if (hot[index].figure < 1 || hot[index].figure > sent_total) begin
+          fail($sformatf("hot entry %0d (key %h) has estimate %0d, after %0d requests",
+                         index, key, hot[index].figure, sent_total));
+        end
+      end
+      foreach (cold[index]) begin
+        if (!cold[index].valid) continue;
+        cold_valid++;
+        if (index > 0 && !cold[index - 1].valid) fail($sformatf("cold entry %0d is valid after an invalid one", index));
+        if (index > 0 && cold[index - 1].valid && cold[index - 1].figure > cold[index].figure) begin
+          fail($sformatf("cold list not sorted: entry %0d has %0d, entry %0d has %0d",
+                         index - 1, cold[index - 1].figure, index, cold[index].figure));
+        end
+        if (seen_cold.exists(cold[index].stripe)) fail($sformatf("cold list holds stripe %h twice", cold[index].stripe));
+        seen_cold[cold[index].stripe] = 1'b1;
+        if (!model.in_range(cold[index].stripe)) begin
+          fail($sformatf("cold entry %0d has stripe %h outside the installed range", index, cold[index].stripe));
+        end
+        if (cold[index].figure > 4 * sent_total) begin
+          fail($sformatf("cold entry %0d has figure %0d after %0d requests", index, cold[index].figure, sent_total));
+        end
+        if (cold_untouched_zero && !sent_stripe.exists(cold[index].stripe) && cold[index].figure != 0) begin
+          fail($sformatf("cold entry %0d: stripe %h was never requested but has figure %0d",
+                         index, cold[index].stripe, cold[index].figure));
+        end
+      end
+      $display("lists at cycle %0d: %0d hot entries (head %0d), %0d cold entries", cycle, hot_valid,
+               hot_valid > 0 ? hot[0].figure : 0, cold_valid);
+    endtask
+
+    // Software commands
+    task software_command(input logic [1:0] command, input logic [31:0] stripe_a,
+                          input logic [31:0] stripe_b, output int result,
+                          output int reason);
+      logic [31:0] status;
+      logic [31:0] value;
+      int          polls;
+      write_register(REG_SWAP_A, stripe_a);
+      if (command == COMMAND_SWAP) write_register(REG_SWAP_B, stripe_b);
+      write_register(REG_SWAP_COMMAND, {30'b0, command});
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+        if (polls > 1000) begin
+          fail("software command stays busy");
+          break;
+        end
+      end while (status[STATUS_COMMAND_BUSY]);
+      read_register(REG_SWAP_RESULT, value);
+      result = value[1:0];
+      reason = value[7:4];
+    endtask
+
+    task expect_command(input logic [1:0] command, input logic [31:0] stripe_a,
+                        input logic [31:0] stripe_b, input int result_expected,
+                        input int reason_expected, input string what);
+      int result;
+      int reason;
+      software_command(command, stripe_a, stripe_b, result, reason);
+      if (result != result_expected || (result_expected == RESULT_REFUSED && reason != reason_expected)) begin
+        fail($sformatf("%s: %s of %h and %h gave result %0d reason %0d, expected %0d reason %0d",
+                       what, command == COMMAND_SWAP ? "swap" : "restore", stripe_a, stripe_b,
+                       result, reason, result_expected, reason_expected));
+      end else begin
+        $display("%s: %s of %h and %h gave result %0d reason %0d", what,
+                 command == COMMAND_SWAP ? "swap" : "restore", stripe_a, stripe_b, result, reason);
+      end
+    endtask
+
+    // Waits until no slot is active and no command is pending
+    task wait_swaps_idle(int limit);
+      logic [31:0] status;
+      int          start;
+      start = cycle;
+      forever begin
+        read_status(status);
+        if (!status[STATUS_SLOT0_ACTIVE] && !status[STATUS_SLOT1_ACTIVE] &&
+            !status[STATUS_COMMAND_BUSY]) break;
+        if (cycle - start > limit) begin
+          fail($sformatf("swap slots still active after %0d cycles (STATUS %h, %0d pairs in transit)",
+                         limit, status, model.transit_count()));
+          break;
+        end
+        wait_cycles(50);
+      end
+    endtask
+
+    task wait_transit_count(int count, int limit);
+      int start;
+      start = cycle;
+      while (model.transit_count() != count && cycle - start < limit) @(posedge pins.clk_core);
+    endtask
+
+    task wait_finished_episodes(int count, int limit);
+      int start;
+      start = cycle;
+      while (model.finished_episodes.size() < count && cycle - start < limit) @(posedge pins.clk_core);
+      if (model.finished_episodes.size() < count) begin
+        fail($sformatf("%0d swaps finished after %0d cycles, expected %0d",
+                       model.finished_episodes.size(), limit, count));
+      end
+    endtask
+
+    // Table checks: every swapped pair has its two entries, no set holds a
+    // tag twice, and ENTRY_COUNT agrees.
+    task check_table();
+      bit          sets [int];
+      logic [31:0] count;
+      foreach (model.partner[stripe]) sets[int'(stripe[7:0])] = 1'b1;
+      foreach (sets[set]) begin
+        logic [63:0] entries [4];
+        for (int way = 0; way < 4; way++) read_table_entry(set, way, entries[way]);
+        for (int way = 0; way < 4; way++) begin
+          logic [31:0] stripe;
+          if (!entries[way][63]) continue;
+          stripe = {entries[way][62:39], 8'(set)};
+          if (entries[way][6:0] != 0) fail($sformatf("set %h way %0d has spare bits %h", set, way, entries[way][6:0]));
+          for (int other = way + 1; other < 4; other++) begin
+            if (entries[other][63] && entries[other][62:39] == entries[way][62:39]) begin
+              fail($sformatf("set %h holds tag %h in ways %0d and %0d", set, entries[way][62:39], way, other));
+            end
+          end
+          if (!model.is_swapped(stripe)) begin
+            fail($sformatf("set %h way %0d holds %h -> %h, but %h is not swapped", set, way,
+                           stripe, entries[way][38:7], stripe));
+          end else if (entries[way][38:7] != model.partner[stripe]) begin
+            fail($sformatf("set %h way %0d maps %h to %h, swapped with %h", set, way, stripe,
+                           entries[way][38:7], model.partner[stripe]));
+          end
+        end
+        foreach (model.partner[stripe]) begin
+          bit found;
+          if (int'(stripe[7:0]) != set || !model.is_swapped(stripe)) continue;
+          found = 1'b0;
+          for (int way = 0; way < 4; way++) begin
+            if (entries[way][63] && entries[way][62:39] == stripe[31:8]) found = 1'b1;
+          end
+          if (!found) fail($sformatf("swapped stripe %h has no entry in set %h", stripe, set));
+        end
+      end
+      read_register(REG_ENTRY_COUNT, count);
+      if (count != 2 * model.swapped_pairs()) begin
+        fail($sformatf("ENTRY_COUNT is %0d with %0d swapped pairs", count, model.swapped_pairs()));
+      end
+    endtask
+
+    // Swap statistics
+    task report_swaps(string label);
+      int total_cycles;
+      int total_rereads;
+      int count;
+      count = 0;
+      total_cycles = 0;
+      total_rereads = 0;
+      foreach (model.finished_episodes[index]) begin
+        swap_episode episode;
+        episode = model.finished_episodes[index];
+        count++;
+        total_cycles += episode.last_move_cycle - episode.start_cycle;
+        total_rereads += episode.reads - 2 * LINES;
+        $display("%s %0d: %h and %h, %s, cycles %0d to %0d (%0d), reads %0d, recopied %0d, forced %0d",
+                 label, index, episode.stripe_x, episode.stripe_y,
+                 episode.restore ? "restore" : "swap", episode.start_cycle, episode.last_move_cycle,
+                 episode.last_move_cycle - episode.start_cycle, episode.reads,
+                 episode.reads - 2 * LINES, episode.forced_moves);
+      end
+      if (count > 0) begin
+        $display("FIGURE swap_cycles %0d", total_cycles / count);
+        $display("FIGURE swap_recopies %0.2f", real'(total_rereads) / real'(count));
+      end
+    endtask
+
+    // Swaps seen per stripe
+    function int episodes_with(logic [31:0] stripe);
+      int count;
+      count = 0;
+      foreach (model.finished_episodes[index]) begin
+        if (model.finished_episodes[index].stripe_x == stripe ||
+            model.finished_episodes[index].stripe_y == stripe) count++;
+      end
+      return count;
+    endfunction
+
+    // Common steps
+    task start_run(int initial_reset = 10);
+      shadow_reset();
+      reset_cycles_left = initial_reset;
+      wait_ready();
+      wait_cycles(4);
+    endtask
+
+    task stop_traffic();
+      traffic_percent = 0;
+      traffic_steady = 1'b0;
+      groups.delete();
+      while (directed.size() > 0) @(posedge pins.clk_core);
+      wait_cycles(8);
+    endtask
+
+    task write_range(logic [31:0] base, logic [31:0] limit);
+      write_register(REG_STRIPE_BASE, base);
+      write_register(REG_STRIPE_LIMIT, limit);
+    endtask
+
+    // Reads every line of a stripe once, back to back
+    task read_stripe(logic [31:0] stripe);
+      for (int line = 0; line < LINES; line++) begin
+        directed_t entry;
+        entry.cycle = 0;
+        entry.data = make_request(stripe, 8'(line), HOST_READ, 2'($urandom));
+        directed.push_back(entry);
+      end
+    endtask
+
+    task wait_directed();
+      while (directed.size() > 0) @(posedge pins.clk_core);
+      wait_cycles(8);
+    endtask
+
+    task finish_run();
+      int checked;
+      stop_traffic();
+      wait_cycles(20);
+      if (!model.quiet()) begin
+        int start;
+        start = cycle;
+        while (!model.quiet() && cycle - start < 20000) @(posedge pins.clk_core);
+        if (!model.quiet()) fail("the swap port did not come to rest");
+      end
+      wait_cycles(300);
+      if (pending_reads.size() != 0) fail($sformatf("%0d swap reads never answered", pending_reads.size()));
+      if (controller_credits != 2) fail($sformatf("the block kept %0d response credits", 2 - controller_credits));
+      checked = model.check_memory();
+      drain_model_errors();
+      finished = 1'b1;
+      $display("run %s: %0d cycles, %0d requests out, %0d swap reads, %0d swap writes, %0d lines checked",
+               test_name, cycle, requests_out, model.swap_reads, model.swap_writes, checked);
+      if (latency_max >= 0) begin
+        $display("east latency %0d to %0d cycles from the west flop", latency_min, latency_max);
+      end
+      if (late_directed > 0) $display("note: %0d directed requests left later than planned", late_directed);
+    endtask
+
+    // Runs
+
+    // Sustained traffic with sampling, list updates and automatic swaps
+    task test_workload();
+      int          window_start;
+      int          window_end;
+      int          out_start;
+      int          out_end;
+      real         gbps;
+      logic [31:0] value;
+      watchdog_cycles = 60000;
+      start_run();
+      write_range(32'h0001_0000, 32'h0001_00FF);
+      write_register(REG_EPOCH_LENGTH, 2048);
+      write_register(REG_HOT_THRESHOLD, 24);
+      write_register(REG_COLD_THRESHOLD, 8);
+      write_register(REG_CONTROL, 32'h3);
+      model.other_channel = 1'b1;
+
+      // Hot stripes on channels 1 to 4, the rest spread over channels 0 to 5
+      // inside and outside the range, so channels 6 and 7 give the cold side.
+      add_group(32'h0001_0011, 1, 1, 8);
+      add_group(32'h0001_0022, 1, 1, 8);
+      add_group(32'h0001_0033, 1, 1, 8);
+      add_group(32'h0001_0044, 1, 1, 8);
+      add_group(32'h0001_0053, 1, 1, 8);
+      add_group(32'h0001_0062, 1, 1, 8);
+      for (int channel = 0; channel < 6; channel++) begin
+        add_group(32'h0001_0000 + channel, 32, 8, 6);
+        add_group(32'h0007_0000 + channel, 512, 8, 2);
+      end
+      full_write_percent = 15;
+      partial_percent = 15;
+      steady_phase = cycle + 1;
+      traffic_steady = 1'b1;
+
+      // Steady window, a whole number of 256-cycle frames
+      wait_cycles(2048);
+      window_start = cycle;
+      out_start = requests_out;
+      $display("FIGURE workload_start_ns %0.1f", $realtime);
+      wait_cycles(256 * 96);
+      window_end = cycle;
+      out_end = requests_out;
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+      gbps = 64.0 * real'(out_end - out_start) / (real'(window_end - window_start) * pins.period_ns);
+      $display("FIGURE remap_gbps %0.2f", gbps);
+      $display("FIGURE remap_latency_min %0d", latency_min);
+      $display("FIGURE remap_latency_max %0d", latency_max);
+      if (out_end - out_start != (window_end - window_start) / 256 * 255) begin
+        fail($sformatf("%0d requests left the east port in %0d cycles of steady traffic",
+                       out_end - out_start, window_end - window_start));
+      end
+
+      // Let the swaps in flight finish, then check the table and the data
+      write_register(REG_CONTROL, 32'h1);
+      stop_traffic();
+      wait_swaps_idle(20000);
+      if (model.finished_episodes.size() < 2) begin
+        fail($sformatf("only %0d automatic swaps in the workload", model.finished_episodes.size()));
+      end
+      report_swaps("workload swap");
+      read_register(REG_SWAP_COUNT, value);
+      if (value != model.finished_episodes.size()) begin
+        fail($sformatf("SWAP_COUNT is %0d, %0d swaps seen", value, model.finished_episodes.size()));
+      end
+      check_recopy_count();
+      check_table();
+      begin
+        int hot_valid;
+        int cold_valid;
+        check_lists(hot_valid, cold_valid);
+      end
+      foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
+    task check_recopy_count();
+      logic [31:0] value;
+      int          rereads;
+      rereads = 0;
+      foreach (model.finished_episodes[index]) begin
+        rereads += model.finished_episodes[index].reads - 2 * LINES;
+      end
+      read_register(REG_RECOPY_COUNT, value);
+      $display("RECOPY_COUNT %0d, %0d line reads beyond the first two of each line", value, rereads);
+      if ((value == 0) != (rereads == 0) || value > rereads) begin
+        fail($sformatf("RECOPY_COUNT is %0d with %0d extra line reads", value, rereads));
+      end
+    endtask
+
+    // No traffic after bring-up, then a burst and silence again
+    task test_idle();
+      logic [31:0] status;
+      logic [31:0] epochs_before;
+      logic [31:0] epochs_after;
+      list_entry_t hot_before [$];
+      list_entry_t cold_before [$];
+      list_entry_t hot_after [$];
+      list_entry_t cold_after [$];
+      watchdog_cycles = 30000;
+      swap_port_quiet = 1'b1;
+      start_run();
+      write_range(32'h0000_8000, 32'h0000_81FF);
+      write_register(REG_CONTROL, 32'h3);
+
+      // Quiet window for the idle power figure
+      wait_cycles(64);
+      $display("FIGURE idle_start_ns %0.1f", $realtime);
+      repeat (12) begin
+        wait_cycles(250);
+        read_status(status);
+        if (status != (32'h1 | (32'h1 << STATUS_RANGE_VALID))) begin
+          fail($sformatf("STATUS is %h with no traffic", status));
+        end
+      end
+      $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+      // A burst of scattered traffic, too thin for a swap
+      for (int channel = 0; channel < 8; channel++) add_group(32'h0000_8000 + channel, 64, 8, 1);
+      traffic_percent = 90;
+      wait_cycles(1000);
+      read_status(status);
+      if (!status[STATUS_LIVE]) fail($sformatf("STATUS.LIVE is 0 during traffic (STATUS %h)", status));
+      wait_cycles(500);
+      stop_traffic();
+      wait_cycles(300);
+      read_status(status);
+      if (status[STATUS_LIVE]) fail("STATUS.LIVE still 1 after 300 cycles without requests");
+
+      // Nothing may change while sampling is not live
+      read_register(REG_EPOCH_COUNT, epochs_before);
+      read_list(1, hot_before);
+      read_list(2, cold_before);
+      wait_cycles(2000);
+      read_register(REG_EPOCH_COUNT, epochs_after);
+      read_list(1, hot_after);
+      read_list(2, cold_after);
+      if (epochs_after != epochs_before) fail("an epoch ended without traffic");
+      foreach (hot_before[index]) begin
+        if (hot_before[index] != hot_after[index]) fail($sformatf("hot entry %0d changed without traffic", index));
+      end
+      foreach (cold_before[index]) begin
+        if (cold_before[index] != cold_after[index]) fail($sformatf("cold entry %0d changed without traffic", index));
+      end
+      begin
+        int hot_valid;
+        int cold_valid;
+        check_lists(hot_valid, cold_valid);
+      end
+      read_status(status);
+      if (status != (32'h1 | (32'h1 << STATUS_RANGE_VALID))) fail($sformatf("STATUS is %h at the end", status));
+    endtask
+
+    // Resets: the first accesses after each reset ends
+    task first_accesses(int release_cycle);
+      logic [31:0] value;
+      logic [1:0]  response;
+      directed_t   entry;
+      int          start;
+      entry.cycle = release_cycle + 256;
+      entry.data = make_request(32'h0000_0C01 + 32'($urandom_range(7, 0)), 8'($urandom), HOST_READ, 2'b01);
+      directed.push_back(entry);
+      start = cycle;
+      axi_read(REG_ID, value, response);
+      if (response !== 2'b00 || value !== ID_VALUE) begin
+        fail($sformatf("first read after reset: ID %h response %b", value, response));
+      end
+      if (cycle - start > 12) begin
+        fail($sformatf("first read after reset took %0d cycles", cycle - start));
+      end
+      read_status(value);
+      if (value != 0 && cycle < release_cycle + 250) fail($sformatf("STATUS is %h during bring-up", value));
+    endtask
+
+    task reset_at(int length, bit reinitialise);
+      int release_cycle;
+      release_cycle = cycle + 1 + length;
+      reinitialise_with_reset = reinitialise;
+      reset_cycles_left = length;
+      while (cycle < release_cycle - 1) @(posedge pins.clk_core);
+    endtask
+
+    task check_after_reset(bit every_register = 1'b1);
+      logic [31:0] value;
+      logic [11:0] some [8] = '{REG_SWAP_RESULT, REG_SLOT0_STATE, REG_SLOT1_STATE, REG_ENTRY_COUNT,
+                                REG_READ_DATA1, REG_READ_DATA2, REG_SWAP_A, REG_STRIPE_LIMIT};
+      wait_ready();
+      wait_cycles(8);
+      read_status(value);
+      if (value != 32'h1) fail($sformatf("STATUS is %h after reset", value));
+      if (!every_register) begin
+        foreach (some[index]) begin
+          read_register(some[index], value);
+          if (value != register_reset(some[index])) fail($sformatf("register %h is %h after reset", some[index], value));
+        end
+        return;
+      end
+      foreach (READ_ONLY_REGISTERS[index]) begin
+        logic [11:0] address;
+        address = READ_ONLY_REGISTERS[index];
+        if (address == REG_STATUS || address == REG_SWAP_COMMAND) continue;
+        read_register(address, value);
+        if (value != register_reset(address)) fail($sformatf("register %h is %h after reset", address, value));
+      end
+      foreach (READ_WRITE_REGISTERS[index]) begin
+        logic [11:0] address;
+        address = READ_WRITE_REGISTERS[index];
+        read_register(address, value);
+        if (value != register_reset(address)) fail($sformatf("register %h is %h after reset", address, value));
+      end
+    endtask
+
+    task test_reset();
+      int release_cycle;
+      watchdog_cycles = 60000;
+      reinitialise_with_reset = 1'b1;
+
+      // Initial reset at the minimum length
+      reset_cycles_left = 8;
+      release_cycle = 9;
+      while (cycle < release_cycle - 1) @(posedge pins.clk_core);
+      first_accesses(release_cycle);
+      check_after_reset();
+
+      // Mid-traffic resets, the last one in the middle of a swap
+      for (int round = 0; round < 4; round++) begin
+        groups.delete();
+        for (int channel = 0; channel < 8; channel++) add_group(32'h0000_0C00 + channel, 32, 8, 1);
+        traffic_percent = 85;
+        if (round == 3) begin
+          write_range(32'h0000_0C00, 32'h0000_0CFF);
+          expect_command(COMMAND_SWAP, 32'h0000_0C41, 32'h0000_0C86, RESULT_STARTED, 0, "swap before reset");
+          while (model.moves_seen.size() < 24) @(posedge pins.clk_core);
+        end else begin
+          wait_cycles($urandom_range(1500, 300));
+        end
+        release_cycle = cycle + 1 + 8;
+        reset_at(8, 1'b1);
+        traffic_percent = 0;
+        groups.delete();
+        first_accesses(release_cycle);
+        check_after_reset();
+        $display("reset %0d in traffic done at cycle %0d", round, cycle);
+      end
+
+      // Reset in each cycle of a software command and of an indirect read
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int offset = 0; offset < 20; offset++) begin
+          logic [1:0] response;
+          write_range(32'h0000_0C00, 32'h0000_0CFF);
+          write_register(REG_SWAP_A, 32'h0000_0C13);
+          write_register(REG_SWAP_B, 32'h0000_0C24);
+          release_cycle = cycle + offset + 9;
+          fork
+            begin
+              case (kind)
+                0: axi_write(REG_SWAP_COMMAND, {30'b0, COMMAND_SWAP}, 4'hF, response);
+                1: axi_write(REG_SWAP_COMMAND, {30'b0, COMMAND_RESTORE}, 4'hF, response);
+                default: axi_write(REG_READ_INDEX, 32'h0000_0155, 4'hF, response);
+              endcase
+            end
+            begin
+              wait_cycles(offset);
+              reset_at(8, 1'b1);
+            end
+          join
+          while (cycle < release_cycle - 1) @(posedge pins.clk_core);
+          first_accesses(release_cycle);
+          check_after_reset(1'b0);
+        end
+      end
+    endtask
+
+    // Bring-up from a random start
+    task test_bringup();
+      logic [31:0] data0;
+      logic [31:0] data1;
+      logic [31:0] status;
+      int          release_cycle;
+      int          ready_seen;
+      int          idle_start;
+      watchdog_cycles = 120000;
+
+      // Requests in reset and during the sweep are dropped, the first one
+      // in cycle r+256 is not.
+      early_requests = 1'b1;
+      reset_cycles_left = 8;
+      release_cycle = 9;
+      for (int index = 0; index < 6; index++) begin
+        directed_t entry;
+        entry.cycle = 3 + index;
+        entry.data = make_request(32'h0000_0D80 + 32'(index), 8'(index), HOST_WRITE, 2'(index));
+        directed.push_back(entry);
+      end
+      for (int index = 0; index < 120; index++) begin
+        directed_t entry;
+        entry.cycle = release_cycle + 180 + index;
+        entry.data = make_request(32'h0000_0D00 + 32'(index), 8'(index), HOST_READ, 2'(index));
+        directed.push_back(entry);
+      end
+      while (cycle < release_cycle) @(posedge pins.clk_core);
+      ready_seen = 0;
+      while (cycle < release_cycle + 300) begin
+        int issued;
+        issued = cycle;
+        read_status(status);
+        if (status[STATUS_READY] && issued < release_cycle + 256 - 8) begin
+          fail($sformatf("STATUS.READY read as 1 in a read issued in cycle %0d, requests are accepted from %0d",
+                         issued, release_cycle + 256));
+        end
+        if (!status[STATUS_READY] && issued > release_cycle + 256 + 8) begin
+          fail($sformatf("STATUS.READY read as 0 in a read issued in cycle %0d", issued));
+        end
+        if (status[STATUS_READY] && ready_seen == 0) ready_seen = issued;
+      end
+      early_requests = 1'b0;
+      $display("requests dropped before the accepted cycle: %0d, READY first read at cycle %0d",
+               requests_dropped, ready_seen - release_cycle);
+      if (requests_dropped != 82) fail($sformatf("%0d requests were driven in reset or before cycle r+256, expected 82", requests_dropped));
+
+      // Every table set reads back invalid
+      for (int index = 0; index < 1024; index++) begin
+        read_indirect(0, index, data0, data1);
+        if (data1[31] !== 1'b0) fail($sformatf("table set %h way %0d valid after bring-up", index / 4, index % 4));
+      end
+
+      // The first estimate of a new key is small. Only stripes inside the
+      // installed range enter the lists.
+      write_range(32'h0BAD_0000, 32'h0BAD_00FF);
+      write_register(REG_CONTROL, 32'h1);
+      for (int index = 0; index < 4; index++) begin
+        directed_t entry;
+        entry.cycle = cycle + 10 + 9 * index;
+        entry.data = make_request(32'h0BAD_0001, 8'(index), HOST_READ, 2'd2);
+        directed.push_back(entry);
+      end
+      wait_cycles(400);
+      begin
+        list_entry_t hot [$];
+        int          valid_count;
+        read_list(1, hot);
+        valid_count = 0;
+        foreach (hot[index]) if (hot[index].valid) valid_count++;
+        if (valid_count != 1 || hot[0].stripe != 32'h0BAD_0001 || hot[0].host != 2'd2 ||
+            hot[0].figure < 1 || hot[0].figure > 4) begin
+          fail($sformatf("after four requests of one key the hot list holds %0d entries, head %h host %0d estimate %0d",
+                         valid_count, hot[0].stripe, hot[0].host, hot[0].figure));
+        end else begin
+          $display("first key estimate %0d after four requests", hot[0].figure);
+        end
+      end
+
+      // A lone request after every idle length from 1 to 300
+      idle_start = cycle + 20;
+      for (int length = 1; length <= 300; length++) begin
+        directed_t entry;
+        idle_start += length + 1;
+        entry.cycle = idle_start;
+        entry.data = make_request(32'h0000_0E00 + 32'(length), 8'(length), random_opcode(), 2'(length));
+        directed.push_back(entry);
+      end
+      wait_until(idle_start + 10);
+    endtask
+
+    // Registers, strobes, errors and software commands
+    task test_axi();
+      logic [31:0] value;
+      logic [1:0]  response;
+      int          release_cycle;
+      int          slverr_seen;
+      logic [11:0] unmapped [10] = '{12'h028, 12'h02C, 12'h06C, 12'h07C, 12'h080, 12'h0FC,
+                                     12'h100, 12'h400, 12'h800, 12'hFFC};
+      watchdog_cycles = 60000;
+      bready_delay_max = 3;
+      rready_delay_max = 3;
+
+      // Reset values, read during the bring-up sweep
+      reset_cycles_left = 8;
+      release_cycle = 9;
+      while (cycle < release_cycle - 1) @(posedge pins.clk_core);
+      foreach (READ_WRITE_REGISTERS[index]) begin
+        read_register(READ_WRITE_REGISTERS[index], value);
+        if (value != register_reset(READ_WRITE_REGISTERS[index])) begin
+          fail($sformatf("register %h resets to %h", READ_WRITE_REGISTERS[index], value));
+        end
+      end
+      foreach (READ_ONLY_REGISTERS[index]) begin
+        logic [11:0] address;
+        int          issued;
+        address = READ_ONLY_REGISTERS[index];
+        issued = cycle;
+        if (address == REG_SWAP_COMMAND) begin
+          axi_read(address, value, response);
+          if (response !== 2'b00) fail($sformatf("read of SWAP_COMMAND answered %b", response));
+          continue;
+        end
+        read_register(address, value);
+        if (address == REG_STATUS) begin
+          if (value != 0 && !(value == 1 && issued > release_cycle + 240)) fail($sformatf("STATUS is %h in bring-up", value));
+        end else if (value != register_reset(address)) begin
+          fail($sformatf("register %h resets to %h", address, value));
+        end
+      end
+      wait_ready();
+      read_status(value);
+      if (value != 32'h1) fail($sformatf("STATUS is %h after bring-up", value));
+
+      // Unmapped addresses
+      foreach (unmapped[index]) begin
+        axi_read(unmapped[index], value, response);
+        if (response !== 2'b10 || value !== 0) fail($sformatf("read of unmapped %h gave %h, %b", unmapped[index], value, response));
+        axi_write(unmapped[index], 32'hFFFF_FFFF, 4'hF, response, index % 3);
+        if (response !== 2'b10) fail($sformatf("write to unmapped %h answered %b", unmapped[index], response));
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        axi_read(REG_HOT_THRESHOLD + 12'(offset), value, response);
+        if (response !== 2'b10 || value !== 0) fail($sformatf("read of unaligned %h gave %h, %b", REG_HOT_THRESHOLD + 12'(offset), value, response));
+        axi_write(REG_HOT_THRESHOLD + 12'(offset), 32'hFFFF_FFFF, 4'hF, response);
+        if (response !== 2'b10) fail($sformatf("write to unaligned %h answered %b", REG_HOT_THRESHOLD + 12'(offset), response));
+      end
+      foreach (READ_ONLY_REGISTERS[index]) begin
+        if (READ_ONLY_REGISTERS[index] == REG_SWAP_COMMAND) continue;
+        axi_write(READ_ONLY_REGISTERS[index], 32'hFFFF_FFFF, 4'hF, response);
+        if (response !== 2'b00) fail($sformatf("write to read-only %h answered %b", READ_ONLY_REGISTERS[index], response));
+      end
+      foreach (READ_WRITE_REGISTERS[index]) begin
+        read_register(READ_WRITE_REGISTERS[index], value);
+        if (value != shadow[READ_WRITE_REGISTERS[index]]) fail($sformatf("register %h changed to %h by unmapped writes", READ_WRITE_REGISTERS[index], value));
+      end
+      foreach (READ_ONLY_REGISTERS[index]) begin
+        logic [11:0] address;
+        address = READ_ONLY_REGISTERS[index];
+        if (address == REG_SWAP_COMMAND) continue;
+        read_register(address, value);
+        if (address == REG_STATUS) begin
+          if (value != 32'h1) fail($sformatf("STATUS is %h after writes to read-only registers", value));
+        end else if (value != register_reset(address)) begin
+          fail($sformatf("read-only register %h reads %h after a write", address, value));
+        end
+      end
+
+      // SWAP_COMMAND errors: a bad op or a missing strobe
+      write_register(REG_SWAP_A, 32'h0000_0105);
+      write_register(REG_SWAP_B, 32'h0000_0206);
+      axi_write(REG_SWAP_COMMAND, 32'h0, 4'hF, response);
+      if (response !== 2'b10) fail($sformatf("SWAP_COMMAND op 00 answered %b", response));
+      axi_write(REG_SWAP_COMMAND, 32'h3, 4'hF, response);
+      if (response !== 2'b10) fail($sformatf("SWAP_COMMAND op 11 answered %b", response));
+      axi_write(REG_SWAP_COMMAND, 32'h1, 4'hE, response);
+      if (response !== 2'b10) fail($sformatf("SWAP_COMMAND without wstrb[0] answered %b", response));
+      read_register(REG_SWAP_RESULT, value);
+      if (value != 0) fail($sformatf("SWAP_RESULT is %h after refused writes to SWAP_COMMAND", value));
+      axi_write(REG_READ_INDEX, 32'h0000_3005, 4'hF, response);
+      if (response !== 2'b10) fail($sformatf("READ_INDEX with space 3 answered %b", response));
+      read_register(REG_READ_INDEX, value);
+      if (value != shadow[REG_READ_INDEX]) fail($sformatf("READ_INDEX is %h after a refused write", value));
+
+      // A swap needs RANGE_VALID
+      expect_command(COMMAND_SWAP, 32'h0000_0105, 32'h0000_0206, RESULT_REFUSED, REASON_RANGE, "no range");
+
+      // Any write to STRIPE_LIMIT sets RANGE_VALID
+      axi_write(REG_STRIPE_LIMIT, 32'hFFFF_FFFF, 4'h0, response);
+      if (response !== 2'b00) fail($sformatf("STRIPE_LIMIT write without strobes answered %b", response));
+      read_status(value);
+      if (value != (32'h1 | (32'h1 << STATUS_RANGE_VALID))) fail($sformatf("STATUS is %h after a STRIPE_LIMIT write without strobes", value));
+      read_register(REG_STRIPE_LIMIT, value);
+      if (value != 0) fail($sformatf("STRIPE_LIMIT is %h after a write without strobes", value));
+      model.range_valid = 1'b1;
+
+      // Read-write registers under strobes and every write order
+      foreach (READ_WRITE_REGISTERS[index]) begin
+        logic [11:0] address;
+        address = READ_WRITE_REGISTERS[index];
+        for (int round = 0; round < 8; round++) begin
+          logic [31:0] data;
+          logic [3:0]  strobe;
+          data = $urandom;
+          strobe = (round == 0) ? 4'hF : (round == 1) ? 4'h0 : 4'($urandom);
+          if (address == REG_READ_INDEX) data = {18'b0, 2'($urandom_range(2, 0)), 2'b0, 10'($urandom_range(31, 0))};
+          if (address == REG_CONTROL) data[1] = 1'b0;
+          axi_write(address, data, strobe, response, round % 3);
+          if (response !== 2'b00) fail($sformatf("write to %h answered %b", address, response));
+          shadow[address] = strobe_merge(shadow[address], data, strobe) & register_mask(address);
+          if (address == REG_READ_INDEX) begin
+            do read_status(value); while (value[STATUS_READ_BUSY]);
+          end
+          read_register(address, value);
+          if (value != shadow[address]) begin
+            fail($sformatf("register %h reads %h after writing %h with strobes %b, expected %h",
+                           address, value, data, strobe, shadow[address]));
+          end
+        end
+      end
+      model.range_base = shadow[REG_STRIPE_BASE];
+      model.range_limit = shadow[REG_STRIPE_LIMIT];
+      model.recopy_limit = shadow[REG_RECOPY_LIMIT];
+      read_status(value);
+      if (!value[STATUS_RANGE_VALID]) fail("RANGE_VALID is 0 after STRIPE_LIMIT writes");
+
+      // A write and a read at once
+      begin
+        logic [31:0] old_value;
+        logic [31:0] during;
+        logic [31:0] new_value;
+        old_value = shadow[REG_HOT_THRESHOLD];
+        fork
+          write_register(REG_HOT_THRESHOLD, 32'h0000_1234);
+          begin
+            logic [1:0] read_response;
+            axi_read(REG_HOT_THRESHOLD, during, read_response);
+          end
+        join
+        read_register(REG_HOT_THRESHOLD, new_value);
+        if (during != old_value && during != 32'h1234) fail($sformatf("read beside a write gave %h", during));
+        if (new_value != 32'h1234) fail($sformatf("read after the write response gave %h", new_value));
+      end
+
+      // Software swaps and restores against traffic
+      write_register(REG_CONTROL, 32'h0);
+      write_register(REG_RECOPY_LIMIT, 32'h4);
+      write_range(32'h0000_0100, 32'h0000_07FF);
+      expect_command(COMMAND_SWAP, 32'h0000_0080, 32'h0000_0206, RESULT_REFUSED, REASON_RANGE, "A outside range");
+      expect_command(COMMAND_SWAP, 32'h0000_0206, 32'h0000_0900, RESULT_REFUSED, REASON_RANGE, "B outside range");
+      expect_command(COMMAND_SWAP, 32'h0000_0205, 32'h0000_0205, RESULT_REFUSED, REASON_HOME, "A equals B");
+      expect_command(COMMAND_RESTORE, 32'h0000_0205, 32'h0, RESULT_REFUSED, REASON_ENTRY, "restore without entry");
+
+      add_group(32'h0000_0105, 1, 1, 2);
+      add_group(32'h0000_0205, 1, 1, 2);
+      add_group(32'h0000_0305, 1, 1, 2);
+      add_group(32'h0000_0405, 1, 1, 2);
+      add_group(32'h0000_0505, 1, 1, 2);
+      add_group(32'h0000_0106, 1, 1, 2);
+      add_group(32'h0000_0600, 64, 1, 4);
+      full_write_percent = 20;
+      partial_percent = 20;
+      traffic_percent = 70;
+
+      expect_command(COMMAND_SWAP, 32'h0000_0105, 32'h0000_0205, RESULT_STARTED, 0, "first swap");
+      expect_command(COMMAND_SWAP, 32'h0000_0105, 32'h0000_0107, RESULT_REFUSED, REASON_HOME, "stripe in a slot");
+      expect_command(COMMAND_SWAP, 32'h0000_0305, 32'h0000_0405, RESULT_STARTED, 0, "second swap");
+      expect_command(COMMAND_SWAP, 32'h0000_0506, 32'h0000_0606, RESULT_REFUSED, REASON_SLOT, "both slots busy");
+      check_slots(32'h0000_0105, 32'h0000_0205, 32'h0000_0305, 32'h0000_0405);
+      wait_swaps_idle(20000);
+      read_register(REG_SWAP_COUNT, value);
+      if (value != 2) fail($sformatf("SWAP_COUNT is %0d after two swaps", value));
+      check_table();
+      expect_command(COMMAND_SWAP, 32'h0000_0505, 32'h0000_0106, RESULT_REFUSED, REASON_WAY, "set full");
+      expect_command(COMMAND_SWAP, 32'h0000_0105, 32'h0000_0108, RESULT_REFUSED, REASON_HOME, "stripe in the table");
+      expect_command(COMMAND_RESTORE, 32'h0000_0106, 32'h0, RESULT_REFUSED, REASON_ENTRY, "restore of a stripe at home");
+
+      // SWAP_COMMAND while busy: with one idle west cycle in 256 the table
+      // reads of a command wait, so a second write right behind it finds
+      // COMMAND_BUSY set.
+      groups.delete();
+      add_group(32'h0000_0600, 64, 1, 1);
+      steady_phase = cycle + 1;
+      traffic_steady = 1'b1;
+      slverr_seen = 0;
+      write_register(REG_SWAP_A, 32'h0000_0105);
+      axi_write(REG_SWAP_COMMAND, {30'b0, COMMAND_RESTORE}, 4'hF, response);
+      if (response !== 2'b00) fail($sformatf("restore command answered %b", response));
+      axi_write(REG_SWAP_COMMAND, {30'b0, COMMAND_RESTORE}, 4'hF, response);
+      read_status(value);
+      while (value[STATUS_COMMAND_BUSY]) read_status(value);
+      read_register(REG_SWAP_RESULT, value);
+      if (response === 2'b10) begin
+        slverr_seen++;
+        if (value[1:0] != RESULT_STARTED) fail($sformatf("SWAP_RESULT %h: the refused second command was not ignored", value));
+      end else if (response === 2'b00) begin
+        if (value[1:0] != RESULT_REFUSED || value[7:4] != REASON_HOME) fail($sformatf("SWAP_RESULT %h after an accepted second command", value));
+      end else begin
+        fail($sformatf("second SWAP_COMMAND answered %b", response));
+      end
+      if (slverr_seen == 0) fail("no SLVERR for a SWAP_COMMAND written while COMMAND_BUSY was 1");
+
+      // READ_INDEX while a table read waits for its idle cycle
+      slverr_seen = 0;
+      for (int attempt = 0; attempt < 3 && slverr_seen == 0; attempt++) begin
+        axi_write(REG_READ_INDEX, 32'h0000_0017, 4'hF, response);
+        if (response !== 2'b00) fail($sformatf("READ_INDEX write answered %b", response));
+        axi_write(REG_READ_INDEX, 32'h0000_0021, 4'hF, response);
+        read_status(value);
+        while (value[STATUS_READ_BUSY]) read_status(value);
+        read_register(REG_READ_DATA2, value);
+        if (response === 2'b10) begin
+          slverr_seen++;
+          if (value != 32'h17) fail($sformatf("READ_DATA2 is %h, the refused second read was not ignored", value));
+        end else if (response === 2'b00) begin
+          if (value != 32'h21) fail($sformatf("READ_DATA2 is %h after an accepted second read", value));
+        end else begin
+          fail($sformatf("second READ_INDEX answered %b", response));
+        end
+      end
+      if (slverr_seen == 0) fail("no SLVERR for a READ_INDEX written while READ_BUSY was 1");
+      shadow[REG_READ_INDEX] = value;
+      traffic_steady = 1'b0;
+      groups.delete();
+      add_group(32'h0000_0105, 1, 1, 2);
+      add_group(32'h0000_0205, 1, 1, 2);
+      add_group(32'h0000_0305, 1, 1, 2);
+      add_group(32'h0000_0405, 1, 1, 2);
+      add_group(32'h0000_0505, 1, 1, 2);
+      add_group(32'h0000_0106, 1, 1, 2);
+      add_group(32'h0000_0600, 64, 1, 4);
+      traffic_percent = 70;
+      wait_swaps_idle(20000);
+      read_register(REG_ENTRY_COUNT, value);
+      if (value != 2) fail($sformatf("ENTRY_COUNT is %0d after one restore", value));
+      expect_command(COMMAND_SWAP, 32'h0000_0505, 32'h0000_0106, RESULT_STARTED, 0, "swap into the freed way");
+      expect_command(COMMAND_RESTORE, 32'h0000_0305, 32'h0, RESULT_STARTED, 0, "restore beside a swap");
+      wait_swaps_idle(20000);
+      check_table();
+
+      // Without traffic the last restore must still run
+      stop_traffic();
+      expect_command(COMMAND_RESTORE, 32'h0000_0106, 32'h0, RESULT_STARTED, 0, "restore without traffic");
+      wait_swaps_idle(20000);
+      read_register(REG_SWAP_COUNT, value);
+      if (value != model.finished_episodes.size()) fail($sformatf("SWAP_COUNT is %0d, %0d swaps and restores seen", value, model.finished_episodes.size()));
+      read_register(REG_ENTRY_COUNT, value);
+      if (value != 0) fail($sformatf("ENTRY_COUNT is %0d after restoring everything", value));
+
+      // A restore needs both stripes inside the range as it stands now
+      expect_command(COMMAND_SWAP, 32'h0000_06F0, 32'h0000_07F1, RESULT_STARTED, 0, "swap up to the range limit");
+      wait_swaps_idle(20000);
+      write_range(32'h0000_0100, 32'h0000_06FF);
+      expect_command(COMMAND_RESTORE, 32'h0000_06F0, 32'h0, RESULT_REFUSED, REASON_RANGE, "restore with the partner outside");
+      expect_command(COMMAND_RESTORE, 32'h0000_07F1, 32'h0, RESULT_REFUSED, REASON_RANGE, "restore outside the range");
+      write_range(32'h0000_0100, 32'h0000_07FF);
+      expect_command(COMMAND_RESTORE, 32'h0000_07F1, 32'h0, RESULT_STARTED, 0, "restore inside the range again");
+      wait_swaps_idle(20000);
+      read_register(REG_ENTRY_COUNT, value);
+      if (value != 0) fail($sformatf("ENTRY_COUNT is %0d after the last restore", value));
+      report_swaps("axi swap");
+    endtask
+
+    task check_slots(logic [31:0] a0, logic [31:0] b0, logic [31:0] a1, logic [31:0] b1);
+      logic [31:0] slot_a [2];
+      logic [31:0] slot_b [2];
+      logic [31:0] state [2];
+      logic [31:0] status;
+      read_status(status);
+      read_register(REG_SLOT0_A, slot_a[0]);
+      read_register(REG_SLOT0_B, slot_b[0]);
+      read_register(REG_SLOT0_STATE, state[0]);
+      read_register(REG_SLOT1_A, slot_a[1]);
+      read_register(REG_SLOT1_B, slot_b[1]);
+      read_register(REG_SLOT1_STATE, state[1]);
+      if (!status[STATUS_SLOT0_ACTIVE] || !status[STATUS_SLOT1_ACTIVE] || !state[0][0] || !state[1][0]) begin
+        fail($sformatf("two swaps started but STATUS is %h, slot states %h %h", status, state[0], state[1]));
+      end
+      if (!((slot_a[0] == a0 && slot_b[0] == b0 && slot_a[1] == a1 && slot_b[1] == b1) ||
+            (slot_a[0] == a1 && slot_b[0] == b1 && slot_a[1] == a0 && slot_b[1] == b0))) begin
+        fail($sformatf("slots hold %h/%h and %h/%h", slot_a[0], slot_b[0], slot_a[1], slot_b[1]));
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if (state[slot][1] || state[slot][24:16] > 256) fail($sformatf("slot %0d state %h", slot, state[slot]));
+      end
+    endtask
+
+    // Host writes around the moves of a swap
+    typedef struct {
+      int          offset;
+      bit          side_b;
+      int          line;
+      int          predicted;
+      int          actual;
+    } injection_t;
+
+    function bit pair_move(int index, logic [31:0] a, logic [31:0] b);
+      logic [31:0] stripe;
+      stripe = model.moves_seen[index].first_target[39:8];
+      return stripe == a || stripe == b;
+    endfunction
+
+    function int move_cycle_of(logic [31:0] a, logic [31:0] b, int line);
+      for (int index = model.moves_seen.size() - 1; index >= 0; index--) begin
+        if (pair_move(index, a, b) && model.moves_seen[index].first_target[7:0] == line) begin
+          return model.moves_seen[index].first_cycle;
+        end
+      end
+      return -1;
+    endfunction
+
+    // The bench learns the engine's cadence from three evenly spaced moves
+    // of consecutive lines, predicts the move of a line a few ahead and
+    // times a host write to leave the east port at the given offset from
+    // the predicted first write. Once the predicted cycle has passed it
+    // learns the cadence again. A write counts when its line moved exactly
+    // as predicted, or later because of it; otherwise it is tried again.
+    injection_t injection_plan [$];
+    injection_t injections_done [$];
+
+    function void plan_injections();
+      injection_plan.delete();
+      for (int offset = -8; offset <= 2; offset++) begin
+        for (int side = 0; side < 2; side++) begin
+          injection_t entry;
+          entry.offset = offset;
+          entry.side_b = side[0];
+          injection_plan.push_back(entry);
+        end
+      end
+    endfunction
+
+    task inject_around_moves(logic [31:0] a, logic [31:0] b);
+      injection_t pending [$];
+      int         settled_from;
+      int         resume_cycle;
+      int         start;
+      start = cycle;
+      settled_from = model.moves_seen.size();
+      resume_cycle = 0;
+      while (episodes_with(a) == 0 && cycle - start < 20000) begin
+        int recent [$];
+        int line [3];
+        int when [3];
+        int step;
+        int ahead;
+        injection_t entry;
+        directed_t  request;
+        @(posedge pins.clk_core);
+        if (resume_cycle > 0) begin
+          if (cycle < resume_cycle) continue;
+          resume_cycle = 0;
+          settled_from = model.moves_seen.size();
+        end
+        if (injection_plan.size() == 0) continue;
+        for (int index = settled_from; index < model.moves_seen.size(); index++) begin
+          if (pair_move(index, a, b) && !model.moves_seen[index].forced) recent.push_back(index);
+        end
+        if (recent.size() < 3) continue;
+        for (int k = 0; k < 3; k++) begin
+          line[k] = model.moves_seen[recent[recent.size() - 3 + k]].first_target[7:0];
+          when[k] = model.moves_seen[recent[recent.size() - 3 + k]].first_cycle;
+        end
+        step = when[2] - when[1];
+        if (line[1] != line[0] + 1 || line[2] != line[1] + 1 || when[1] - when[0] != step || step <= 0) continue;
+        entry = injection_plan.pop_front();
+        ahead = 1;
+        while (when[2] + ahead * step + entry.offset - 5 <= cycle + 1) ahead++;
+        if (line[2] + ahead > 250) begin
+          injection_plan.push_front(entry);
+          break;
+        end
+        entry.line = line[2] + ahead;
+        entry.predicted = when[2] + ahead * step;
+        request.cycle = entry.predicted + entry.offset - 5;
+        request.data = make_request(entry.side_b ? b : a, 8'(entry.line),
+                                    (injection_plan.size() % 2 == 0) ? HOST_PARTIAL : HOST_WRITE,
+                                    2'(injection_plan.size()));
+        directed.push_back(request);
+        pending.push_back(entry);
+        resume_cycle = entry.predicted + 3;
+      end
+      while (episodes_with(a) == 0 && cycle - start < 20000) @(posedge pins.clk_core);
+      foreach (pending[index]) begin
+        pending[index].actual = move_cycle_of(a, b, pending[index].line);
+        if (pending[index].actual == pending[index].predicted ||
+            (pending[index].offset <= 0 && pending[index].actual > pending[index].predicted)) begin
+          injections_done.push_back(pending[index]);
+        end else begin
+          injection_plan.push_back(pending[index]);
+        end
+        $display("write to %s line %02h at move%s%0d: move predicted in cycle %0d, made in cycle %0d",
+                 pending[index].side_b ? "B" : "A", pending[index].line,
+                 pending[index].offset < 0 ? "" : "+", pending[index].offset,
+                 pending[index].predicted, pending[index].actual);
+      end
+    endtask
+
+    task test_swap_collisions();
+      logic [31:0] value;
+      int          start;
+      watchdog_cycles = 45000;
+      start_run();
+      responses_in_order = 1'b1;
+      read_latency_min = 80;
+      read_latency_max = 80;
+      credit_delay_min = 3;
+      credit_delay_max = 3;
+      write_range(32'h0000_2000, 32'h0000_20FF);
+      write_register(REG_RECOPY_LIMIT, 32'h3);
+      add_group(32'h0000_2040, 64, 1, 1);
+      full_write_percent = 15;
+      partial_percent = 15;
+      traffic_percent = 60;
+
+      // Writes at every offset from f-8 to f+2 around a move of A and of B
+      plan_injections();
+      expect_command(COMMAND_SWAP, 32'h0000_2011, 32'h0000_20A6, RESULT_STARTED, 0, "collision swap");
+      inject_around_moves(32'h0000_2011, 32'h0000_20A6);
+      wait_finished_episodes(1, 20000);
+      if (injection_plan.size() > 0) begin
+        expect_command(COMMAND_SWAP, 32'h0000_2029, 32'h0000_20CE, RESULT_STARTED, 0, "second collision swap");
+        inject_around_moves(32'h0000_2029, 32'h0000_20CE);
+        wait_finished_episodes(2, 20000);
+      end
+      if (injection_plan.size() > 0) begin
+        fail($sformatf("%0d of 22 writes around a move did not land at their offset", injection_plan.size()));
+      end
+
+      // Staged lines written while the credits are held back
+      expect_command(COMMAND_SWAP, 32'h0000_2019, 32'h0000_20AE, RESULT_STARTED, 0, "stalled swap");
+      while (model.transit_count() == 0 || model.active_episodes[0].moves < 16) @(posedge pins.clk_core);
+      credit_stall = 1'b1;
+      start = cycle;
+      wait_cycles(100);
+      for (int round = 0; round < 8; round++) begin
+        int staged [$];
+        for (int line = 0; line < LINES; line++) begin
+          if (responded.exists({32'h0000_2019, 8'(line)}) && responded.exists({32'h0000_20AE, 8'(line)}) &&
+              responded[{32'h0000_2019, 8'(line)}] > start - 400 && !model.moved[32'h0000_2019][line]) begin
+            staged.push_back(line);
+          end
+        end
+        if (staged.size() > 0) begin
+          directed_t request;
+          request.cycle = cycle + 2;
+          request.data = make_request((round % 2) ? 32'h0000_20AE : 32'h0000_2019,
+                                      8'(staged[$urandom_range(staged.size() - 1, 0)]),
+                                      HOST_PARTIAL, 2'(round));
+          directed.push_back(request);
+        end else begin
+          fail("no staged line while the credits were held back");
+        end
+        wait_cycles(60);
+      end
+      credit_stall = 1'b0;
+      wait_transit_count(0, 20000);
+
+      // A line written every 16 cycles, until a full-line write moves it
+      expect_command(COMMAND_SWAP, 32'h0000_2021, 32'h0000_20B6, RESULT_STARTED, 0, "forced-move swap");
+      force_move(32'h0000_2021, 32'h0000_20B6, 32'h0000_2021, 24, 1'b1);
+      force_move(32'h0000_2021, 32'h0000_20B6, 32'h0000_20B6, 200, 1'b0);
+      wait_transit_count(0, 20000);
+      traffic_percent = 0;
+      wait_swaps_idle(5000);
+      read_register(REG_SWAP_COUNT, value);
+      if (value != model.finished_episodes.size()) fail($sformatf("SWAP_COUNT is %0d after %0d swaps", value, model.finished_episodes.size()));
+      report_swaps("collision swap");
+      check_recopy_count();
+      check_table();
+      foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
+    // With full_only the line gets full-line writes from the start, and the
+    // model checks that the move still waits for RECOPY_LIMIT recopies.
+    // Without it the writes are partial until then, and partial writes
+    // alone must never move the line.
+    task force_move(logic [31:0] a, logic [31:0] b, logic [31:0] stripe, int line, bit full_only);
+      int  start;
+      int  full_from;
+      bit  forced;
+      start = cycle;
+      full_from = -1;
+      forced = 1'b0;
+      if (move_cycle_of(a, b, line) >= 0) begin
+        fail($sformatf("line %02h of %h moved before the writes began", line, stripe));
+        return;
+      end
+      while (!forced && cycle - start < 6000) begin
+        directed_t request;
+        bit        full;
+        full = full_only || model.reads_of({stripe, 8'(line)}) > model.recopy_limit;
+        if (full && full_from < 0) full_from = cycle;
+        request.cycle = cycle + 2;
+        request.data = make_request(stripe, 8'(line), full ? HOST_WRITE : HOST_PARTIAL, 2'd3);
+        directed.push_back(request);
+        wait_cycles(16);
+        foreach (model.moves_seen[index]) begin
+          if (model.moves_seen[index].forced && model.moves_seen[index].first_target[7:0] == line &&
+              pair_move(index, a, b)) forced = 1'b1;
+        end
+        if (move_cycle_of(a, b, line) >= 0 && !forced) begin
+          fail($sformatf("line %02h of %h moved without the forced move while written every 16 cycles", line, stripe));
+          return;
+        end
+      end
+      if (!forced) begin
+        fail($sformatf("no forced move of line %02h of %h (full-line writes from cycle %0d)", line, stripe, full_from));
+      end else begin
+        $display("forced move of line %02h of %h, full-line writes from cycle %0d, moved in cycle %0d",
+                 line, stripe, full_from, move_cycle_of(a, b, line));
+      end
+    endtask
+
+    // Three hot stripes on one channel
+    task test_three_hot();
+      logic [31:0] hot [3] = '{32'h0000_3009, 32'h0000_3011, 32'h0000_3019};
+      logic [31:0] value;
+      watchdog_cycles = 40000;
+      start_run();
+      write_range(32'h0000_3000, 32'h0000_30FF);
+      write_register(REG_EPOCH_LENGTH, 2048);
+      write_register(REG_HOT_THRESHOLD, 16);
+      write_register(REG_CONTROL, 32'h3);
+      model.other_channel = 1'b1;
+      foreach (hot[index]) add_group(hot[index], 1, 1, 1);
+      full_write_percent = 15;
+      partial_percent = 15;
+      traffic_percent = 90;
+      wait_finished_episodes(3, 25000);
+      wait_cycles(2000);
+      write_register(REG_CONTROL, 32'h1);
+      stop_traffic();
+      wait_swaps_idle(10000);
+      report_swaps("hot swap");
+      if (model.finished_episodes.size() != 3) fail($sformatf("%0d swaps, expected three", model.finished_episodes.size()));
+      foreach (hot[index]) begin
+        if (episodes_with(hot[index]) != 1) fail($sformatf("hot stripe %h swapped %0d times", hot[index], episodes_with(hot[index])));
+      end
+      if (model.max_in_transit != 2) fail($sformatf("at most %0d swaps in transit at once, expected both slots busy", model.max_in_transit));
+      read_register(REG_SWAP_COUNT, value);
+      if (value != 3) fail($sformatf("SWAP_COUNT is %0d", value));
+      check_table();
+      begin
+        list_entry_t entries [$];
+        int hot_valid;
+        int cold_valid;
+        check_lists(hot_valid, cold_valid);
+        read_list(1, entries);
+        foreach (entries[index]) begin
+          if (entries[index].valid && model.partner.exists(entries[index].stripe) &&
+              (entries[index].stripe == hot[0] || entries[index].stripe == hot[1] || entries[index].stripe == hot[2])) begin
+            fail($sformatf("swapped hot stripe %h is still in the hot list", entries[index].stripe));
+          end
+        end
+      end
+      foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
+    // List order over several epoch boundaries
+    task test_lists();
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [31:0] keys [24];
+      watchdog_cycles = 60000;
+      start_run();
+      write_range(32'h0000_4000, 32'h0000_40FF);
+      write_register(REG_EPOCH_LENGTH, 2048);
+      write_register(REG_CONTROL, 32'h1);
+      cold_untouched_zero = 1'b1;
+      for (int index = 0; index < 24; index++) begin
+        keys[index] = (index < 16) ? 32'h0000_4000 + 32'(index * 7 + 3) : 32'h0001_4000 + 32'(index);
+      end
+      for (int round = 0; round < 7; round++) begin
+        int hot_valid;
+        int cold_valid;
+        groups.delete();
+        // Rankings change from round to round, so entries move both ways
+        for (int index = 0; index < 24; index++) begin
+          add_group(keys[(index + 5 * round) % 24], 1, 1, 1 + (24 - index) * (24 - index) / 8);
+        end
+        steady_phase = cycle + 1;
+        traffic_steady = 1'b1;
+        wait_cycles(2600);
+        read_status(status);
+        if (!status[STATUS_LIVE]) fail("STATUS.LIVE is 0 under traffic");
+        stop_traffic();
+        wait_cycles(300);
+        read_status(status);
+        if (status[STATUS_LIVE]) fail("STATUS.LIVE is 1 after 300 idle cycles");
+        check_lists(hot_valid, cold_valid);
+        if (hot_valid == 0) fail("the hot list is empty after traffic");
+        read_register(REG_EPOCH_COUNT, value);
+        $display("round %0d: %0d epochs", round, value);
+      end
+      if (value < 3) fail($sformatf("only %0d epochs in the run", value));
+    endtask
+
+    // Restore everything, reset, and find the memory intact
+    task test_reset_restore();
+      logic [31:0] value;
+      logic [31:0] stripes [4] = '{32'h0000_6003, 32'h0000_6014, 32'h0000_6025, 32'h0000_6036};
+      int          start;
+      watchdog_cycles = 50000;
+      start_run();
+      write_range(32'h0000_6000, 32'h0000_60FF);
+      foreach (stripes[index]) add_group(stripes[index], 1, 1, 2);
+      add_group(32'h0000_6080, 64, 1, 1);
+      full_write_percent = 25;
+      partial_percent = 15;
+      traffic_percent = 70;
+      expect_command(COMMAND_SWAP, stripes[0], stripes[1], RESULT_STARTED, 0, "swap");
+      expect_command(COMMAND_SWAP, stripes[2], stripes[3], RESULT_STARTED, 0, "swap");
+      wait_swaps_idle(20000);
+      expect_command(COMMAND_RESTORE, stripes[0], 32'h0, RESULT_STARTED, 0, "restore");
+      expect_command(COMMAND_RESTORE, stripes[3], 32'h0, RESULT_STARTED, 0, "restore");
+      wait_swaps_idle(20000);
+      read_register(REG_ENTRY_COUNT, value);
+      if (value != 0) fail($sformatf("ENTRY_COUNT is %0d after restoring both pairs", value));
+      stop_traffic();
+      reset_at(8, 1'b0);
+      wait_ready();
+      foreach (stripes[index]) read_stripe(stripes[index]);
+      wait_directed();
+      $display("memory intact after restore and reset: %0d lines read", 4 * LINES);
+
+      // The documented loss: a reset without the restore
+      write_range(32'h0000_6000, 32'h0000_60FF);
+      add_group(32'h0000_6047, 1, 1, 1);
+      add_group(32'h0000_6058, 1, 1, 1);
+      traffic_percent = 50;
+      expect_command(COMMAND_SWAP, 32'h0000_6047, 32'h0000_6058, RESULT_STARTED, 0, "swap before the loss");
+      wait_swaps_idle(20000);
+      stop_traffic();
+      model.loss_allowed = 1'b1;
+      reset_at(8, 1'b0);
+      wait_ready();
+      read_stripe(32'h0000_6047);
+      read_stripe(32'h0000_6058);
+      wait_directed();
+      $display("note: after a reset without a restore %0d of %0d reads found the partner's data, as the specification documents",
+               model.lost_reads, 2 * LINES);
+      if (model.lost_reads == 0) fail("a reset without a restore lost nothing, so the bench did not see the swap");
+    endtask
+
+    // Table sets with few free ways
+    task test_table_ways();
+      logic [31:0] value;
+      watchdog_cycles = 60000;
+      start_run();
+      write_range(32'h0000_5000, 32'h0000_54FF);
+      add_group(32'h0000_5021, 1, 1, 1);
+      add_group(32'h0000_5121, 1, 1, 1);
+      add_group(32'h0000_5221, 1, 1, 1);
+      add_group(32'h0000_5034, 1, 1, 1);
+      add_group(32'h0000_5321, 1, 1, 1);
+      add_group(32'h0000_5046, 1, 1, 1);
+      add_group(32'h0000_5080, 64, 1, 2);
+      full_write_percent = 20;
+      partial_percent = 15;
+      traffic_percent = 50;
+
+      // Three ways of set 21 taken, then two swaps want the last one
+      expect_command(COMMAND_SWAP, 32'h0000_5021, 32'h0000_5121, RESULT_STARTED, 0, "two entries in set 21");
+      expect_command(COMMAND_SWAP, 32'h0000_5221, 32'h0000_5034, RESULT_STARTED, 0, "third entry in set 21");
+      wait_swaps_idle(20000);
+      expect_command(COMMAND_SWAP, 32'h0000_5321, 32'h0000_5046, RESULT_STARTED, 0, "last way of set 21");
+      expect_command(COMMAND_SWAP, 32'h0000_5421, 32'h0000_5058, RESULT_REFUSED, REASON_WAY, "way reserved by a slot");
+      wait_swaps_idle(20000);
+      check_table();
+
+      // The hottest stripe sits in the full set, and a cooler one must still go
+      write_register(REG_EPOCH_LENGTH, 2048);
+      write_register(REG_HOT_THRESHOLD, 16);
+      write_register(REG_CONTROL, 32'h3);
+      model.other_channel = 1'b1;
+      groups.delete();
+      add_group(32'h0000_5421, 1, 1, 6);
+      add_group(32'h0000_5047, 1, 1, 3);
+      for (int channel = 0; channel < 4; channel++) add_group(32'h0000_5080 + channel, 16, 8, 1);
+      traffic_percent = 90;
+      begin
+        int start;
+        start = cycle;
+        while (episodes_with(32'h0000_5047) == 0 && cycle - start < 15000) @(posedge pins.clk_core);
+        if (episodes_with(32'h0000_5047) == 0) fail("no swap of 5047 while the hotter 5421 sits in a full set");
+        if (episodes_with(32'h0000_5421) != 0 || model.in_transit(32'h0000_5421)) fail("5421 was swapped into a full set");
+      end
+
+      // A restore frees two ways, so the blocked stripe goes next
+      expect_command(COMMAND_RESTORE, 32'h0000_5021, 32'h0, RESULT_STARTED, 0, "restore in set 21");
+      begin
+        int start;
+        start = cycle;
+        while (episodes_with(32'h0000_5021) < 2 && cycle - start < 20000) @(posedge pins.clk_core);
+      end
+      begin
+        int start;
+        start = cycle;
+        while (episodes_with(32'h0000_5421) == 0 && cycle - start < 15000) @(posedge pins.clk_core);
+        if (episodes_with(32'h0000_5421) == 0) fail("5421 was not swapped after a restore freed its set");
+      end
+      write_register(REG_CONTROL, 32'h1);
+      stop_traffic();
+      wait_swaps_idle(20000);
+      report_swaps("table swap");
+      read_register(REG_SWAP_COUNT, value);
+      if (value != model.finished_episodes.size()) fail($sformatf("SWAP_COUNT is %0d, %0d seen", value, model.finished_episodes.size()));
+      check_table();
+      begin
+        int hot_valid;
+        int cold_valid;
+        check_lists(hot_valid, cold_valid);
+      end
+    endtask
+
+    // Run selection
+    task run();
+      int seed;
+      void'($value$plusargs("test=%s", test_name));
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      shadow_reset();
+      fork
+        cycle_loop();
+      join_none
+      case (test_name)
+        "workload":        test_workload();
+        "idle":            test_idle();
+        "reset":           test_reset();
+        "bringup":         test_bringup();
+        "axi":             test_axi();
+        "swap_collisions": test_swap_collisions();
+        "three_hot":       test_three_hot();
+        "lists":           test_lists();
+        "reset_restore":   test_reset_restore();
+        "table_ways":      test_table_ways();
+        default:           fail($sformatf("no run named %s", test_name));
+      endcase
+      finish_run();
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d failures", error_count);
+      end
+    endtask
+
+    function new(virtual hre_tb_pins bench_pins);
+      pins = bench_pins;
+      model = new();
+    endfunction
+
+  endclass
+
+endpackage
