@@ -324,9 +324,17 @@ module hre_sketch (
   logic [3:0][15:0] count_q;
   logic [3:0]       write_row_q;
 
+  logic [3:0][15:0] lane_count;
+
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       arriving_word[r] = (read_forward_q[r] & write_row_q[r]) ? write_word[r] : row_rdata[r];
+      case (read_lane_q[r])
+        2'd0: lane_count[r] = arriving_word[r][15:0];
+        2'd1: lane_count[r] = arriving_word[r][31:16];
+        2'd2: lane_count[r] = arriving_word[r][47:32];
+        default: lane_count[r] = arriving_word[r][63:48];
+      endcase
     end
   end
 
@@ -334,7 +342,7 @@ module hre_sketch (
     if (phase_q & read_valid_q) begin
       for (int r = 0; r < 4; r++) begin
         word_q[r] <= arriving_word[r];
-        count_q[r] <= arriving_word[r][read_lane_q[r] * 16 +: 16];
+        count_q[r] <= lane_count[r];
       end
     end
   end
@@ -410,15 +418,18 @@ module hre_sketch (
 
   // Write-back words. A sample writes its estimate into the lane of every
   // row that held the minimum, which is the conservative update.
+  // Lanes are chosen by compare rather than by a variable part-select,
+  // which one of the RTL readers maps to the wrong lane.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      write_word[r] = word_q[r];
-      if (update_kind_q == SLOT_HALVE) begin
-        for (int l = 0; l < 4; l++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (update_kind_q == SLOT_HALVE) begin
           write_word[r][l * 16 +: 16] = {1'b0, word_q[r][l * 16 + 1 +: 15]};
+        end else if (update_lane_q[r] == 2'(l)) begin
+          write_word[r][l * 16 +: 16] = est_value_q;
+        end else begin
+          write_word[r][l * 16 +: 16] = word_q[r][l * 16 +: 16];
         end
-      end else begin
-        write_word[r][update_lane_q[r] * 16 +: 16] = est_value_q;
       end
     end
   end
