@@ -1,3 +1,8 @@
+// Hot and cold candidate lists for the swap engine. Each list is a sorted
+// associative array that takes one update every second cycle through a
+// three-stage pipeline (compare, count, shift and insert). The unit also
+// picks the first eligible entry of each list for the swap engine and
+// answers the indirect list reads from the register block.
 module hre_lists #(
   parameter int HOT_DEPTH = 40
 ) (
@@ -37,4 +42,354 @@ module hre_lists #(
   output logic [31:0] lst_rd_data1,
   output logic        busy
 );
+
+  localparam int COLD_DEPTH = hre_pkg::COLD_DEPTH;
+  localparam int HOT_KEY_W = hre_pkg::KEY_W;
+  localparam int HOT_VALUE_W = hre_pkg::COUNT_W;
+  localparam int COLD_KEY_W = hre_pkg::STRIPE_W;
+  localparam int COLD_VALUE_W = hre_pkg::FIGURE_W;
+
+  // Hot list
+  logic                                hot_request_ready;
+  logic                                hot_remove_ready;
+  logic                                hot_request_valid;
+  logic                                hot_request_remove;
+  logic                                hot_request_block;
+  logic [HOT_KEY_W-1:0]                hot_request_key;
+  logic [HOT_VALUE_W-1:0]              hot_request_value;
+  logic                                hot_requests_busy;
+  logic [HOT_DEPTH-1:0]                hot_valid;
+  logic [HOT_DEPTH-1:0]                hot_blocked;
+  logic [HOT_DEPTH*HOT_KEY_W-1:0]      hot_key;
+  logic [HOT_DEPTH*HOT_VALUE_W-1:0]    hot_value;
+  logic                                hot_writing;
+  logic                                hot_array_busy;
+
+  hre_lists_requests #(
+    .KEY_W   (HOT_KEY_W),
+    .VALUE_W (HOT_VALUE_W)
+  ) u_hot_requests (
+    .clk            (clk),
+    .rst            (rst),
+    .update_valid   (est_valid & est_listable),
+    .update_key     (est_key),
+    .update_value   (est_value),
+    .remove_valid   (1'b0),
+    .remove_stripe  (32'd0),
+    .take_valid     (take_hot_valid),
+    .take_stripe    (take_hot_stripe),
+    .block_valid    (block_hot_valid),
+    .block_stripe   (block_hot_stripe),
+    .epoch_end      (epoch_end),
+    .request_ready  (hot_request_ready),
+    .remove_ready   (hot_remove_ready),
+    .request_valid  (hot_request_valid),
+    .request_remove (hot_request_remove),
+    .request_block  (hot_request_block),
+    .request_key    (hot_request_key),
+    .request_value  (hot_request_value),
+    .busy           (hot_requests_busy)
+  );
+
+  hre_lists_array #(
+    .DEPTH       (HOT_DEPTH),
+    .KEY_W       (HOT_KEY_W),
+    .VALUE_W     (HOT_VALUE_W),
+    .ASCENDING   (1'b0),
+    .MULTI_MATCH (1'b1)
+  ) u_hot (
+    .clk            (clk),
+    .rst            (rst),
+    .request_ready  (hot_request_ready),
+    .remove_ready   (hot_remove_ready),
+    .request_valid  (hot_request_valid),
+    .request_remove (hot_request_remove),
+    .request_block  (hot_request_block),
+    .request_key    (hot_request_key),
+    .request_value  (hot_request_value),
+    .epoch_end      (epoch_end),
+    .unblock_all    (unblock_all),
+    .own_active     (own_active),
+    .own_stripe_a   (own_stripe_a),
+    .own_stripe_b   (own_stripe_b),
+    .entry_valid    (hot_valid),
+    .entry_blocked  (hot_blocked),
+    .entry_key      (hot_key),
+    .entry_value    (hot_value),
+    .writing        (hot_writing),
+    .busy           (hot_array_busy)
+  );
+
+  // Cold list. Every sample, listable or not, takes its stripe off the list.
+  logic                                cold_request_ready;
+  logic                                cold_remove_ready;
+  logic                                cold_request_valid;
+  logic                                cold_request_remove;
+  logic                                cold_request_block;
+  logic [COLD_KEY_W-1:0]               cold_request_key;
+  logic [COLD_VALUE_W-1:0]             cold_request_value;
+  logic                                cold_requests_busy;
+  logic [COLD_DEPTH-1:0]               cold_valid_entries;
+  logic [COLD_DEPTH-1:0]               cold_blocked;
+  logic [COLD_DEPTH*COLD_KEY_W-1:0]    cold_key;
+  logic [COLD_DEPTH*COLD_VALUE_W-1:0]  cold_value;
+  logic                                cold_writing;
+  logic                                cold_array_busy;
+
+  hre_lists_requests #(
+    .KEY_W   (COLD_KEY_W),
+    .VALUE_W (COLD_VALUE_W)
+  ) u_cold_requests (
+    .clk            (clk),
+    .rst            (rst),
+    .update_valid   (cold_valid),
+    .update_key     (cold_stripe),
+    .update_value   (cold_figure),
+    .remove_valid   (est_valid),
+    .remove_stripe  (est_key[31:0]),
+    .take_valid     (take_cold_valid),
+    .take_stripe    (take_cold_stripe),
+    .block_valid    (block_cold_valid),
+    .block_stripe   (block_cold_stripe),
+    .epoch_end      (epoch_end),
+    .request_ready  (cold_request_ready),
+    .remove_ready   (cold_remove_ready),
+    .request_valid  (cold_request_valid),
+    .request_remove (cold_request_remove),
+    .request_block  (cold_request_block),
+    .request_key    (cold_request_key),
+    .request_value  (cold_request_value),
+    .busy           (cold_requests_busy)
+  );
+
+  hre_lists_array #(
+    .DEPTH       (COLD_DEPTH),
+    .KEY_W       (COLD_KEY_W),
+    .VALUE_W     (COLD_VALUE_W),
+    .ASCENDING   (1'b1),
+    .MULTI_MATCH (1'b0)
+  ) u_cold (
+    .clk            (clk),
+    .rst            (rst),
+    .request_ready  (cold_request_ready),
+    .remove_ready   (cold_remove_ready),
+    .request_valid  (cold_request_valid),
+    .request_remove (cold_request_remove),
+    .request_block  (cold_request_block),
+    .request_key    (cold_request_key),
+    .request_value  (cold_request_value),
+    .epoch_end      (epoch_end),
+    .unblock_all    (unblock_all),
+    .own_active     (own_active),
+    .own_stripe_a   (own_stripe_a),
+    .own_stripe_b   (own_stripe_b),
+    .entry_valid    (cold_valid_entries),
+    .entry_blocked  (cold_blocked),
+    .entry_key      (cold_key),
+    .entry_value    (cold_value),
+    .writing        (cold_writing),
+    .busy           (cold_array_busy)
+  );
+
+  // Each list has one selection mux, shared by the candidate pick and the
+  // indirect read. A read takes the mux for one cycle and the candidate
+  // registers hold meanwhile.
+  logic read_seen;
+  logic read_pending;
+  logic read_hot;
+  logic read_cold;
+
+  assign read_pending = lst_rd_toggle ^ read_seen;
+  assign read_hot = read_pending & (rd_space == 2'd1);
+  assign read_cold = read_pending & (rd_space == 2'd2);
+
+  // Hot pick. The list is sorted, so the first unblocked entry is the best
+  // unblocked one, and a single compare with the threshold decides.
+  logic [HOT_DEPTH-1:0]    hot_eligible;
+  logic [HOT_DEPTH-1:0]    hot_eligible_prefix;
+  logic [HOT_DEPTH-1:0]    hot_first;
+  logic [HOT_DEPTH-1:0]    hot_select;
+  logic                    hot_pick_valid;
+  logic [HOT_KEY_W-1:0]    hot_pick_key;
+  logic [HOT_VALUE_W-1:0]  hot_pick_value;
+  logic                    hot_found;
+  logic [31:0]             hot_found_stripe;
+  logic [HOT_VALUE_W-1:0]  hot_found_value;
+  logic                    cand_hot_valid_next;
+
+  assign hot_eligible = hot_valid & ~hot_blocked;
+
+  hre_lists_first #(
+    .WIDTH (HOT_DEPTH)
+  ) u_hot_first (
+    .request (hot_eligible),
+    .prefix  (hot_eligible_prefix),
+    .first   (hot_first)
+  );
+
+  for (genvar j = 0; j < HOT_DEPTH; j++) begin : g_hot_select
+    assign hot_select[j] = read_hot ? (hot_valid[j] & (rd_index == 10'(j))) : hot_first[j];
+  end
+
+  always_comb begin
+    hot_pick_valid = 1'b0;
+    hot_pick_key = '0;
+    hot_pick_value = '0;
+    for (int j = 0; j < HOT_DEPTH; j++) begin
+      hot_pick_valid |= hot_select[j];
+      hot_pick_key |= {HOT_KEY_W{hot_select[j]}} & hot_key[j*HOT_KEY_W +: HOT_KEY_W];
+      hot_pick_value |= {HOT_VALUE_W{hot_select[j]}} & hot_value[j*HOT_VALUE_W +: HOT_VALUE_W];
+    end
+  end
+
+  // Cold pick, on another channel than the hot candidate
+  logic [COLD_DEPTH-1:0]   cold_eligible;
+  logic [COLD_DEPTH-1:0]   cold_eligible_prefix;
+  logic [COLD_DEPTH-1:0]   cold_first;
+  logic [COLD_DEPTH-1:0]   cold_select;
+  logic                    cold_pick_valid;
+  logic [COLD_KEY_W-1:0]   cold_pick_key;
+  logic [COLD_VALUE_W-1:0] cold_pick_value;
+  logic                    cold_found;
+  logic [31:0]             cold_found_stripe;
+  logic [COLD_VALUE_W-1:0] cold_found_value;
+  logic                    cand_cold_valid_next;
+
+  for (genvar j = 0; j < COLD_DEPTH; j++) begin : g_cold_eligible
+    assign cold_eligible[j] = cold_valid_entries[j]
+                            & ~cold_blocked[j]
+                            & (cold_key[j*COLD_KEY_W +: 3] != cand_hot_stripe[2:0]);
+  end
+
+  hre_lists_first #(
+    .WIDTH (COLD_DEPTH)
+  ) u_cold_first (
+    .request (cold_eligible),
+    .prefix  (cold_eligible_prefix),
+    .first   (cold_first)
+  );
+
+  for (genvar j = 0; j < COLD_DEPTH; j++) begin : g_cold_select
+    assign cold_select[j] = read_cold ? (cold_valid_entries[j] & (rd_index == 10'(j))) : cold_first[j];
+  end
+
+  always_comb begin
+    cold_pick_valid = 1'b0;
+    cold_pick_key = '0;
+    cold_pick_value = '0;
+    for (int j = 0; j < COLD_DEPTH; j++) begin
+      cold_pick_valid |= cold_select[j];
+      cold_pick_key |= {COLD_KEY_W{cold_select[j]}} & cold_key[j*COLD_KEY_W +: COLD_KEY_W];
+      cold_pick_value |= {COLD_VALUE_W{cold_select[j]}} & cold_value[j*COLD_VALUE_W +: COLD_VALUE_W];
+    end
+  end
+
+  // Candidate registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hot_found <= 1'b0;
+    end else if (!read_hot) begin
+      hot_found <= hot_eligible_prefix[HOT_DEPTH-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cold_found <= 1'b0;
+    end else if (!read_cold) begin
+      cold_found <= cold_eligible_prefix[COLD_DEPTH-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!read_hot) begin
+      hot_found_stripe <= hot_pick_key[31:0];
+      hot_found_value <= hot_pick_value;
+    end
+    if (!read_cold) begin
+      cold_found_stripe <= cold_pick_key;
+      cold_found_value <= cold_pick_value;
+    end
+  end
+
+  assign cand_hot_valid_next = hot_found & (hot_found_value >= cfg_hot_threshold);
+  assign cand_cold_valid_next = cold_found & (cold_found_value <= cfg_cold_threshold);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand_hot_valid <= 1'b0;
+      cand_cold_valid <= 1'b0;
+    end else begin
+      cand_hot_valid <= cand_hot_valid_next;
+      cand_cold_valid <= cand_cold_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_hot_stripe <= hot_found_stripe;
+    cand_cold_stripe <= cold_found_stripe;
+  end
+
+  // Indirect read. An entry beyond the list, an empty entry or another
+  // space reads 0. Every change of the toggle is answered, so that the
+  // acknowledge always ends up equal to the request toggle.
+  logic [31:0] read_data0;
+  logic [31:0] read_data1;
+
+  always_comb begin
+    read_data0 = '0;
+    read_data1 = '0;
+    if (read_hot) begin
+      read_data0 = hot_pick_key[31:0];
+      read_data1 = {hot_pick_valid, 13'd0, hot_pick_key[33:32], hot_pick_value};
+    end else if (read_cold) begin
+      read_data0 = cold_pick_key;
+      read_data1 = {cold_pick_valid, 13'd0, cold_pick_value};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_seen <= 1'b0;
+      lst_rd_ack_toggle <= 1'b0;
+      lst_rd_data0 <= '0;
+      lst_rd_data1 <= '0;
+    end else if (read_pending) begin
+      read_seen <= lst_rd_toggle;
+      lst_rd_ack_toggle <= ~lst_rd_ack_toggle;
+      lst_rd_data0 <= read_data0;
+      lst_rd_data1 <= read_data1;
+    end
+  end
+
+  // Gate enable. A list write or a read moves the candidates over the next
+  // four edges (pick, hot output, cold pick against the new hot channel, cold
+  // output), so busy stays up for three cycles after it.
+  logic [2:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[1:0], hot_writing | cold_writing | read_pending};
+    end
+  end
+
+  assign busy = est_valid
+              | cold_valid
+              | epoch_end
+              | unblock_all
+              | take_hot_valid
+              | take_cold_valid
+              | block_hot_valid
+              | block_cold_valid
+              | hot_requests_busy
+              | cold_requests_busy
+              | hot_array_busy
+              | cold_array_busy
+              | (|settle)
+              | read_pending
+              | (cand_hot_valid_next ^ cand_hot_valid)
+              | (cand_cold_valid_next ^ cand_cold_valid);
+
 endmodule
