@@ -1,0 +1,296 @@
+# The project's own checks of the targets that sign-off does not measure
+
+include tools/checks.mk
+
+CHECK_DIR := build/checks
+FINAL_DIR := build/$(DESIGN_NAME)/final
+
+# Layout under check, the final one unless named on the command line
+CHECK_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME)_final.def
+CHECK_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME)_final.v
+
+# Extracted parasitics by corner. ASAP7 has one set of extraction rules, so
+# one file serves every corner. The word "placement" instead estimates them
+# from placement, for a layout that has no routing yet; every figure is
+# then marked as an estimate.
+CHECK_SPEF ?= $(FINAL_DIR)/$(DESIGN_NAME)_final.spef
+SLOW_SPEF ?= $(CHECK_SPEF)
+FAST_SPEF ?= $(CHECK_SPEF)
+TYPICAL_SPEF ?= $(CHECK_SPEF)
+
+# Limits of the specification
+SLVT_LIMIT_PCT := 32
+GATED_LEAST_PCT := 85
+INSERTION_LIMIT_PS := 350
+SKEW_LIMIT_PS := 80
+IDLE_LIMIT_PCT := 18
+
+# IR feed: a 16 um pad length of each M9 strap, with a point every 2 um
+FEED_LAYER := M9
+FEED_PAD_UM := 16
+FEED_POINT_UM := 2
+FEED_PITCH_UM := 50
+IR_SOURCES := signoff/$(DESIGN_NAME)_sources.toml
+
+# Power is judged only where activity reaches as many pins as sign-off asks
+LEAST_ANNOTATED_PCT := 95
+
+CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+TYPICAL_LIB_FILES = $(call corner_libs,RVT,TT) $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT)
+LIBS_ss = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
+LIBS_ff = $(FAST_LIB_FILES) $(ADDITIONAL_LIBS)
+LIBS_tt = $(TYPICAL_LIB_FILES) $(ADDITIONAL_LIBS)
+SPEF_ss = $(SLOW_SPEF)
+SPEF_ff = $(FAST_SPEF)
+SPEF_tt = $(TYPICAL_SPEF)
+
+OPENROAD ?= openroad
+CHECK_THREADS ?= 4
+SIM_SEED ?= 1
+XCHECK_SEEDS ?= 1 2 3
+SCAN_CHAINS = $(shell echo $$(($(SCAN_CHAINS_CORE) + $(SCAN_CHAINS_CFG))))
+
+# One timing session on the layout
+# $(1): script, $(2): mode, $(3): corner, $(4): constraints
+layout_session = MODE=$(strip $(2)) CORNER=$(strip $(3)) LIB_FILES="$(LIBS_$(strip $(3)))" DEF_FILE=$(CHECK_DEF) \
+  SDC_FILE=$(strip $(4)) PARASITICS=$(SPEF_$(strip $(3))) $(OPENROAD) -exit -threads $(CHECK_THREADS) $(1)
+
+# Result lines of a check's log
+RESULT_LINES = ^(FIGURE|PASS|FAIL|ERROR|NOTE|note|over)[ :]
+
+# A self-test runs a check on a faulty input, which must fail on a miss
+# rather than stop without a judgement.
+# $(1): command, $(2): log, $(3): pattern that the miss prints
+define expect_miss
+	@if ( $(1) ) > $(2) 2>&1; then cat $(2); echo "self-test: the check passed a faulty input"; exit 1; fi
+	@grep -E "$(3)" $(2) | head -5 || { tail -20 $(2); echo "self-test: the check failed without judging"; exit 1; }
+	@echo "self-test: the check failed on its faulty input, as it must"
+endef
+
+.PHONY: checks checks-selftest check-slvt check-slvt-selftest check-gating check-gating-selftest \
+  check-trunk check-trunk-selftest check-clock-slew check-clock-slew-selftest check-idle-power \
+  check-idle-power-selftest ir-sources check-ir-sources check-ir-sources-selftest check-xcheck \
+  check-xcheck-selftest check-scan check-scan-selftest
+
+checks: check-slvt check-gating check-trunk check-clock-slew check-idle-power check-ir-sources \
+  check-xcheck check-scan
+
+checks-selftest: check-slvt-selftest check-gating-selftest check-trunk-selftest \
+  check-clock-slew-selftest check-idle-power-selftest check-ir-sources-selftest \
+  check-xcheck-selftest check-scan-selftest
+
+FORCE:
+
+# SLVT share of the standard cells
+check-slvt: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_slvt.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --limit $(SLVT_LIMIT_PCT) \
+	  | tee $(CHECK_DIR)/slvt.txt
+
+check-slvt-selftest: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/selftest
+	python3 scripts/selftest_inputs.py all-slvt $(CHECK_DEF) $(CHECK_DIR)/selftest/all_slvt.def
+	$(call expect_miss,python3 scripts/check_slvt.py --def $(CHECK_DIR)/selftest/all_slvt.def \
+	  --lef $(CHECK_LEFS) --limit $(SLVT_LIMIT_PCT),$(CHECK_DIR)/selftest/slvt.txt,^FAIL)
+
+# Flops behind a regional gate
+check-gating: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_gating.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --limit $(GATED_LEAST_PCT) \
+	  | tee $(CHECK_DIR)/gating.txt
+
+# The lists region holds over half of the flops, so taking its gate away
+# must bring the share under the limit.
+check-gating-selftest: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/selftest
+	python3 scripts/selftest_inputs.py ungate --region lists $(CHECK_DEF) $(CHECK_DIR)/selftest/ungated.def
+	$(call expect_miss,python3 scripts/check_gating.py --def $(CHECK_DIR)/selftest/ungated.def \
+	  --lef $(CHECK_LEFS) --limit $(GATED_LEAST_PCT),$(CHECK_DIR)/selftest/gating.txt,^FAIL)
+
+# Trunk table: clock arrivals at SS and FF in mode func
+$(CHECK_DIR)/trunk/%.tsv: $(CHECK_DEF) FORCE
+	@mkdir -p $(@D)
+	OUTPUT=$@ $(call layout_session,scripts/trunk_arrivals.tcl,func,$*,$(FUNC_SDC)) > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+	@grep -E "$(RESULT_LINES)" $(@D)/$*.log || true
+
+TRUNK_ARGUMENTS = --def $(CHECK_DEF) --lef $(CHECK_LEFS) --insertion-limit $(INSERTION_LIMIT_PS) \
+  --skew-limit $(SKEW_LIMIT_PS)
+
+check-trunk: $(CHECK_DIR)/trunk/ss.tsv $(CHECK_DIR)/trunk/ff.tsv
+	python3 scripts/trunk_table.py $(TRUNK_ARGUMENTS) --output $(CHECK_DIR)/trunk_table.rst \
+	  --arrivals ss=$(CHECK_DIR)/trunk/ss.tsv ff=$(CHECK_DIR)/trunk/ff.tsv
+
+# One flop of the measured arrivals is made 400 ps late
+check-trunk-selftest: $(CHECK_DIR)/trunk/ss.tsv
+	@mkdir -p $(CHECK_DIR)/selftest
+	python3 scripts/selftest_inputs.py late-sink --delay 400 $< $(CHECK_DIR)/selftest/late_sink.tsv
+	$(call expect_miss,python3 scripts/trunk_table.py $(TRUNK_ARGUMENTS) \
+	  --output $(CHECK_DIR)/selftest/trunk_table.rst --arrivals ss=$(CHECK_DIR)/selftest/late_sink.tsv,\
+	  $(CHECK_DIR)/selftest/trunk.txt,^FAIL ss: .* over $(INSERTION_LIMIT_PS) ps)
+
+# Clock-path slew in each mode at each corner, where the constraints set a
+# limit for it
+CLOCK_SLEW_RUNS = $(foreach mode,func shift,$(foreach corner,ss ff,$(CHECK_DIR)/clock_slew/$(mode)_$(corner).pass))
+
+$(CHECK_DIR)/clock_slew/%.pass: $(CHECK_DEF) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call layout_session,scripts/clock_slew.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),\
+	  constraints/$(DESIGN_NAME)_$(word 1,$(subst _, ,$*)).sdc) > $(@D)/$*.log 2>&1; \
+	  status=$$?; grep -E "$(RESULT_LINES)" $(@D)/$*.log; exit $$status
+	touch $@
+
+check-clock-slew: $(CLOCK_SLEW_RUNS)
+
+# A copy of the functional constraints with a 1 ps limit, which no clock pin meets
+check-clock-slew-selftest: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/selftest
+	cp $(FUNC_SDC) $(CHECK_DIR)/selftest/clock_slew.sdc
+	printf '\nset_max_transition 1 -clock_path [all_clocks]\n' >> $(CHECK_DIR)/selftest/clock_slew.sdc
+	$(call expect_miss,$(call layout_session,scripts/clock_slew.tcl,func,ss,$(CHECK_DIR)/selftest/clock_slew.sdc),\
+	  $(CHECK_DIR)/selftest/clock_slew.txt,^FAIL)
+
+# Netlist simulation. The kit has simulation models of its RVT cells only;
+# LVT and SLVT cells have the same functions, so the simulated copy names
+# their RVT twins.
+SIM_DIR := $(CHECK_DIR)/sim
+KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell/empty.v $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+  print(" ".join([design["model"]] + design["bench"]["files"]))')
+
+$(SIM_DIR)/$(DESIGN_NAME).v: $(CHECK_NETLIST)
+	@mkdir -p $(@D)
+	sed -E 's/^( *[A-Za-z0-9]+_ASAP7_75t_)(L|SL) /\1R /' $< > $@
+
+$(SIM_DIR)/netlist.f: $(SIM_DIR)/$(DESIGN_NAME).v
+	printf '%s\n' $(abspath $(KIT_MODELS) $(MACRO_MODELS) $<) > $@
+
+# Idle power: activity of the workload's steady window and of the idle
+# window, each from a second run that records only that window
+POWER_DIR := $(CHECK_DIR)/power
+
+.SECONDARY: $(foreach run,workload idle,$(POWER_DIR)/$(run).log $(POWER_DIR)/$(run)_pins.saif)
+
+$(POWER_DIR)/bench.f: $(SIM_DIR)/netlist.f $(BENCH_FILES)
+	@mkdir -p $(@D)
+	{ cat $<; printf '%s\n' $(abspath $(BENCH_FILES)); } > $@
+
+$(POWER_DIR)/%.log: $(POWER_DIR)/bench.f $(MACRO_MODELS)
+	$(call simulate,$<,$(BENCH_TOP),$(SIM_SEED),$(SIM_NETLIST_OPTIONS) +test=$*) > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	@grep "^BENCH PASS" $@.new || { tail -20 $@.new; echo "the $* run fails on the netlist"; exit 1; }
+	mv $@.new $@
+
+$(POWER_DIR)/%_pins.saif: $(POWER_DIR)/%.log $(CHECK_NETLIST)
+	start=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" { printf "%d", $$3 * 1000 }' $<); \
+	  end=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" { printf "%d", $$3 * 1000 }' $<); \
+	  if [ -z "$$start" ] || [ -z "$$end" ]; then echo "no $*_start_ns or $*_end_ns in $<"; exit 1; fi; \
+	  $(call simulate_window,$(POWER_DIR)/bench.f,$(BENCH_TOP),$(SIM_SEED),$(SIM_NETLIST_OPTIONS) +test=$*,\
+	    $(POWER_DIR)/$*.saif,$(BENCH_TOP).dut,$$start,$$end,$(POWER_DIR)/$*_window.log); \
+	  python3 scripts/saif_pins.py --saif $(POWER_DIR)/$*.saif --netlist $(CHECK_NETLIST) --scope $(BENCH_TOP)/dut \
+	    --label $* --window-ps $$((end - start)) --output $@ | tee $(POWER_DIR)/$*_pins.txt
+
+POWER_SESSION = WORKLOAD_SAIF=$(1) IDLE_SAIF=$(2) SAIF_SCOPE=$(BENCH_TOP)/dut LIMIT_PCT=$(IDLE_LIMIT_PCT) \
+  LEAST_ANNOTATED_PCT=$(LEAST_ANNOTATED_PCT) $(call layout_session,scripts/idle_power.tcl,func,tt,$(FUNC_SDC))
+
+check-idle-power: $(POWER_DIR)/workload_pins.saif $(POWER_DIR)/idle_pins.saif $(CHECK_DEF)
+	$(call POWER_SESSION,$(POWER_DIR)/workload_pins.saif,$(POWER_DIR)/idle_pins.saif) > $(POWER_DIR)/power.log 2>&1; \
+	  status=$$?; grep -h "FIGURE enable_duty" $(POWER_DIR)/workload_pins.txt $(POWER_DIR)/idle_pins.txt; \
+	  grep -E "$(RESULT_LINES)|annotated" $(POWER_DIR)/power.log; exit $$status
+
+# The workload's activity stands in for the idle run
+check-idle-power-selftest: $(POWER_DIR)/workload_pins.saif $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/selftest
+	$(call expect_miss,$(call POWER_SESSION,$(POWER_DIR)/workload_pins.saif,$(POWER_DIR)/workload_pins.saif),\
+	  $(CHECK_DIR)/selftest/power.txt,^FAIL)
+
+# IR feed points from the final layout's M9 straps
+FEED_ARGUMENTS = --layer $(FEED_LAYER) --pad $(FEED_PAD_UM) --spacing $(FEED_POINT_UM) --pitch $(FEED_PITCH_UM)
+
+ir-sources: $(CHECK_DEF)
+	python3 scripts/ir_sources.py --def $(CHECK_DEF) $(FEED_ARGUMENTS) --output $(IR_SOURCES)
+
+check-ir-sources: $(CHECK_DEF)
+	python3 scripts/ir_sources.py --def $(CHECK_DEF) $(FEED_ARGUMENTS) --check $(IR_SOURCES)
+
+# Sources written for this layout must not match one whose VDD strap moved
+check-ir-sources-selftest: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/selftest
+	python3 scripts/ir_sources.py --def $(CHECK_DEF) $(FEED_ARGUMENTS) --output $(CHECK_DIR)/selftest/sources.toml
+	python3 scripts/selftest_inputs.py move-strap --layer $(FEED_LAYER) --net VDD $(CHECK_DEF) \
+	  $(CHECK_DIR)/selftest/moved_strap.def
+	$(call expect_miss,python3 scripts/ir_sources.py --def $(CHECK_DIR)/selftest/moved_strap.def \
+	  $(FEED_ARGUMENTS) --check $(CHECK_DIR)/selftest/sources.toml,$(CHECK_DIR)/selftest/sources.txt,^FAIL VDD)
+
+# Four-state run of the RTL from an unknown start
+XCHECK_DIR := $(CHECK_DIR)/xcheck
+XCHECK_TOP := hre_xcheck_tb
+XCHECK_BENCH := tb/hre_xcheck_tb.sv
+RTL_MODELS := $(sort $(wildcard tb/models/*.v))
+
+# $(1): RTL folder, $(2): file list
+define xcheck_list
+	@mkdir -p $(dir $(2))
+	printf '%s\n' $(abspath $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) $(RTL_MODELS) $(XCHECK_BENCH)) > $(2)
+endef
+
+# $(1): RTL folder, $(2): file list, $(3): output folder
+xcheck_runs = failed=0; for seed in $(XCHECK_SEEDS); do \
+    $(call simulate,$(2),$(XCHECK_TOP),$$seed,$(call sim_library,$(abspath $(1)))) > $(3)/seed$$seed.log 2>&1; \
+    status=$$?; \
+    if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $(3)/seed$$seed.log; then \
+      failed=$$((failed + 1)); echo "FAIL seed $$seed"; grep -E "BENCH FAIL|ERROR|error" $(3)/seed$$seed.log | head -5; \
+    else echo "PASS seed $$seed"; fi; \
+  done; echo "FIGURE xcheck_failed_seeds $$failed"; [ $$failed -eq 0 ]
+
+check-xcheck: $(RTL_FILES) $(RTL_MODELS) $(XCHECK_BENCH)
+	$(call xcheck_list,rtl,$(XCHECK_DIR)/files.f)
+	@$(call xcheck_runs,rtl,$(XCHECK_DIR)/files.f,$(XCHECK_DIR))
+
+# A copy of the RTL whose AXI write response valid has lost its reset, so
+# axil_bvalid stays unknown until the first write
+BROKEN_RTL := $(CHECK_DIR)/selftest/rtl
+
+check-xcheck-selftest: $(RTL_FILES) $(RTL_MODELS) $(XCHECK_BENCH)
+	rm -rf $(BROKEN_RTL) && mkdir -p $(BROKEN_RTL) $(CHECK_DIR)/selftest/xcheck
+	cp rtl/*.sv $(BROKEN_RTL)/
+	sed -i '0,/^ *bvalid_q <= 1.b0;/{/^ *bvalid_q <= 1.b0;/d}' $(BROKEN_RTL)/hre_config_axi.sv
+	@! cmp -s rtl/hre_config_axi.sv $(BROKEN_RTL)/hre_config_axi.sv || { echo "the reset to remove was not found"; exit 1; }
+	$(call xcheck_list,$(BROKEN_RTL),$(CHECK_DIR)/selftest/xcheck/files.f)
+	$(call expect_miss,$(call xcheck_runs,$(BROKEN_RTL),$(CHECK_DIR)/selftest/xcheck/files.f,$(CHECK_DIR)/selftest/xcheck),\
+	  $(CHECK_DIR)/selftest/xcheck.txt,unknown control output)
+
+# Scan shift through every chain of the netlist
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_TOP := hre_scan_tb
+SCAN_BENCH := tb/scan/hre_scan_tb.sv
+
+$(SCAN_DIR)/hre_scan_chains.svh: $(CHECK_NETLIST) scripts/scan_chains.py
+	@mkdir -p $(@D)
+	python3 scripts/scan_chains.py --netlist $< --lef $(CHECK_LEFS) --chains $(SCAN_CHAINS) --output $@
+
+$(SCAN_DIR)/files.f: $(SIM_DIR)/netlist.f $(SCAN_BENCH)
+	@mkdir -p $(@D)
+	{ cat $<; printf '%s\n' $(abspath $(SCAN_BENCH)); } > $@
+
+# $(1): file list, $(2): log
+scan_run = $(call simulate,$(1),$(SCAN_TOP),$(SIM_SEED),$(SIM_NETLIST_OPTIONS) \
+  $(call sim_include,$(abspath $(SCAN_DIR)))) > $(2) 2>&1; \
+  status=$$?; grep -E "FIGURE|SCAN|ERROR|error" $(2); [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(2)
+
+check-scan: $(SCAN_DIR)/files.f $(SCAN_DIR)/hre_scan_chains.svh
+	@$(call scan_run,$(SCAN_DIR)/files.f,$(SCAN_DIR)/shift.log)
+
+# The chains of the netlist are expected, but the simulated copy has the
+# scan input of its first scan flop tied low
+check-scan-selftest: $(SCAN_DIR)/hre_scan_chains.svh $(SIM_DIR)/$(DESIGN_NAME).v
+	@mkdir -p $(CHECK_DIR)/selftest/scan
+	python3 scripts/selftest_inputs.py cut-chain $(SIM_DIR)/$(DESIGN_NAME).v $(CHECK_DIR)/selftest/scan/$(DESIGN_NAME).v
+	{ grep -v '/$(DESIGN_NAME)\.v$$' $(SIM_DIR)/netlist.f; \
+	  printf '%s\n' $(abspath $(CHECK_DIR)/selftest/scan/$(DESIGN_NAME).v $(SCAN_BENCH)); } \
+	  > $(CHECK_DIR)/selftest/scan/files.f
+	$(call expect_miss,$(call scan_run,$(CHECK_DIR)/selftest/scan/files.f,$(CHECK_DIR)/selftest/scan/shift.log),\
+	  $(CHECK_DIR)/selftest/scan/result.txt,chain [0-9]+: )

@@ -1,0 +1,68 @@
+# Standard-cell power of the idle run against the workload run, from the
+# activity of the netlist simulation
+
+source [file join [file dirname [info script]] load_layout.tcl]
+
+# Power of the standard cells in watts: the total less macros and pads
+proc standard_cell_power {} {
+  with_output_to_variable report {report_power -digits 6}
+  set found {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total]} {
+      dict set found $group $total
+    }
+  }
+  foreach group {Macro Pad Total} {
+    if {![dict exists $found $group] || ![string is double -strict [dict get $found $group]]} {
+      puts $report
+      error "cannot read the $group power"
+    }
+  }
+  return [expr {[dict get $found Total] - [dict get $found Macro] - [dict get $found Pad]}]
+}
+
+# Share of the pins whose activity came from the file
+proc annotated_share {} {
+  with_output_to_variable report report_activity_annotation
+  if {![regexp {saif\s+(\d+)} $report -> annotated] || ![regexp {unannotated\s+(\d+)} $report -> unannotated]} {
+    puts $report
+    error "cannot read the activity annotation report"
+  }
+  return [expr {100.0 * $annotated / ($annotated + $unannotated)}]
+}
+
+set least_annotated $::env(LEAST_ANNOTATED_PCT)
+set power {}
+foreach run {workload idle} {
+  set file $::env([string toupper $run]_SAIF)
+  if {![file readable $file]} {
+    puts "ERROR no activity file $file"
+    exit 2
+  }
+  read_saif -scope $::env(SAIF_SCOPE) $file
+  if {[catch {annotated_share} share] || [catch {standard_cell_power} watts]} {
+    puts "ERROR $share$watts"
+    exit 2
+  }
+  puts [format "%s: %.1f%% of pins annotated from %s" $run $share $file]
+  if {$share < $least_annotated} {
+    puts "ERROR only [format %.1f $share]% of pins have activity from $file"
+    exit 2
+  }
+  dict set power $run $watts
+  puts [format "FIGURE standard_cell_power_%s_mw %.3f" $run [expr {$watts * 1e3}]]
+}
+
+set workload [dict get $power workload]
+if {$workload <= 0} {
+  puts "ERROR the workload run shows no standard-cell power"
+  exit 2
+}
+set ratio [expr {100.0 * [dict get $power idle] / $workload}]
+set limit $::env(LIMIT_PCT)
+puts [format "FIGURE idle_power_pct %.2f" $ratio]
+if {$ratio > $limit} {
+  puts [format "FAIL idle standard-cell power is %.2f%% of the workload's, over %s%%" $ratio $limit]
+  exit 1
+}
+puts [format "PASS idle standard-cell power is %.2f%% of the workload's (limit %s%%)" $ratio $limit]
