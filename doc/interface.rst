@@ -259,7 +259,7 @@ per epoch. A walk takes 4,096 cycles, in which at most 1,792 samples are
 taken, so EPOCH_LENGTH must be at least 2,048. Shorter epochs can outrun
 the walk, and halvings beyond a backlog of 511 words are lost.
 
-The hot list holds HOT_DEPTH (40) entries ``{key, estimate}`` sorted by
+The hot list holds HOT_DEPTH (32) entries ``{key, estimate}`` sorted by
 descending estimate. A new estimate for a key that is already listed
 replaces that entry. A new key enters at the slot given by the number of
 entries whose estimate is at or above the new one; the last entry falls out

@@ -184,10 +184,13 @@ key. A probe result replaces the figure of a stripe already listed, and a
 sample of a stripe in the cold list removes that entry. Either list drops an
 insert whose stripe is in an active slot.
 
-HOT_DEPTH is 40. The hot list is the largest flop array in the block (52 flops
-an entry, about 3,700 flops in both lists), so its depth moves the area more
-than anything else, and any depth from 32 to 44 is accepted. Throughput does
-not depend on it.
+HOT_DEPTH is 32. The hot list is the largest flop array in the block (52 flops
+an entry), so its depth moves the area more than anything else, and any depth
+from 32 to 44 is accepted. Throughput does not depend on it. The trial
+synthesis of the whole block at the slow corner, with scan-ready flops, gave
+53,870 cells at the planned depth of 40 and 49,329 cells at 32, about 570
+cells an entry. The plan sized the block at about 48,000 cells, so we took
+the depth nearest to it, 32.
 
 Swap engine
 ~~~~~~~~~~~

@@ -5,7 +5,7 @@
 // the result in the override table. Each region runs on its own gated
 // branch of the clock trunk.
 module hre #(
-  parameter int HOT_DEPTH = 40
+  parameter int HOT_DEPTH = 32
 ) (
   input  logic         clk_core,
   input  logic         clk_cfg,

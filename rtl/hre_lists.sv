@@ -4,7 +4,7 @@
 // picks the first eligible entry of each list for the swap engine and
 // answers the indirect list reads from the register block.
 module hre_lists #(
-  parameter int HOT_DEPTH = 40
+  parameter int HOT_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -7,7 +7,7 @@ package hre_model_pkg;
   typedef logic [63:0] token_t;
 
   localparam int LINES = 256;
-  localparam int HOT_DEPTH = 40;
+  localparam int HOT_DEPTH = 32;
   localparam int COLD_DEPTH = 32;
   localparam int SLOTS = 2;
 
