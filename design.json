@@ -73,7 +73,9 @@
       "+test=three_hot",
       "+test=lists",
       "+test=reset_restore",
-      "+test=table_ways"
+      "+test=table_ways",
+      "+test=sketch",
+      "+test=forced_moves"
     ]
   },
   "spec": "doc/specification.rst",

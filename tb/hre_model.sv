@@ -794,4 +794,94 @@ package hre_model_pkg;
 
   endclass
 
+  // Count-min sketch. The specification leaves the row hashes to the
+  // design, so the XOR folds below copy the multiplier, offset and seed of
+  // the design's four hash instances. Key bit i of row r flips index bit
+  // ((multiplier * i + offset) mod 34) mod 10.
+  localparam int SKETCH_ROWS = 4;
+  localparam int SKETCH_COUNTERS = 1024;
+  localparam int SKETCH_MAXIMUM = 65535;
+  localparam int HASH_MULTIPLIER [SKETCH_ROWS] = '{31, 15, 5, 25};
+  localparam int HASH_OFFSET [SKETCH_ROWS] = '{16, 17, 11, 25};
+  localparam logic [9:0] HASH_SEED [SKETCH_ROWS] = '{10'h2B5, 10'h0D3, 10'h36A, 10'h19C};
+
+  typedef logic [33:0] sketch_key_t;
+
+  function automatic sketch_key_t sketch_key(logic [1:0] host, logic [31:0] stripe);
+    return {host, stripe};
+  endfunction
+
+  function automatic int sketch_index(int row, sketch_key_t key);
+    logic [9:0] index;
+    index = HASH_SEED[row];
+    for (int i = 0; i < 34; i++) begin
+      if (key[i]) index[((HASH_MULTIPLIER[row] * i + HASH_OFFSET[row]) % 34) % 10] ^= 1'b1;
+    end
+    return int'(index);
+  endfunction
+
+  class sketch_reference;
+
+    int unsigned counters [SKETCH_ROWS][SKETCH_COUNTERS];
+    int unsigned last_estimate [sketch_key_t];
+    int unsigned samples;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      for (int row = 0; row < SKETCH_ROWS; row++) begin
+        for (int index = 0; index < SKETCH_COUNTERS; index++) counters[row][index] = 0;
+      end
+      last_estimate.delete();
+      samples = 0;
+    endfunction
+
+    function int unsigned probe(sketch_key_t key);
+      int unsigned least;
+      least = counters[0][sketch_index(0, key)];
+      for (int row = 1; row < SKETCH_ROWS; row++) begin
+        if (counters[row][sketch_index(row, key)] < least) least = counters[row][sketch_index(row, key)];
+      end
+      return least;
+    endfunction
+
+    // Conservative update: only the counters at the minimum move
+    function int unsigned sample(sketch_key_t key);
+      int unsigned least;
+      int unsigned estimate;
+      least = probe(key);
+      estimate = (least == SKETCH_MAXIMUM) ? SKETCH_MAXIMUM : least + 1;
+      for (int row = 0; row < SKETCH_ROWS; row++) begin
+        if (counters[row][sketch_index(row, key)] == least) counters[row][sketch_index(row, key)] = estimate;
+      end
+      last_estimate[key] = estimate;
+      samples++;
+      return estimate;
+    endfunction
+
+    function int unsigned figure(logic [31:0] stripe);
+      int unsigned sum;
+      sum = 0;
+      for (int host = 0; host < 4; host++) sum += probe(sketch_key(2'(host), stripe));
+      return sum;
+    endfunction
+
+    function bit share_cell(sketch_key_t first, sketch_key_t second);
+      for (int row = 0; row < SKETCH_ROWS; row++) begin
+        if (sketch_index(row, first) == sketch_index(row, second)) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit stripe_shares_cell(logic [31:0] stripe, sketch_key_t other);
+      for (int host = 0; host < 4; host++) begin
+        if (share_cell(sketch_key(2'(host), stripe), other)) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+  endclass
+
 endpackage

@@ -8,7 +8,6 @@ module hre_tb;
   hre_tb_pins pins ();
 
   // Clocks: clk_cfg at twice the clk_core period with rising edges aligned
-  logic scan_clk = 1'b0;
   bit   cfg_phase = 1'b0;
 
   initial begin
@@ -28,9 +27,10 @@ module hre_tb;
   end
 
   initial begin
+    pins.scan_clk = 1'b0;
     forever begin
       #5.0;
-      scan_clk = !scan_clk;
+      pins.scan_clk = !pins.scan_clk;
     end
   end
 
@@ -40,9 +40,9 @@ module hre_tb;
   hre dut (
     .clk_core           (pins.clk_core),
     .clk_cfg            (pins.clk_cfg),
-    .scan_clk           (scan_clk),
+    .scan_clk           (pins.scan_clk),
     .rst_n              (pins.rst_n),
-    .scan_mode          (1'b0),
+    .scan_mode          (pins.scan_mode),
     .scan_en            (1'b0),
     .scan_in            (8'h00),
     .scan_out           (scan_out),
@@ -83,6 +83,7 @@ module hre_tb;
   initial begin
     hre_bench bench;
     pins.rst_n = 1'b0;
+    pins.scan_mode = 1'b0;
     pins.req_valid = 1'b0;
     pins.req_data = '0;
     pins.swp_out_credit = 1'b0;

@@ -5,6 +5,8 @@ interface hre_tb_pins;
   real          period_ns;
   logic         clk_core;
   logic         clk_cfg;
+  logic         scan_clk;
+  logic         scan_mode;
   logic         rst_n;
   logic         req_valid;
   logic [71:0]  req_data;
@@ -142,6 +144,7 @@ package hre_tb_pkg;
     int            responded [line_address_t];
     bit            swap_port_quiet = 1'b0;
     int            swap_timeout = 12000;
+    bit            held [line_address_t];
 
     // Output checks around reset
     function void check_reset_outputs();
@@ -181,6 +184,7 @@ package hre_tb_pkg;
           if (latency > latency_max) latency_max = latency;
           requests_out++;
           model.east_request(entry.data, pins.rmp_data);
+          if (sketch_tracking) sample_sketch(entry.data);
         end else begin
           fail($sformatf("east output %h with no request driven five cycles before", pins.rmp_data));
         end
@@ -260,6 +264,10 @@ package hre_tb_pkg;
           foreach (pending_reads[index]) begin
             token_t token;
             if (pending_reads[index].ready_cycle > cycle) begin
+              if (responses_in_order) break;
+              continue;
+            end
+            if (held.exists(pending_reads[index].line)) begin
               if (responses_in_order) break;
               continue;
             end
@@ -394,6 +402,8 @@ package hre_tb_pkg;
           end
           model.reset_block();
           if (reinitialise_with_reset) model.reinitialise_memory();
+          sketch.clear();
+          hot_expected.delete();
           reset_controller();
           shadow_reset();
           sent_key.delete();
@@ -1116,6 +1126,60 @@ package hre_tb_pkg;
       end
       read_status(status);
       if (status != (32'h1 | (32'h1 << STATUS_RANGE_VALID))) fail($sformatf("STATUS is %h at the end", status));
+      check_scan_clock();
+    endtask
+
+    // Switches the clock muxes while clk_core, clk_cfg and scan_clk are all
+    // low, so that the switch itself makes no edge.
+    task set_scan_mode(bit mode);
+      @(negedge pins.scan_clk);
+      do @(negedge pins.clk_core); while (pins.clk_cfg !== 1'b0);
+      pins.scan_mode = mode;
+    endtask
+
+    // With scan_mode at 1 every flop runs on scan_clk, the clk_cfg ones
+    // included, so the AXI port answers an ID read and its outputs move
+    // only at rising edges of scan_clk. Inputs change 1 ns after an edge.
+    task check_scan_clock();
+      logic [35:0] early;
+      logic [35:0] late;
+      bit          address_done;
+      bit          done;
+      set_scan_mode(1'b1);
+      repeat (4) @(posedge pins.scan_clk);
+      #1.0;
+      pins.axil_araddr = REG_ID;
+      pins.axil_arvalid = 1'b1;
+      pins.axil_rready = 1'b1;
+      address_done = 1'b0;
+      done = 1'b0;
+      for (int edges = 0; edges < 20 && !done; edges++) begin
+        #1.0;
+        early = {pins.axil_arready, pins.axil_rvalid, pins.axil_rresp, pins.axil_rdata};
+        #7.0;
+        late = {pins.axil_arready, pins.axil_rvalid, pins.axil_rresp, pins.axil_rdata};
+        if (early !== late) begin
+          fail($sformatf("in scan mode the AXI outputs moved between rising edges of scan_clk (%h, then %h)",
+                         early, late));
+        end
+        if (pins.axil_rvalid === 1'b1) begin
+          done = 1'b1;
+          if (pins.axil_rdata !== ID_VALUE || pins.axil_rresp !== 2'b00 || !address_done) begin
+            fail($sformatf("ID read in scan mode gave %h, response %b", pins.axil_rdata, pins.axil_rresp));
+          end
+        end
+        if (pins.axil_arready === 1'b1) address_done = 1'b1;
+        @(posedge pins.scan_clk);
+        #1.0;
+        if (address_done) pins.axil_arvalid = 1'b0;
+        if (done) pins.axil_rready = 1'b0;
+      end
+      if (!done) fail("no answer to an ID read in scan mode");
+      pins.axil_arvalid = 1'b0;
+      pins.axil_rready = 1'b0;
+      repeat (2) @(posedge pins.scan_clk);
+      set_scan_mode(1'b0);
+      wait_cycles(8);
     endtask
 
     // Resets: the first accesses after each reset ends
@@ -1209,6 +1273,40 @@ package hre_tb_pkg;
         check_after_reset();
         $display("reset %0d in traffic done at cycle %0d", round, cycle);
       end
+
+      // A table read that waits for an idle west cycle when the reset comes
+      // is dropped with it, so after bring-up an indirect read takes the
+      // first idle cycle. Requests go on through the reset and the sweep,
+      // because an idle cycle before the reset flop has acted would serve
+      // the waiting read.
+      write_range(32'h0000_0C00, 32'h0000_0CFF);
+      add_group(32'h0000_0C00, 64, 1, 1);
+      steady_phase = cycle + 1;
+      traffic_steady = 1'b1;
+      while ((cycle - steady_phase) % 256 != 20) @(posedge pins.clk_core);
+      write_register(REG_SWAP_A, 32'h0000_0C13);
+      write_register(REG_SWAP_B, 32'h0000_0C24);
+      write_register(REG_SWAP_COMMAND, {30'b0, COMMAND_SWAP});
+      wait_cycles(20);
+      release_cycle = cycle + 1 + 8;
+      steady_phase = release_cycle + 256 + 100;
+      early_requests = 1'b1;
+      reset_at(8, 1'b1);
+      wait_ready();
+      early_requests = 1'b0;
+      write_register(REG_READ_INDEX, 32'h0000_0155);
+      wait_until(steady_phase + 40);
+      begin
+        logic [31:0] status;
+        read_status(status);
+        if (status[STATUS_READ_BUSY]) begin
+          fail("an indirect table read after reset missed the first idle west cycle");
+        end
+        traffic_steady = 1'b0;
+        groups.delete();
+        do read_status(status); while (status[STATUS_READ_BUSY]);
+      end
+      wait_cycles(8);
 
       // Reset in each cycle of a software command and of an indirect read
       for (int kind = 0; kind < 3; kind++) begin
@@ -1540,6 +1638,28 @@ package hre_tb_pkg;
       end
       if (slverr_seen == 0) fail("no SLVERR for a SWAP_COMMAND written while COMMAND_BUSY was 1");
 
+      // READ_DATA2 keeps the last completed read while the next one waits
+      // for its idle cycle
+      begin
+        logic [31:0] completed;
+        logic [31:0] waiting;
+        logic [31:0] status;
+        read_register(REG_READ_DATA2, completed);
+        while ((cycle - steady_phase) % 256 != 8) @(posedge pins.clk_core);
+        write_register(REG_READ_INDEX, 32'h0000_0033);
+        read_register(REG_READ_DATA2, waiting);
+        read_status(status);
+        if (!status[STATUS_READ_BUSY]) begin
+          fail("a table read finished away from an idle west cycle");
+        end else if (waiting != completed) begin
+          fail($sformatf("READ_DATA2 is %h while the read of index 33 waits, the last completed read gave %h",
+                         waiting, completed));
+        end
+        do read_status(status); while (status[STATUS_READ_BUSY]);
+        read_register(REG_READ_DATA2, waiting);
+        if (waiting != 32'h33) fail($sformatf("READ_DATA2 is %h after the read of index 33", waiting));
+      end
+
       // READ_INDEX while a table read waits for its idle cycle
       slverr_seen = 0;
       for (int attempt = 0; attempt < 3 && slverr_seen == 0; attempt++) begin
@@ -1591,6 +1711,7 @@ package hre_tb_pkg;
       expect_command(COMMAND_SWAP, 32'h0000_06F0, 32'h0000_07F1, RESULT_STARTED, 0, "swap up to the range limit");
       wait_swaps_idle(20000);
       write_range(32'h0000_0100, 32'h0000_06FF);
+      write_register(REG_SWAP_B, 32'h0000_0300);
       expect_command(COMMAND_RESTORE, 32'h0000_06F0, 32'h0, RESULT_REFUSED, REASON_RANGE, "restore with the partner outside");
       expect_command(COMMAND_RESTORE, 32'h0000_07F1, 32'h0, RESULT_REFUSED, REASON_RANGE, "restore outside the range");
       write_range(32'h0000_0100, 32'h0000_07FF);
@@ -2054,6 +2175,487 @@ package hre_tb_pkg;
       end
     endtask
 
+    // Reference sketch. With requests eight cycles apart the sketch samples
+    // every one, so its counters follow the reference exactly.
+    sketch_reference sketch;
+    bit              sketch_tracking = 1'b0;
+    int unsigned     hot_expected [sketch_key_t];
+
+    function void sample_sketch(logic [71:0] request);
+      sketch_key_t key;
+      int unsigned estimate;
+      key = sketch_key(request[47:46], request[45:14]);
+      estimate = sketch.sample(key);
+      if (model.in_range(key[31:0]) && !model.partner.exists(key[31:0])) hot_expected[key] = estimate;
+    endfunction
+
+    task send_keys(sketch_key_t keys [$], int spacing);
+      int when;
+      when = cycle + 4;
+      foreach (keys[index]) begin
+        directed_t entry;
+        entry.cycle = when;
+        entry.data = make_request(keys[index][31:0], 8'($urandom), HOST_READ, keys[index][33:32]);
+        directed.push_back(entry);
+        when += spacing;
+      end
+      wait_directed();
+    endtask
+
+    task keep_alive(sketch_key_t key, int length);
+      sketch_key_t keys [$];
+      for (int step = 0; step <= length; step += 128) keys.push_back(key);
+      send_keys(keys, 128);
+    endtask
+
+    function void shuffle_keys(ref sketch_key_t keys [$]);
+      for (int index = keys.size() - 1; index > 0; index--) begin
+        int          other;
+        sketch_key_t saved;
+        other = $urandom_range(index, 0);
+        saved = keys[index];
+        keys[index] = keys[other];
+        keys[other] = saved;
+      end
+    endfunction
+
+    // First stripe from start on whose key with this host lands on a cell
+    function logic [31:0] stripe_on_cell(logic [31:0] start, logic [1:0] host, int row, int index);
+      for (int step = 0; step < 100000; step++) begin
+        if (sketch_index(row, sketch_key(host, start + 32'(step))) == index) return start + 32'(step);
+      end
+      fail($sformatf("no stripe from %h hits cell %0d of row %0d", start, index, row));
+      return start;
+    endfunction
+
+    // First stripe from start on, on the given channel, none of whose four
+    // keys shares a cell with any of the keys
+    function logic [31:0] stripe_apart(logic [31:0] start, int channel, sketch_key_t keys [$]);
+      for (logic [31:0] stripe = {start[31:3], 3'(channel)}; stripe < start + 32'h10000; stripe += 8) begin
+        bit apart;
+        apart = 1'b1;
+        foreach (keys[index]) begin
+          if (sketch.stripe_shares_cell(stripe, keys[index])) apart = 1'b0;
+        end
+        if (apart) return stripe;
+      end
+      fail($sformatf("no stripe near %h keeps clear of the listed keys", start));
+      return start;
+    endfunction
+
+    function int cell_users(sketch_key_t keys [$], int row, int index);
+      int users;
+      users = 0;
+      foreach (keys[other]) begin
+        if (sketch_index(row, keys[other]) == index) users++;
+      end
+      return users;
+    endfunction
+
+    function void check_order(list_entry_t entries [$], bit ascending, string name);
+      bit seen [logic [33:0]];
+      foreach (entries[index]) begin
+        if (!entries[index].valid) continue;
+        if (index > 0 && !entries[index - 1].valid) fail($sformatf("%s entry %0d is valid after an invalid one", name, index));
+        if (index > 0 && entries[index - 1].valid &&
+            (ascending ? entries[index - 1].figure > entries[index].figure
+                       : entries[index - 1].figure < entries[index].figure)) begin
+          fail($sformatf("%s list not sorted: entry %0d has %0d, entry %0d has %0d", name,
+                         index - 1, entries[index - 1].figure, index, entries[index].figure));
+        end
+        if (seen.exists({entries[index].host, entries[index].stripe})) begin
+          fail($sformatf("%s list holds %h twice", name, {entries[index].host, entries[index].stripe}));
+        end
+        seen[{entries[index].host, entries[index].stripe}] = 1'b1;
+      end
+    endfunction
+
+    // Every hot entry holds its key's last estimate, and every listable key
+    // above the lowest listed estimate is listed.
+    task check_hot_exact();
+      list_entry_t entries [$];
+      bit          listed [sketch_key_t];
+      int          valid_count;
+      int unsigned lowest;
+      read_list(1, entries);
+      check_order(entries, 1'b0, "hot");
+      valid_count = 0;
+      lowest = '1;
+      foreach (entries[index]) begin
+        sketch_key_t key;
+        if (!entries[index].valid) continue;
+        valid_count++;
+        key = sketch_key(entries[index].host, entries[index].stripe);
+        listed[key] = 1'b1;
+        if (entries[index].figure < lowest) lowest = entries[index].figure;
+        if (!hot_expected.exists(key)) begin
+          fail($sformatf("hot entry %0d holds key %h, which no listable sample had", index, key));
+        end else if (entries[index].figure != hot_expected[key]) begin
+          fail($sformatf("hot entry %0d: key %h has estimate %0d, the reference sketch gives %0d",
+                         index, key, entries[index].figure, hot_expected[key]));
+        end
+      end
+      foreach (hot_expected[expected_key]) begin
+        if (listed.exists(expected_key)) continue;
+        if (valid_count < HOT_DEPTH || hot_expected[expected_key] > lowest) begin
+          fail($sformatf("key %h with estimate %0d is not in the hot list (%0d entries, lowest %0d)",
+                         expected_key, hot_expected[expected_key], valid_count, lowest));
+        end
+      end
+      $display("hot list: %0d entries checked against the reference sketch, lowest estimate %0d, %0d keys", valid_count, lowest, hot_expected.size());
+    endtask
+
+    // Every cold entry is a stripe of the probed set with its figure from
+    // the reference sketch, and no stripe of the set below the highest
+    // listed figure is missing.
+    task check_cold_exact(logic [31:0] stripes [$]);
+      list_entry_t entries [$];
+      bit          listed [logic [31:0]];
+      bit          member [logic [31:0]];
+      int          valid_count;
+      int unsigned highest;
+      foreach (stripes[index]) member[stripes[index]] = 1'b1;
+      read_list(2, entries);
+      check_order(entries, 1'b1, "cold");
+      valid_count = 0;
+      highest = 0;
+      foreach (entries[index]) begin
+        if (!entries[index].valid) continue;
+        valid_count++;
+        listed[entries[index].stripe] = 1'b1;
+        if (entries[index].figure > highest) highest = entries[index].figure;
+        if (!member.exists(entries[index].stripe)) begin
+          fail($sformatf("cold entry %0d holds stripe %h, not a stripe of the probed channel in the range",
+                         index, entries[index].stripe));
+        end else if (entries[index].figure != sketch.figure(entries[index].stripe)) begin
+          fail($sformatf("cold entry %0d: stripe %h has figure %0d, the reference sketch gives %0d",
+                         index, entries[index].stripe, entries[index].figure, sketch.figure(entries[index].stripe)));
+        end
+      end
+      if (valid_count != ((stripes.size() < COLD_DEPTH) ? stripes.size() : COLD_DEPTH)) begin
+        fail($sformatf("%0d cold entries for %0d stripes of the probed channel", valid_count, stripes.size()));
+      end
+      foreach (stripes[index]) begin
+        if (!listed.exists(stripes[index]) && sketch.figure(stripes[index]) < highest) begin
+          fail($sformatf("stripe %h with figure %0d is not in the cold list (highest listed %0d)",
+                         stripes[index], sketch.figure(stripes[index]), highest));
+        end
+      end
+      $display("cold list: %0d entries checked against the reference sketch, highest figure %0d", valid_count, highest);
+    endtask
+
+    // Sketch, probe budget and cold walk
+    localparam int SHARED_ROWS_FIRST [3] = '{0, 1, 3};
+
+    task test_sketch();
+      logic [31:0] base = 32'h0002_0000;
+      logic [31:0] cold [$];
+      logic [31:0] value;
+      sketch_key_t cold_keys [$];
+      sketch_key_t plan [$];
+      sketch_key_t heavy_plan [$];
+      sketch_key_t idle_key;
+      sketch_key_t row_two_key;
+      sketch_key_t row_three_key;
+      sketch_key_t heavy [$];
+      list_entry_t entries [$];
+      int          first_request;
+      int          bound;
+      int          count;
+      int          start;
+      watchdog_cycles = 60000;
+      start_run();
+
+      // The cold list is empty after reset
+      read_list(2, entries);
+      foreach (entries[index]) begin
+        if (entries[index].valid) fail($sformatf("cold entry %0d is valid after reset", index));
+      end
+
+      // Channel 0 stripes j = 0 to 35 of the range get j requests, spread
+      // over the hosts, so their cold figures climb one by one to the tail.
+      // Before the first epoch every channel count is zero, and the walk
+      // takes channel 0.
+      for (int j = 0; j < 36; j++) begin
+        cold.push_back(base + 32'(8 * j));
+        for (int host = 0; host < 4; host++) cold_keys.push_back(sketch_key(2'(host), base + 32'(8 * j)));
+        for (int request = 0; request < j; request++) plan.push_back(sketch_key(2'(request % 4), base + 32'(8 * j)));
+      end
+
+      // Two listable keys whose estimate comes from a single row. Keys
+      // outside the range with 40 requests each, sent first, share rows 0, 1
+      // and 3 of the first key and rows 0 to 2 of the second. The hash folds
+      // the low stripe bits onto few index bits, so we search for keys whose
+      // own row is left to them.
+      for (int offset = 1; offset < 288 && heavy.size() == 0; offset++) begin
+        sketch_key_t trial [$];
+        if (offset % 8 == 0) continue;
+        row_two_key = sketch_key(2'd2, base + 32'(offset));
+        row_three_key = sketch_key(2'd1, base + 32'(287 - offset));
+        foreach (SHARED_ROWS_FIRST[index]) begin
+          trial.push_back(sketch_key(2'd0, stripe_on_cell(32'h0005_0000 + 32'(index * 32'h4000), 2'd0,
+                                                         SHARED_ROWS_FIRST[index],
+                                                         sketch_index(SHARED_ROWS_FIRST[index], row_two_key))));
+        end
+        for (int row = 0; row < 3; row++) begin
+          trial.push_back(sketch_key(2'd0, stripe_on_cell(32'h0006_0000 + 32'(row * 32'h4000), 2'd0, row,
+                                                         sketch_index(row, row_three_key))));
+        end
+        if (cell_users(trial, 2, sketch_index(2, row_two_key)) == 0 &&
+            cell_users(trial, 3, sketch_index(3, row_three_key)) == 0 &&
+            sketch_index(2, row_two_key) != sketch_index(2, row_three_key)) begin
+          heavy = trial;
+        end
+      end
+      if (heavy.size() == 0) fail("no keys found whose estimate comes from one row");
+      foreach (heavy[index]) begin
+        for (int request = 0; request < 40; request++) heavy_plan.push_back(heavy[index]);
+      end
+      for (int request = 0; request < 12; request++) begin
+        plan.push_back(row_two_key);
+        plan.push_back(row_three_key);
+      end
+      idle_key = sketch_key(2'd0, stripe_apart(32'h0009_0000, 3, cold_keys));
+
+      // Probes without an idle-slot budget come only from maintenance
+      // slots, one slot of two cycles in eight, and a stripe takes four.
+      write_range(base, base + 32'h11F);
+      write_register(REG_PROBE_BUDGET, 0);
+      write_register(REG_CONTROL, 32'h1);
+      sketch_tracking = 1'b1;
+      first_request = cycle;
+      keep_alive(idle_key, 256);
+      wait_cycles(300);
+      bound = (cycle - first_request) / 64 + 2;
+      count = 0;
+      for (int index = 0; index < COLD_DEPTH; index++) begin
+        logic [31:0] data0;
+        logic [31:0] data1;
+        read_indirect(2, index, data0, data1);
+        if (!data1[31]) break;
+        count++;
+      end
+      if (count == 0 || count > bound) begin
+        fail($sformatf("%0d stripes probed in %0d cycles with PROBE_BUDGET 0, at most %0d expected",
+                       count, cycle - first_request, bound));
+      end else begin
+        $display("%0d stripes probed in %0d cycles with PROBE_BUDGET 0", count, cycle - first_request);
+      end
+
+      // Exact estimates and figures
+      write_register(REG_PROBE_BUDGET, 32'h3FF);
+      shuffle_keys(heavy_plan);
+      shuffle_keys(plan);
+      send_keys(heavy_plan, 8);
+      send_keys(plan, 8);
+      keep_alive(idle_key, 5000);
+      wait_cycles(300);
+      check_hot_exact();
+      check_cold_exact(cold);
+
+      // Probes during a halving walk. Channel 7 gets the fewest requests of
+      // the epoch, and its stripes of the range alternate between ones with
+      // four requests of host 0 and ones with none. The range is installed
+      // only after the epoch, so every probe is of channel 7 and falls in
+      // the walk. A figure carried from one stripe to the next shows up as
+      // an idle stripe with a figure or a busy one without.
+      reset_at(8, 1'b1);
+      wait_ready();
+      sketch_tracking = 1'b1;
+      begin
+        logic [31:0] busy_stripes [$];
+        logic [31:0] idle_stripes [$];
+        logic [31:0] fillers [$];
+        sketch_key_t walk_keys [$];
+        logic [31:0] range_base = 32'h000A_0000;
+        int          epoch_cycle;
+        int          listed;
+        for (int k = 0; k < 32; k++) begin
+          logic [31:0] stripe;
+          stripe = range_base + 32'(8 * k + 7);
+          if (k % 2 == 0) busy_stripes.push_back(stripe);
+          else idle_stripes.push_back(stripe);
+          for (int host = 0; host < 4; host++) walk_keys.push_back(sketch_key(2'(host), stripe));
+        end
+        for (int channel = 0; channel < 7; channel++) fillers.push_back(stripe_apart(32'h000C_0000, channel, walk_keys));
+        write_register(REG_EPOCH_LENGTH, 2048);
+        write_register(REG_PROBE_BUDGET, 512);
+        write_register(REG_CONTROL, 32'h1);
+        plan.delete();
+        foreach (busy_stripes[index]) begin
+          for (int request = 0; request < 4; request++) plan.push_back(sketch_key(2'd0, busy_stripes[index]));
+        end
+        shuffle_keys(plan);
+        send_keys(plan, 8);
+        foreach (idle_stripes[index]) begin
+          if (sketch.figure(idle_stripes[index]) != 0) fail($sformatf("idle stripe %h shares all its counters", idle_stripes[index]));
+        end
+        sketch_tracking = 1'b0;
+        foreach (fillers[index]) add_group(fillers[index], 1, 1, 1);
+        traffic_percent = 100;
+        value = 0;
+        start = cycle;
+        while (value == 0 && cycle - start < 12000) read_register(REG_EPOCH_COUNT, value);
+        epoch_cycle = cycle;
+        traffic_percent = 2;
+        write_range(range_base, range_base + 32'hFF);
+        wait_cycles(1400);
+        read_list(2, entries);
+        if (cycle - epoch_cycle > 4000) fail("the cold list read ran past the halving walk");
+        listed = 0;
+        foreach (entries[index]) begin
+          bit busy;
+          if (!entries[index].valid) continue;
+          listed++;
+          busy = 1'b0;
+          foreach (busy_stripes[other]) if (busy_stripes[other] == entries[index].stripe) busy = 1'b1;
+          if (entries[index].stripe[2:0] != 3'd7) begin
+            fail($sformatf("cold entry %0d holds %h, but channel 7 had the fewest requests of the epoch",
+                           index, entries[index].stripe));
+          end else if (busy && entries[index].figure == 0) begin
+            fail($sformatf("cold entry %0d: stripe %h had four requests but has figure 0", index, entries[index].stripe));
+          end else if (!busy && entries[index].figure != 0) begin
+            fail($sformatf("cold entry %0d: stripe %h had no requests but has figure %0d",
+                           index, entries[index].stripe, entries[index].figure));
+          end
+        end
+        check_order(entries, 1'b1, "cold");
+        if (listed != 32) fail($sformatf("%0d cold entries after the probes of channel 7", listed));
+        $display("cold list during the halving walk: %0d channel 7 entries", listed);
+        traffic_percent = 0;
+        groups.delete();
+      end
+    endtask
+
+    // Forced moves with RECOPY_LIMIT 0. The bench holds read responses back
+    // so that only one line of a slot has a staged, clean copy at a time,
+    // and a full-line write to the other copy must then move it.
+    task hold_stripe(logic [31:0] stripe, bit hold);
+      for (int line = 0; line < LINES; line++) begin
+        if (hold) held[{stripe, 8'(line)}] = 1'b1;
+        else held.delete({stripe, 8'(line)});
+      end
+    endtask
+
+    function bit forced_line(logic [31:0] a, logic [31:0] b, int line);
+      foreach (model.moves_seen[index]) begin
+        if (model.moves_seen[index].forced && pair_move(index, a, b) &&
+            model.moves_seen[index].first_target[7:0] == line) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Releases the partner's copy of the line, waits for its read response
+    // (one sent in cycle since or later) and sends the full-line write. A
+    // write to line before_line of the partner's stripe leaves the east
+    // port one cycle ahead of it, unless before_line < 0.
+    task forced_write(logic [31:0] a, logic [31:0] b, bit by_b, int line, int before_line,
+                      bit expect_move, int since);
+      logic [31:0]   writer;
+      logic [31:0]   partner;
+      line_address_t staged_line;
+      directed_t     request;
+      int            start;
+      writer = by_b ? b : a;
+      partner = by_b ? a : b;
+      staged_line = {partner, 8'(line)};
+      held.delete(staged_line);
+      start = cycle;
+      while (!(responded.exists(staged_line) && responded[staged_line] >= since) && cycle - start < 2000) begin
+        @(posedge pins.clk_core);
+      end
+      if (cycle - start >= 2000) begin
+        fail($sformatf("no read response for %s", line_text(staged_line)));
+        return;
+      end
+      wait_cycles(30);
+      request.cycle = cycle + 2;
+      if (before_line >= 0) begin
+        request.data = make_request(partner, 8'(before_line), HOST_PARTIAL, 2'd1);
+        directed.push_back(request);
+        request.cycle++;
+      end
+      request.data = make_request(writer, 8'(line), HOST_WRITE, 2'd2);
+      directed.push_back(request);
+      wait_cycles(30);
+      if (expect_move && !forced_line(a, b, line)) begin
+        fail($sformatf("full-line write to %s with %s staged clean did not move the line",
+                       line_text({writer, 8'(line)}), line_text(staged_line)));
+      end else if (!expect_move && forced_line(a, b, line)) begin
+        fail($sformatf("full-line write to %s moved the line right after a write to %s",
+                       line_text({writer, 8'(line)}), line_text({partner, 8'(before_line)})));
+      end
+      if (forced_line(a, b, line)) held.delete({writer, 8'(line)});
+    endtask
+
+    task test_forced_moves();
+      logic [31:0] a0 = 32'h0000_9011;
+      logic [31:0] b0 = 32'h0000_90A6;
+      logic [31:0] a1 = 32'h0000_9023;
+      logic [31:0] b1 = 32'h0000_90C4;
+      logic [31:0] value;
+      int          start;
+      int          mark;
+      watchdog_cycles = 40000;
+      start_run();
+      write_range(32'h0000_9000, 32'h0000_90FF);
+      write_register(REG_RECOPY_LIMIT, 0);
+
+      // Slot 0: lines 0 to 15 fill the staging entries in order
+      hold_stripe(a0, 1'b1);
+      hold_stripe(b0, 1'b1);
+      expect_command(COMMAND_SWAP, a0, b0, RESULT_STARTED, 0, "forced-move swap in slot 0");
+      wait_cycles(300);
+      for (int line = 0; line < 13; line++) forced_write(a0, b0, 1'b0, line, -1, 1'b1, 0);
+
+      // A write to the staged copy one cycle ahead of the full-line write
+      // leaves it dirty, so the line must stay. A write to another line of
+      // that stripe changes nothing, once the copy has been read again.
+      mark = cycle;
+      forced_write(a0, b0, 1'b1, 13, 13, 1'b0, 0);
+      forced_write(a0, b0, 1'b1, 13, 20, 1'b1, mark + 10);
+      forced_write(a0, b0, 1'b1, 14, -1, 1'b1, 0);
+      mark = cycle;
+      forced_write(a0, b0, 1'b0, 15, 15, 1'b0, 0);
+      forced_write(a0, b0, 1'b0, 15, 30, 1'b1, mark + 10);
+
+      // Slot 0 keeps one line back, so the next swap takes slot 1. There the
+      // lines from EE on are held until all lines before them have moved.
+      hold_stripe(a0, 1'b0);
+      hold_stripe(b0, 1'b0);
+      held[{a0, 8'hC0}] = 1'b1;
+      held[{b0, 8'hC0}] = 1'b1;
+      for (int line = 8'hEE; line < LINES; line++) begin
+        held[{a1, 8'(line)}] = 1'b1;
+        held[{b1, 8'(line)}] = 1'b1;
+      end
+      expect_command(COMMAND_SWAP, a1, b1, RESULT_STARTED, 0, "forced-move swap in slot 1");
+      read_register(REG_SLOT1_A, value);
+      if (value != a1) fail($sformatf("SLOT1_A is %h, the second swap should sit in slot 1", value));
+      start = cycle;
+      while (!(model.in_transit(a1) && model.episode_of[a1].moves >= 8'hEE) && cycle - start < 10000) begin
+        @(posedge pins.clk_core);
+      end
+      wait_cycles(50);
+      forced_write(a1, b1, 1'b0, 8'hEE, -1, 1'b1, 0);
+      for (int round = 0; round < 4; round++) begin
+        directed_t request;
+        request.cycle = cycle + 2 + round;
+        request.data = make_request(round % 2 ? b1 : a1, 8'hEE, HOST_READ, 2'(round));
+        directed.push_back(request);
+      end
+      wait_directed();
+
+      // Everything else moves normally
+      held.delete();
+      wait_swaps_idle(20000);
+      report_swaps("forced swap");
+      read_register(REG_SWAP_COUNT, value);
+      if (value != 2) fail($sformatf("SWAP_COUNT is %0d after two swaps", value));
+      check_table();
+      foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
     // Run selection
     task run();
       int seed;
@@ -2074,6 +2676,8 @@ package hre_tb_pkg;
         "lists":           test_lists();
         "reset_restore":   test_reset_restore();
         "table_ways":      test_table_ways();
+        "sketch":          test_sketch();
+        "forced_moves":    test_forced_moves();
         default:           fail($sformatf("no run named %s", test_name));
       endcase
       finish_run();
@@ -2087,6 +2691,7 @@ package hre_tb_pkg;
     function new(virtual hre_tb_pins bench_pins);
       pins = bench_pins;
       model = new();
+      sketch = new();
     endfunction
 
   endclass
