@@ -176,6 +176,13 @@ module hre #(
   assign wake_sketch = busy_sketch | (busy_remap & cfg_track_en);
   assign wake_lists = busy_lists | busy_sketch | busy_swap;
 
+  // Swap gate open while a slot is active
+  always_ff @(posedge core_clk_free) begin
+    if (!rst_core && (|own_active)) begin
+      assert (busy_swap);
+    end
+  end
+
   hre_trunk u_trunk (
     .clk_core      (clk_core),
     .clk_cfg       (clk_cfg),
