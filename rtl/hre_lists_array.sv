@@ -74,6 +74,7 @@ module hre_lists_array #(
   logic [VALUE_W-1:0] search_value;
 
   logic               count_valid;
+  logic               count_unblocked;
   logic               count_remove;
   logic               count_block;
   logic [KEY_W-1:0]   count_key;
@@ -292,11 +293,15 @@ module hre_lists_array #(
   assign responder_fixed = shifted(responder_raw, flight_responder, take_new, take_previous, take_next);
   assign match_fixed = shifted(match_raw, flight_match, take_new, take_previous, take_next);
 
+  // An unblock that comes after the compare also cancels the marks that
+  // this request has still to write.
   always_ff @(posedge clk) begin
     if (rst) begin
       count_valid <= 1'b0;
+      count_unblocked <= 1'b0;
     end else begin
       count_valid <= search_valid;
+      count_unblocked <= unblock_pipe;
     end
   end
 
@@ -384,7 +389,9 @@ module hre_lists_array #(
       end else begin
         insert_remove <= '0;
       end
-      if (count_valid && count_block) begin
+      if (unblock_pipe || count_unblocked) begin
+        insert_mark <= '0;
+      end else if (count_valid && count_block) begin
         insert_mark <= count_matches;
       end else if (count_take) begin
         insert_mark <= count_matches & ~match_first;
