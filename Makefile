@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include scripts/checks.mk
 
 BUILD := build/$(DESIGN_NAME)
 SYNTH_DIR := $(BUILD)/synth
@@ -18,22 +19,47 @@ FUNC_SDC := constraints/$(DESIGN_NAME)_func.sdc
 SHIFT_SDC := constraints/$(DESIGN_NAME)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+ECO_DIR := $(BUILD)/eco
+FINAL_DIR := $(BUILD)/final
+FINAL_REPORT_DIR := $(FINAL_DIR)/reports
+VIEW_DIR := $(BUILD)/views
+
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME)_synth.v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 PLACE_DB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/place.def
 PLACE_NETLIST := $(PLACE_DIR)/place.v
+CTS_DB := $(CTS_DIR)/cts.odb
+ROUTE_DB := $(ROUTE_DIR)/route.odb
+ECO_DB := $(ECO_DIR)/eco.odb
+FINAL_DB := $(FINAL_DIR)/$(DESIGN_NAME)_final.odb
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN_NAME)_final.def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN_NAME)_final.gds
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN_NAME)_final.spef
+CORNER_SPEF = $(FINAL_DIR)/$(DESIGN_NAME)_final_$(1).spef
 
 LAYOUT_SCRIPTS := flow/load.tcl
 LAYOUT_SETTINGS := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES ADDITIONAL_LIBS \
   SET_RC_TCL DONT_USE_CELLS NUM_CORES PNR_VERSION
 
-export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB
+# After placement every stage times both modes at every corner that
+# sign-off reads
+MODES := func shift
+CORNER_NAMES := slow typical fast
+MODE_SDC := $(foreach mode,$(MODES),$(mode) constraints/$(DESIGN_NAME)_$(mode).sdc)
+SCENE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/scenes.tcl flow/clocks.tcl
+SCENE_SETTINGS := $(LAYOUT_SETTINGS) TYPICAL_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+SCENES = CORNERS="$(CORNER_NAMES)" MODE_SDC="$(MODE_SDC)" CLOCK_SCENE=$(firstword $(MODES))_$(firstword $(CORNER_NAMES))
+
+export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB VIEW_DIR
 
 .PHONY: all synth floorplan place place-report image check-floorplan check-floorplan-selftest \
-  ci-function ci-flow ci-equiv ci-early model cts route final gds views signoff clean FORCE
+  ci-function ci-flow ci-equiv ci-early model cts route eco final gds views report final-image \
+  signoff clean FORCE
 
-all: place-report image
+all: place-report image final gds views report final-image
 
 # A stage runs again when the content of its inputs changes, not their
 # dates. Its stamp holds the hashes of its input files and the settings in
@@ -144,8 +170,11 @@ check-floorplan-selftest: $(PLACE_DEF) scripts/check_floorplan.py scripts/move_p
 
 # CI: function checks, synthesis through global placement, equivalence,
 # early sign-off
+# RTL is frozen, so coverage joins the mutants in CI
+CI_CORES ?= $(shell nproc)
+
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/function
 
 ci-flow: place-report check-floorplan
 
@@ -158,9 +187,122 @@ ci-early: $(PLACE_DEF)
 model:
 	$(MAKE) -C model
 
-# Later stages
-cts route final gds views signoff:
-	@echo "make $@: this stage is not in the flow yet"; exit 1
+# Clock trunk and trees, balance, repair at every corner
+CTS_SETTINGS := $(SCENE_SETTINGS) TRUNK_BUFFER FREE_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_CLUSTER_SIZE \
+  CTS_CLUSTER_DIAMETER MACRO_CLOCK_BUFFER CLOCK_PAD_BUFFER CLOCK_PAD_STEP SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(SCENE_SCRIPTS) flow/cts.tcl flow/trunk.tcl FORCE
+	$(call stamp,$(CTS_SETTINGS))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha256
+	RESULT_DIR=$(CTS_DIR) $(SCENES) \
+	  $(PNR) flow/cts.tcl > $(CTS_DIR)/cts.log 2>&1 || { tail -20 $(CTS_DIR)/cts.log; exit 1; }
+	@grep -E "^(balance|repaired)" $(CTS_DIR)/cts.log
+
+cts: $(CTS_DB)
+
+# Global route, repair, detailed route
+ROUTE_SETTINGS := $(SCENE_SETTINGS) ROUTING_LAYER_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) $(SCENE_SCRIPTS) flow/route.tcl FORCE
+	$(call stamp,$(ROUTE_SETTINGS))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	RESULT_DIR=$(ROUTE_DIR) REPORT_DIR=$(ROUTE_DIR) $(SCENES) \
+	  $(PNR) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
+	@grep -E "^(global route|repaired), " $(ROUTE_DIR)/route.log
+
+route: $(ROUTE_DB)
+
+# Timing on extracted wires, and repair on the routed database
+ECO_SETTINGS := $(SCENE_SETTINGS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(SCENE_SCRIPTS) flow/eco.tcl $(ECO_REPAIR_TCL) FORCE
+	$(call stamp,$(ECO_SETTINGS))
+
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR) $(SCENES) \
+	  $(PNR) flow/eco.tcl > $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@grep -E "^(routed|repaired), " $(ECO_DIR)/eco.log
+
+eco: $(ECO_DB)
+
+# Fill, final database, DEF, netlists, parasitics and the abstract
+FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS TAP_CELL_NAME RCX_RULES
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DB) $(LAYOUT_SCRIPTS) flow/final.tcl FORCE
+	$(call stamp,$(FINAL_SETTINGS))
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha256
+	@mkdir -p $(VIEW_DIR) $(FINAL_REPORT_DIR)
+	RESULT_DIR=$(FINAL_DIR) REPORT_DIR=$(FINAL_REPORT_DIR) \
+	  $(PNR) flow/final.tcl > $(FINAL_DIR)/final.log 2>&1 || { tail -20 $(FINAL_DIR)/final.log; exit 1; }
+
+$(FINAL_DEF) $(FINAL_SPEF) $(VIEW_DIR)/$(DESIGN_NAME).lef: $(FINAL_DB)
+
+# The kit has one set of extraction rules: each corner's name points to
+# the one file
+$(foreach corner,$(CORNER_NAMES),$(call CORNER_SPEF,$(corner))): $(FINAL_SPEF)
+	ln -sf $(notdir $<) $@
+
+final: $(FINAL_DB) $(foreach corner,$(CORNER_NAMES),$(call CORNER_SPEF,$(corner)))
+
+# GDS: the DEF merged with the cells' layouts by KLayout
+$(FINAL_GDS): $(FINAL_DEF) flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def_file=$(FINAL_DEF) -rd out_file=$@ -rd top=$(DESIGN_NAME) \
+	  -rd tech=$(KLAYOUT_TECH_FILE) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd cells="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+gds: $(FINAL_GDS)
+
+# Views: a timing model for each mode and corner, each in a session of its
+# own and from constraints without the driving cells, which the level
+# above sets itself; the abstract comes with the final database.
+VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(CORNER_NAMES),$(VIEW_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
+
+$(VIEW_DIR)/%_model.sdc: constraints/$(DESIGN_NAME)_%.sdc
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+$(VIEW_LIBS): $(VIEW_DIR)/$(DESIGN_NAME)_%.lib: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl $(LAYOUT_SCRIPTS) \
+    $(foreach mode,$(MODES),$(VIEW_DIR)/$(mode)_model.sdc)
+	mode=$(firstword $(subst _, ,$*)); corner=$(lastword $(subst _, ,$*)); \
+	MODE=$$mode CORNERS=$$corner SDC_FILE=$(VIEW_DIR)/$${mode}_model.sdc SPEF_FILE=$(FINAL_SPEF) \
+	  $(PNR) flow/views.tcl > $(VIEW_DIR)/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+
+views: $(VIEW_LIBS) $(VIEW_DIR)/$(DESIGN_NAME).lef
+
+# Final timing, clocks and cells, one mode and corner a session
+$(FINAL_REPORT_DIR)/done: $(FINAL_DB) $(FINAL_SPEF) flow/report.tcl $(SCENE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
+	@for mode in $(MODES); do for corner in $(CORNER_NAMES); do \
+	  MODE=$$mode CORNERS=$$corner MODE_NAMES="$(MODES)" SDC_FILE=constraints/$(DESIGN_NAME)_$$mode.sdc \
+	    SPEF_FILE=$(FINAL_SPEF) REPORT_DIR=$(FINAL_REPORT_DIR) \
+	    $(PNR) flow/report.tcl > $(FINAL_REPORT_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(FINAL_REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  head -5 $(FINAL_REPORT_DIR)/$${mode}_$$corner/summary.txt | tail -4 | paste -sd' '; \
+	done; done
+	touch $@
+
+report: $(FINAL_REPORT_DIR)/done
+
+# Picture of the final layout
+final-image: $(FINAL_DIR)/$(DESIGN_NAME)_final.png
+
+$(FINAL_DIR)/$(DESIGN_NAME)_final.png: $(FINAL_DEF) scripts/layout_image.tcl
+	DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$$(realpath $(FINAL_DIR))/$(DESIGN_NAME)_final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1
+	@test -s $@
+
+# Sign-off of the final layout, then the project's own checks. Both run
+# whatever the first gives, and the target fails if either does.
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
+	$(MAKE) ir-sources
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

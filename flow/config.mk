@@ -14,13 +14,14 @@ export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-# Slow corner, RVT first. The SRAM views are typical only.
+# Libraries by corner, RVT first. The SRAM views are typical only.
 corner_libs = $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 export SLOW_LIB_FILES = $(call corner_libs,RVT,SS) $(call corner_libs,LVT,SS) $(call corner_libs,SLVT,SS)
+export TYPICAL_LIB_FILES = $(call corner_libs,RVT,TT) $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT)
 export FAST_LIB_FILES = $(call corner_libs,RVT,FF) $(call corner_libs,LVT,FF) $(call corner_libs,SLVT,FF)
 export ADDITIONAL_LIBS = $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x256.lib
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
@@ -66,3 +67,36 @@ export SCAN_CHAINS_CFG = 1
 # Placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
+
+# Clock tree. The trunk and leaf buffers are SLVT and the ungated nets and
+# pads LVT: an LVT leaf tree alone took the farthest leaves to 376 ps at
+# SS, over the 350 ps limit.
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export FREE_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_MAX_SLEW = 50
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 50
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_PAD_STEP = 25
+
+# Timing repair after the tree and at global route (ps)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# Repair on the routed database (ps)
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+
+# Fill and GDS. A gap next to a cell takes fill of that cell's threshold
+# voltage, so every flavour is listed. The SRAMs have no layout of their own.
+fill_cells = FILLERxp5_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) DECAPx1_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
+             DECAPx4_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx10_ASAP7_75t_$(1)
+export FILL_CELLS = $(call fill_cells,R) $(call fill_cells,L) $(call fill_cells,SL)
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export GDS_ALLOW_EMPTY = fakeram.*

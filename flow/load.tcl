@@ -3,8 +3,27 @@ read_lef $::env(TECH_LEF)
 foreach file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $file
 }
-foreach file [concat $::env(SLOW_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $file
+
+# Libraries of the corners in CORNERS, the slow one alone by default. The
+# SRAM views are typical only and serve every corner. With several corners
+# the stage defines a scene for each mode and corner once its constraints
+# are read (flow/scenes.tcl).
+set corners slow
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+set corner_libraries [dict create]
+foreach corner $corners {
+  dict set corner_libraries $corner [concat $::env([string toupper $corner]_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+}
+set read_files {}
+dict for {corner files} $corner_libraries {
+  foreach file $files {
+    if {$file ni $read_files} {
+      read_liberty $file
+      lappend read_files $file
+    }
+  }
 }
 
 set_thread_count $::env(NUM_CORES)

@@ -1,5 +1,10 @@
-include = "signoff/hre.limits.toml"
+include = ["signoff/hre.limits.toml", "signoff/hre_sources.toml"]
 design = "design.json"
+
+# clk_cfg is clk_core divided by two outside the block with its rising
+# edges aligned, so every crossing between them is a timed single-cycle
+# path and needs no synchronizer.
+related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/hre/synth/hre_synth.v"
@@ -27,3 +32,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["swp_in_cmd"]
+reason = "a read response is matched to its staging entry by its id alone; the op and line address that the channel controller echoes are not needed"
