@@ -1,0 +1,10 @@
+run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_area_um2,note
+01-clock-tree,e78d29c with uncommitted changes,clock tree,31.9,0,10.0,,,,SLVT leaves; insertion 323 ps and skew 38 ps at SS before routing
+02-first-layout,0798e42 with uncommitted changes,final,30.5,0,5.3,0,0,8745.6,flow figures; SS setup and FF hold
+03-signoff-first,layout of 02,sign-off,7.0,0,-16.0,0,0,8745.6,SIGNOFF FAIL; trunk nets named like their buffers lost parasitics
+04-second-layout,0798e42 with uncommitted changes,final,43.0,0,6.2,0,0,8787.0,sign-off slack only: setup 50.9 ps and hold 9.2 ps
+05-signoff-second,layout of 04,sign-off,50.9,0,9.2,0,0,8787.0,SIGNOFF FAIL; IR 32.9 %; crossings; RTL newer than layout
+06-third-layout,635f754 with uncommitted changes,final,73.8,0,10.0,0,0,8254.7,flow figures; insertion 302 ps and skew 30 ps at SS
+07-signoff-third,layout of 06,sign-off,80.6,0,8.4,0,0,8254.7,SIGNOFF FAIL on structure (unread swp_in_cmd bits) and record; IR 1.55 %
+08-fourth-layout,058d4f7 with uncommitted changes,final,38.7,0,7.4,0,0,8266.1,flow figures; own checks pass but IR sources; IR 1.85 % at the feed segments
+09-signoff-fourth,layout of 08,sign-off,46.6,0,7.7,0,0,8266.1,SIGNOFF OPEN; open: structure (unread swp_in_cmd bits) and record
