@@ -4,8 +4,8 @@ Design review
 Before design work the plan was reviewed by people who had no part in it. They
 worked concrete cases through it step by step and recomputed its budgets, and
 every finding below was fixed in the plan. A second review of the revised plan
-added the cases R2-1 to R2-4. The last column says whether the covering test
-or run exists yet.
+added the cases R2-1 to R2-4. The last column gives the state of the covering
+test or run at the last landing (runs 08 and 09 for the physical rows).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ or run exists yet.
      - four-state simulation from an unknown start (no unknown control
        output after reset), bench run bringup (all 256 sets read back
        after READY)
-     - planned
+     - passes
    * - DR-2
      - The sketch rows are never cleared. From a random start the first
        minimum is about 13,000, so cold stripes look hot for several epochs.
@@ -37,9 +37,10 @@ or run exists yet.
      - serious
      - The sweep also zeroes word k of every sketch row. Both macros get
        the project's overwrite models.
-     - four-state simulation with traffic (first estimate of a new key is
-       1), wrapper test writing 2 over 1 and reading 2
-     - planned
+     - bench run sketch (every estimate against a reference count-min
+       sketch, so a write of 2 over 1 that stored 3 fails), bench run
+       bringup (first estimate of a new key), four-state check
+     - passes
    * - DR-3
      - An enable built from E0's valid flop decides edge n+1 at edge n,
        when the valid is still 0, so the first request after an idle spell
@@ -47,9 +48,9 @@ or run exists yet.
      - serious
      - The remap enable flop takes ``req_valid`` from the port, the
        next-state valids and the east valid.
-     - bench run lone_request (one request after idle spells of 1 to 300
+     - bench run bringup (one request after idle spells of 1 to 300
        cycles leaves 4 cycles later)
-     - planned
+     - passes
    * - DR-4
      - The swap gate closes while a slot waits with staging full and
        nothing outstanding. A host write to a staged line goes unseen, and
@@ -58,10 +59,11 @@ or run exists yet.
      - serious
      - Swap enable on while a slot is active, a command is pending, reads
        or credits are outstanding, or a credit input flop is set.
-     - bench run swap_gate (80-cycle channel model, write to a staged line
-       before its move), assertion that the gate is open while a slot is
-       active, swap timeout
-     - planned
+     - bench run swap_collisions (70 to 100 cycle channel model, writes to
+       staged lines while credits are held), assertion in the top level
+       that the swap gate is enabled while a slot is active (seen to fire
+       on a copy whose busy drops), swap timeout in every run
+     - passes
    * - DR-5
      - Swap start looks only at the list heads, which nothing removes.
        Slot 1 restarts the pair that slot 0 is swapping (double copy, two
@@ -71,9 +73,9 @@ or run exists yet.
        entries through the resolver and removes them from the lists.
        Swapped and mid-swap stripes never enter a list.
      - bench run three_hot (three hot stripes on one channel give three
-       swaps with both slots busy), assertions on slot and table
-       uniqueness
-     - planned
+       swaps with both slots busy, table read back with no set holding
+       two ways of one tag)
+     - passes
    * - DR-6
      - The recopy check at the east port comes two cycles after the line
        bit flips. A write to A[i] leaving in that window is missed, so the
@@ -85,16 +87,17 @@ or run exists yet.
      - bench run swap_collisions (writes to A[i] and B[i] at every offset
        from 8 cycles before the bit flips to 2 after), Murphi cycle model of
        S1 to E4 (make model)
-     - planned
+     - passes
    * - DR-7
      - The responder count includes the key's old entry. In [300, 201 K,
        150, 120, 90] a new 105 for K counts 4, and the list becomes
        [300, 150, 120, 90, 105]. Every hot key meets this at an epoch.
      - serious
      - The entry holding the same key is left out of the count.
-     - list unit test with this sequence, sorted-list assertion in every
-       run across several epochs
-     - planned
+     - list unit test with this sequence, sorted-list assertions in the
+       list RTL in every run, bench run lists (read back over three
+       epochs)
+     - passes
    * - DR-8
      - Compare and a 40-input count in one cycle take about 1,320 ps at SS
        in RVT (1,050 ps in LVT), and a 40-stage ripple resolver about
@@ -102,9 +105,9 @@ or run exists yet.
      - serious
      - Three-stage update with vector correction, resolver as a prefix-OR
        tree.
-     - trial synthesis and placement timing report (worst lists path at SS
-       with its SLVT count)
-     - planned
+     - placement timing report: worst lists path +21.9 ps at SS with no
+       SLVT cell on it; sign-off setup slack +46.6 ps (run 09)
+     - passes
    * - DR-9
      - With no traffic every sketch slot probes, the lists update every
        four probes, and epochs count samples, so the sketch gate never
@@ -112,25 +115,26 @@ or run exists yet.
      - serious
      - Probes only while sampling is live and within a budget per epoch.
        After 256 idle cycles sampling, probes and list updates stop.
-     - idle power run on the routed netlist against the workload, with the
-       duty of each gate enable
-     - planned
+     - idle power check on the routed netlist: 3.16% of the workload's,
+       with every gate but config shut in the idle window (run 08)
+     - passes
    * - DR-10
      - An RVT tree reaches about 430 ps at the farthest sketch or lists
        leaf (mux 45, trunk 115, gate 65 to 80, leaves 200).
      - serious
      - LVT tree cells, SLVT where needed, clock wires on M5 to M7.
-     - insertion script per region after the clock tree, at SS, to every
-       flop and macro
-     - planned
+     - trunk table at SS on the routed layout: at most 311.7 ps on
+       clk_core and 316.3 ps on clk_cfg, with SLVT leaf buffers (run 08)
+     - passes
    * - DR-11
      - Point feeds on M9 50 um apart at 2.1 to 2.5 W/mm2 give an estimated
        3.5 to 4.2% drop, over the 3% limit.
      - serious
      - Feed stated as pad-length M9 strap segments at most 50 um apart per
        rail, M5 and M6 straps over the macro supply stripes.
-     - IR run on the first routed layout with those sources
-     - planned
+     - IR run with those sources: 1.51% on VDD and 1.85% on VSS (run 08);
+       the first grid dropped 32.9% and was made denser (run 05)
+     - passes
    * - DR-12
      - Reset clears the table while memory keeps swapped data. After 100
        swaps, 200 stripes return each other's data, and a reset mid-swap
@@ -140,15 +144,16 @@ or run exists yet.
        is restored, in the specification and the integration notes.
      - bench run reset_restore (memory model survives the reset, data
        intact after restore and reset, loss shown once without restore)
-     - planned
+     - passes
    * - DR-13
      - Spending an idle west cycle on each line pair makes a swap take at
        least 65,536 cycles, and a written line can recopy without end.
      - moderate
      - No idle cycle per move. A pair moves every 8 cycles, a swap in about
        2,048.
-     - bench run workload (cycles and recopies per swap)
-     - planned
+     - bench run workload: 4,018 cycles and 2.67 recopies per swap under
+       full traffic, against about 2,048 cycles planned without traffic
+     - passes
    * - R2-1
      - With 64 GB installed (stripes 0 to 0x3F_FFFF) the probe walk reaches
        stripes beyond it, which nobody touches and so have the figure 0.
@@ -158,9 +163,9 @@ or run exists yet.
      - Installed range (STRIPE_BASE, STRIPE_LIMIT, RANGE_VALID). Probes
        draw only from it, both stripes of every swap are checked against
        it, and no swap starts until it is written.
-     - bench run range (no probe outside the range, software swap outside
-       it refused, no swap before the range is written)
-     - planned
+     - bench runs axi (refusal reason 1, no swap before the range is
+       written), sketch and table_ways (no probe outside the range)
+     - passes
    * - R2-2
      - A set has one free way. Slot 0 starts a swap with one stripe there,
        and slot 1 starts another with a stripe in the same set before slot
@@ -170,9 +175,9 @@ or run exists yet.
      - Each swap reserves a way in each of its sets at start, and every
        free-way check subtracts the reservations of active slots. A
        software swap with both stripes in one set needs two free ways.
-     - bench run swap_ways (two concurrent swaps into a set with one free
-       way, software swap within one set)
-     - planned
+     - bench run table_ways (two swaps into a set with one free way,
+       reason 4 for a reserved way, software swap within one set)
+     - passes
    * - R2-3
      - A line written every 60 cycles, against a read round trip of 80 cycles, is
        dirty at every move decision. It is recopied without end and holds
@@ -180,9 +185,10 @@ or run exists yet.
      - serious
      - After RECOPY_LIMIT recopies, a full-line host write at the ownership
        stage, with the partner staged clean, makes the move itself.
-     - bench run recopy_limit (line written faster than the round trip,
-       swap completes within the timeout)
-     - planned
+     - bench runs swap_collisions and forced_moves (line written faster
+       than the round trip, swap completes), message model with every slot
+       a full-line write (make model)
+     - passes
    * - R2-4
      - The top hot stripe sits in a set whose four ways are taken. Every
        start picks it, finds no way and gives up, so no other hot stripe is
@@ -191,6 +197,6 @@ or run exists yet.
      - A free way in the hot stripe's set is part of eligibility. A full
        set marks the entry blocked until a restore frees a way, and the
        next eligible entry is tried.
-     - bench run full_set (blocked entry skipped, next entry swapped,
+     - bench run table_ways (blocked entry skipped, next entry swapped,
        block cleared by a restore)
-     - planned
+     - passes

@@ -286,6 +286,36 @@ both writes. The channel controllers hold 2 inbound credits for read
 responses. ``swp_out_credit`` is captured in an ungated flop, since the swap
 gate can be closed when it arrives.
 
+Ordering rules settled by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The move rule above was model-checked in Murphi before the swap engine was
+written (``model/``, run by ``make model``). Each rule below is one that a
+faulty variant of the models broke, and each of those counterexamples is
+replayed by the testbench runs swap_collisions and forced_moves.
+
+* A read command of line i counts a host write to that line as later than
+  the read if the write is in S3 or on the east port in the cycle of the
+  command, or reaches the ownership stage in that cycle or after it.
+  Without this the move copies stale data.
+* The move waits while any request to line i of A or B, a read as well as
+  a write, is at the ownership stage. Otherwise a read of B[i] between the
+  two writes returns A's data.
+* The line bit flips at the edge after the decision, not one later.
+  Otherwise the first request after the decision reads the wrong place.
+* The slot stays active until the last lookup that read the old table has
+  passed the ownership stage. The models show one edge after the last table
+  write to be enough, and the engine keeps four.
+* A forced move needs a full-line write (a partial one would merge into
+  the partner's data), a clean partner copy, and drops a read response of
+  the forcing side that is still in flight.
+
+Dirty marks are kept per side, and the recopy count covers both sides and
+clears only when the line moves. The models cover one pair, one line and
+one slot, with read latencies of two and three cycles. They leave out the
+second slot, restores, the swap start, credits and the staging port, which
+the testbench covers.
+
 Configuration
 ~~~~~~~~~~~~~
 
