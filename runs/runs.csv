@@ -9,3 +9,4 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 08-fourth-layout,058d4f7 with uncommitted changes,final,38.7,0,7.4,0,0,8266.1,flow figures; own checks pass but IR sources; IR 1.85 % at the feed segments
 09-signoff-fourth,layout of 08,sign-off,46.6,0,7.7,0,0,8266.1,SIGNOFF OPEN; open: structure (unread swp_in_cmd bits) and record
 10-signoff-record,51c586a (RTL aae46dc),sign-off,46.6,0,7.7,0,0,8266.1,SIGNOFF FAIL on record alone (pending row cleared by the recording); structure passes
+11-signoff-pass,1a51f21 (RTL aae46dc),sign-off,46.6,0,7.7,0,0,8266.1,SIGNOFF PASS; own checks of run 10 on the same layout pass
