@@ -130,3 +130,11 @@ max = 4
 figure = "bench_remap_latency_max"
 min = 4
 max = 4
+
+# Outline at RTL freeze: the frozen netlist's cell and macro area at 53%
+# utilization (requirements, Targets, Outline) gives a die of about
+# 28,845 um2 at 1.5:1. The band is 2% either way.
+[[goal]]
+figure = "die_area_um2"
+min = 28270
+max = 29420
