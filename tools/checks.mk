@@ -24,3 +24,6 @@ sim_library = -y $(1) +libext+.sv
 # $(6): scope, $(7): start, $(8): end, $(9): log
 simulate_window = $(call simulate,$(1),$(2),$(3),$(4)) --activity $(5) --activity-scope $(6) \
   --activity-from $(7) -timeout $(8) > $(9) 2>&1 || true
+
+# The same, with the file list's paths relative to the project's root
+simulate_root = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) $(4)
