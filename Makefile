@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/unit.mk
 
 BUILD := build/$(DESIGN_NAME)
 SYNTH_DIR := $(BUILD)/synth

@@ -1,17 +1,12 @@
-// Unit testbench of the candidate lists.
-//
-// Two copies of the unit see the same inputs: one on a free clock, one
-// behind a clock gate fed by its own busy, as the trunk does. They must agree
-// in every cycle. A transaction model follows the requests that enter each
-// update pipeline and is compared with the free copy whenever both pipelines
-// are empty. The lists are checked for order and duplicate keys at every edge.
+// Unit testbench of the candidate lists
 module hre_lists_tb;
 
-  parameter int HOT_DEPTH = 40;
+  parameter int HOT_DEPTH = 32;
 
   localparam int COLD_DEPTH = 32;
 
-  // Clocks and the gate
+  // Two copies see the same inputs, one on the free clock and one behind a
+  // gate fed by its own busy as in the trunk. They must agree in every cycle.
   logic clk = 1'b0;
   logic rst = 1'b1;
   logic wake;
@@ -224,7 +219,8 @@ module hre_lists_tb;
     end
   endtask
 
-  // Transaction model
+  // Transaction model. It takes each request as it enters stage 1 and is
+  // compared with the free copy whenever both pipelines are empty.
   typedef struct {
     logic [33:0] key;
     int unsigned value;
@@ -463,6 +459,7 @@ module hre_lists_tb;
   int          hot_search_expected;
   int          cold_search_expected;
   bit          take_landed;
+  logic [2:0]  unblock_history;
   logic [31:0] take_stripe_landed;
 
   int hot_updates_seen = 0;
@@ -473,6 +470,8 @@ module hre_lists_tb;
   always @(posedge clk) begin
     if (rst) begin
       hot_model.delete();
+      unblock_history = 3'b000;
+      take_landed = 1'b0;
       cold_model.delete();
       expect_hot_update.delete();
       expect_hot_take.delete();
@@ -488,7 +487,8 @@ module hre_lists_tb;
         compare_model();
       end
 
-      // After a take pass lands, what is left of the stripe is marked
+      // After a take pass lands, what is left of the stripe is marked, unless
+      // an unblock came after the pass compared
       if (take_landed) begin
         for (int i = 0; i < HOT_DEPTH; i++) begin
           if (u_free.hot_valid[i] && hot_key_at(i)[31:0] == take_stripe_landed && !u_free.hot_blocked[i]) begin
@@ -496,25 +496,26 @@ module hre_lists_tb;
           end
         end
       end
+      unblock_history = {unblock_history[1:0], u_free.u_hot.unblock_pipe};
       take_landed = u_free.u_hot.insert_valid && |u_free.u_hot.insert_remove && !u_free.u_hot.insert_enable_column[0]
-                 && !u_free.u_hot.unblock_pipe;
+                 && unblock_history == 3'b000;
       take_stripe_landed = u_free.u_hot.insert_key_column[0][31:0];
 
       // No queue may overflow at the rates the senders keep
       check_queue("hot update", u_free.u_hot_requests.u_update_queue.push,
-                  u_free.u_hot_requests.u_update_queue.filled[1], u_free.u_hot_requests.u_update_queue.pop);
+                  u_free.u_hot_requests.u_update_queue.filled[u_free.u_hot_requests.u_update_queue.DEPTH - 1], u_free.u_hot_requests.u_update_queue.pop);
       check_queue("hot take", u_free.u_hot_requests.u_take_queue.push,
-                  u_free.u_hot_requests.u_take_queue.filled[1], u_free.u_hot_requests.u_take_queue.pop);
+                  u_free.u_hot_requests.u_take_queue.filled[u_free.u_hot_requests.u_take_queue.DEPTH - 1], u_free.u_hot_requests.u_take_queue.pop);
       check_queue("hot block", u_free.u_hot_requests.u_block_queue.push,
-                  u_free.u_hot_requests.u_block_queue.filled[1], u_free.u_hot_requests.u_block_queue.pop);
+                  u_free.u_hot_requests.u_block_queue.filled[u_free.u_hot_requests.u_block_queue.DEPTH - 1], u_free.u_hot_requests.u_block_queue.pop);
       check_queue("cold update", u_free.u_cold_requests.u_update_queue.push,
-                  u_free.u_cold_requests.u_update_queue.filled[1], u_free.u_cold_requests.u_update_queue.pop);
+                  u_free.u_cold_requests.u_update_queue.filled[u_free.u_cold_requests.u_update_queue.DEPTH - 1], u_free.u_cold_requests.u_update_queue.pop);
       check_queue("cold remove", u_free.u_cold_requests.u_remove_queue.push,
-                  u_free.u_cold_requests.u_remove_queue.filled[1], u_free.u_cold_requests.u_remove_queue.pop);
+                  u_free.u_cold_requests.u_remove_queue.filled[u_free.u_cold_requests.u_remove_queue.DEPTH - 1], u_free.u_cold_requests.u_remove_queue.pop);
       check_queue("cold take", u_free.u_cold_requests.u_take_queue.push,
-                  u_free.u_cold_requests.u_take_queue.filled[1], u_free.u_cold_requests.u_take_queue.pop);
+                  u_free.u_cold_requests.u_take_queue.filled[u_free.u_cold_requests.u_take_queue.DEPTH - 1], u_free.u_cold_requests.u_take_queue.pop);
       check_queue("cold block", u_free.u_cold_requests.u_block_queue.push,
-                  u_free.u_cold_requests.u_block_queue.filled[1], u_free.u_cold_requests.u_block_queue.pop);
+                  u_free.u_cold_requests.u_block_queue.filled[u_free.u_cold_requests.u_block_queue.DEPTH - 1], u_free.u_cold_requests.u_block_queue.pop);
 
       // Requests leaving the queues at this edge, and their values in stage 1
       if (u_free.u_hot_requests.halve) begin
@@ -619,6 +620,24 @@ module hre_lists_tb;
     end
   end
 
+  // Entry fields have no reset, so only valid entries are compared
+  function automatic bit copies_agree();
+    copies_agree = u_free.hot_valid == u_gated.hot_valid && u_free.hot_blocked == u_gated.hot_blocked
+                && u_free.cold_valid_entries == u_gated.cold_valid_entries && u_free.cold_blocked == u_gated.cold_blocked;
+    for (int i = 0; i < HOT_DEPTH; i++) begin
+      if (u_free.hot_valid[i] && (u_free.hot_key[i*34 +: 34] != u_gated.hot_key[i*34 +: 34]
+                                  || u_free.hot_value[i*16 +: 16] != u_gated.hot_value[i*16 +: 16])) begin
+        copies_agree = 1'b0;
+      end
+    end
+    for (int i = 0; i < COLD_DEPTH; i++) begin
+      if (u_free.cold_valid_entries[i] && (u_free.cold_key[i*32 +: 32] != u_gated.cold_key[i*32 +: 32]
+                                           || u_free.cold_value[i*18 +: 18] != u_gated.cold_value[i*18 +: 18])) begin
+        copies_agree = 1'b0;
+      end
+    end
+  endfunction
+
   // The gated copy must match the free one in every cycle. Register-block
   // inputs (thresholds, the read toggle) come unannounced, so the gated copy
   // may follow them one edge later.
@@ -648,11 +667,61 @@ module hre_lists_tb;
                        cand_hot_valid[1], cand_hot_stripe[1], cand_cold_valid[1], cand_cold_stripe[1],
                        lst_rd_ack_toggle[1], lst_rd_data0[1], lst_rd_data1[1]));
       end
-      if (u_free.hot_valid != u_gated.hot_valid || u_free.hot_key != u_gated.hot_key
-          || u_free.hot_value != u_gated.hot_value || u_free.hot_blocked != u_gated.hot_blocked
-          || u_free.cold_valid_entries != u_gated.cold_valid_entries || u_free.cold_key != u_gated.cold_key
-          || u_free.cold_value != u_gated.cold_value || u_free.cold_blocked != u_gated.cold_blocked) begin
+      if (!copies_agree()) begin
         fail("gated copy differs in the lists");
+      end
+    end
+  end
+
+  // A valid candidate names a stripe that was listed within the last few
+  // cycles, even while the lists move and reads borrow the selection mux.
+  logic [HOT_DEPTH*34-1:0]  hot_key_history [4];
+  logic [HOT_DEPTH-1:0]     hot_valid_history [4];
+  logic [COLD_DEPTH*32-1:0] cold_key_history [4];
+  logic [COLD_DEPTH-1:0]    cold_valid_history [4];
+
+  function automatic bit hot_listed_recently(input logic [31:0] stripe);
+    hot_listed_recently = 1'b0;
+    for (int h = 0; h < 4; h++) begin
+      for (int i = 0; i < HOT_DEPTH; i++) begin
+        if (hot_valid_history[h][i] && hot_key_history[h][i*34 +: 32] == stripe) begin
+          hot_listed_recently = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit cold_listed_recently(input logic [31:0] stripe);
+    cold_listed_recently = 1'b0;
+    for (int h = 0; h < 4; h++) begin
+      for (int i = 0; i < COLD_DEPTH; i++) begin
+        if (cold_valid_history[h][i] && cold_key_history[h][i*32 +: 32] == stripe) begin
+          cold_listed_recently = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst) begin
+      hot_valid_history = '{default: '0};
+      cold_valid_history = '{default: '0};
+    end else begin
+      for (int h = 3; h > 0; h--) begin
+        hot_key_history[h] = hot_key_history[h-1];
+        hot_valid_history[h] = hot_valid_history[h-1];
+        cold_key_history[h] = cold_key_history[h-1];
+        cold_valid_history[h] = cold_valid_history[h-1];
+      end
+      hot_key_history[0] = u_free.hot_key;
+      hot_valid_history[0] = u_free.hot_valid;
+      cold_key_history[0] = u_free.cold_key;
+      cold_valid_history[0] = u_free.cold_valid_entries;
+      if (cand_hot_valid[0] && !hot_listed_recently(cand_hot_stripe[0])) begin
+        fail($sformatf("hot candidate %h is not a recent entry", cand_hot_stripe[0]));
+      end
+      if (cand_cold_valid[0] && !cold_listed_recently(cand_cold_stripe[0])) begin
+        fail($sformatf("cold candidate %h is not a recent entry", cand_cold_stripe[0]));
       end
     end
   end
@@ -674,8 +743,10 @@ module hre_lists_tb;
         hot_ok = hot_model[i].value >= cfg_hot_threshold;
       end
     end
-    if (cand_hot_valid[0] != hot_ok || (hot_ok && cand_hot_stripe[0] != hot_stripe)) begin
-      fail($sformatf("hot candidate %0b/%h, expected %0b/%h", cand_hot_valid[0], cand_hot_stripe[0], hot_ok, hot_stripe));
+    for (int copy = 0; copy < 2; copy++) begin
+      if (cand_hot_valid[copy] != hot_ok || (hot_ok && cand_hot_stripe[copy] != hot_stripe)) begin
+        fail($sformatf("hot candidate %0b/%h, expected %0b/%h", cand_hot_valid[copy], cand_hot_stripe[copy], hot_ok, hot_stripe));
+      end
     end
     cold_ok = 1'b0;
     cold_stripe_expected = '0;
@@ -688,9 +759,11 @@ module hre_lists_tb;
         end
       end
     end
-    if (cand_cold_valid[0] != cold_ok || (cold_ok && cand_cold_stripe[0] != cold_stripe_expected)) begin
-      fail($sformatf("cold candidate %0b/%h, expected %0b/%h", cand_cold_valid[0], cand_cold_stripe[0],
-                     cold_ok, cold_stripe_expected));
+    for (int copy = 0; copy < 2; copy++) begin
+      if (cand_cold_valid[copy] != cold_ok || (cold_ok && cand_cold_stripe[copy] != cold_stripe_expected)) begin
+        fail($sformatf("cold candidate %0b/%h, expected %0b/%h", cand_cold_valid[copy], cand_cold_stripe[copy],
+                       cold_ok, cold_stripe_expected));
+      end
     end
   endfunction
 
@@ -766,6 +839,11 @@ module hre_lists_tb;
     idle(8);
     rst = 1'b0;
     idle(2);
+    for (int copy = 0; copy < 2; copy++) begin
+      if ($isunknown({cand_hot_valid[copy], cand_cold_valid[copy], lst_rd_ack_toggle[copy], busy_out[copy]})) begin
+        fail("a control output is unknown after reset");
+      end
+    end
   endtask
 
   function automatic void expect_hot(input string name, input int unsigned values [$]);
@@ -992,8 +1070,12 @@ module hre_lists_tb;
     stage.take_hot = 1'b1;
     stage.take_hot_stripe = 32'h77b;
     step();
-    for (int i = 0; i < 12; i++) begin
-      send_estimate(make_key(i % 4, 'h1000 + i % 3), 100 + i);
+    for (int i = 0; i < 48; i++) begin
+      if (i % 8 != 7) begin
+        send_estimate(make_key(i % 4, 'h1000 + i % 3), 100 + i);
+      end else begin
+        step();
+      end
       step();
     end
     settle();
@@ -1002,6 +1084,43 @@ module hre_lists_tb;
         fail("one of two takes left a host entry");
       end
     end
+
+    // Unblock at every offset from an update that inherits a mark
+    for (int offset = 0; offset < 6; offset++) begin
+      stage.block_hot = 1'b1;
+      stage.block_hot_stripe = 32'h1002;
+      step();
+      settle();
+      send_estimate(make_key(3, 'h1002), 150 + offset);
+      for (int i = 0; i < 6; i++) begin
+        stage.unblock = (i == offset);
+        step();
+      end
+      settle();
+    end
+
+    // Unblock at every offset from a mark request
+    for (int offset = 0; offset < 6; offset++) begin
+      stage.block_hot = 1'b1;
+      stage.block_hot_stripe = 32'h1003;
+      stage.block_cold = 1'b1;
+      stage.block_cold_stripe = 32'h3004;
+      step();
+      for (int i = 0; i < 6; i++) begin
+        stage.unblock = (i == offset);
+        step();
+      end
+      settle();
+    end
+
+    // Cold updates with equal figures, some in consecutive cycles
+    for (int i = 0; i < 6; i++) begin
+      send_cold(32'h3100 + i, 25);
+      if (i % 2 == 1) begin
+        step();
+      end
+    end
+    settle();
 
     // A take racing estimates of the same stripe at full rate
     for (int host = 0; host < 4; host++) begin
@@ -1047,16 +1166,39 @@ module hre_lists_tb;
     end
 
     // Thresholds move the candidates without any list traffic
+    send_cold(32'h3000, 90);
+    settle();
     cfg_hot_threshold = 16'hffff;
     settle();
     check_candidates();
     cfg_hot_threshold = 16'd10;
+    settle();
+    check_candidates();
     cfg_cold_threshold = 18'd0;
     settle();
     check_candidates();
     cfg_cold_threshold = 18'd100;
     settle();
     check_candidates();
+
+    // Thresholds equal to the best unblocked entries
+    foreach (hot_model[i]) begin
+      if (!hot_model[i].blocked) begin
+        cfg_hot_threshold = 16'(hot_model[i].value);
+        break;
+      end
+    end
+    foreach (cold_model[i]) begin
+      if (!cold_model[i].blocked && cold_model[i].key[2:0] != cand_hot_stripe[0][2:0]) begin
+        cfg_cold_threshold = 18'(cold_model[i].value);
+        break;
+      end
+    end
+    settle();
+    check_candidates();
+    if (!cand_hot_valid[0] || !cand_cold_valid[0]) begin
+      fail("a threshold equal to the best entry must pass it");
+    end
 
     // Read back every entry, and beyond
     for (int i = 0; i <= HOT_DEPTH + 1; i++) begin
@@ -1136,6 +1278,11 @@ module hre_lists_tb;
       end
       if ($urandom_range(0, 500) == 0) begin
         stage.unblock = 1'b1;
+      end
+      if ($urandom_range(0, 10) == 0) begin
+        rd_space = 2'($urandom_range(1, 2));
+        rd_index = 10'($urandom_range(0, 44));
+        lst_rd_toggle = ~lst_rd_toggle;
       end
       step();
       step();
