@@ -657,3 +657,27 @@ the config gate once the AXI port is quiet. Then only the two root muxes, the
 trunk to the taps, the clock pins of the five gates and the ungated flops keep
 switching, besides leakage. Idle standard-cell power (no traffic, sampling or
 swap) must be at most 18% of the power of the sustained workload.
+
+Open items
+----------
+
+Three refinements of the lists were considered after the RTL freeze and are
+not in the design. No test fails on the frozen RTL and no report calls for
+them, so the RTL stays as frozen. The lists unit testbench (``make unit``)
+covers each case that they address.
+
+* A registered decode of the read index. The indirect read now compares
+  READ_INDEX with every entry number in the cycle that it takes the selection
+  mux. Registering the decoded index first would take that compare off the
+  candidate path, at the cost of one more cycle per read. The routed block
+  meets setup without it.
+* A two-entry queue for probe results. A probe result waits in a one-entry
+  queue for a slot without a sample, and a push into a full queue drops the
+  oldest request. At the rates that the sketch keeps, the queue never fills,
+  and the unit testbench fails on any overflow. A second entry would only
+  bound the loss if the probe rate were raised.
+* The order of an unblock against marks still in flight. An unblock that
+  arrives after a mark request has compared also cancels the marks that the
+  request has still to write. This rule is in the frozen RTL, and the unit
+  testbench now sends the unblock at every offset from a mark request and
+  from an update that inherits a mark.
