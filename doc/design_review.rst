@@ -1,11 +1,18 @@
 Design review
 =============
 
-Before design work the plan was reviewed by people who had no part in it. They
-worked concrete cases through it step by step and recomputed its budgets, and
-every finding below was fixed in the plan. A second review of the revised plan
-added the cases R2-1 to R2-4. The last column gives the state of the covering
-test or run at the last landing (runs 08 and 09 for the physical rows).
+Before design work the plan was checked against the requirements by working
+concrete cases through it step by step: area and pin counts against the
+floorplan, the timing budgets across boundaries and corners, the clock and
+power plans, and the hazards of the design itself. The budgets were
+recomputed, and only faults that could be shown with a failing case were
+kept. Thirteen faults were found (DR-1 to DR-13), and every one was fixed in
+the plan before the RTL was written. The same check on the revised plan
+found four more (R2-1 to R2-4), which were fixed the same way.
+
+Each row names the bench run (the runs of the testbench in ``design.json``)
+or the run record under ``runs/`` that covers it, and the last column gives
+its result in that run.
 
 .. list-table::
    :header-rows: 1
