@@ -8,6 +8,7 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/unit.mk
+include scripts/docs.mk
 
 BUILD := build/$(DESIGN_NAME)
 SYNTH_DIR := $(BUILD)/synth
@@ -60,7 +61,7 @@ export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB VIEW_
   ci-function ci-flow ci-equiv ci-early model cts route eco final gds views report final-image \
   signoff clean FORCE
 
-all: place-report image final gds views report final-image
+all: place-report image final gds views report final-image docs
 
 # A stage runs again when the content of its inputs changes, not their
 # dates. Its stamp holds the hashes of its input files and the settings in
@@ -302,7 +303,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	$(MAKE) ir-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) checks unit || status=1; \
 	exit $$status
 
 clean:

@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--insertion-limit", type=float, required=True, help="ps")
     parser.add_argument("--skew-limit", type=float, required=True, help="ps")
+    parser.add_argument("--source", help="commit and run that made the layout, for the title")
     arguments = parser.parse_args()
 
     try:
@@ -90,6 +91,8 @@ def main():
              f"Measured on ``{arguments.def_file}`` in mode func with propagated clocks by",
              "``scripts/trunk_table.py``. Times are the latest arrival of the rising edge",
              "(late derate included) from the clock port, in ps.", ""]
+    if arguments.source:
+        lines[3:3] = [f"Generated from the layout of {arguments.source}.", ""]
     faults = []
     for corner, source, arrivals in corners:
         if "placement" in source.split():
