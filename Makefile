@@ -4,11 +4,14 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
+
 include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/unit.mk
 include scripts/docs.mk
+include scripts/integration.mk
 
 BUILD := build/$(DESIGN_NAME)
 SYNTH_DIR := $(BUILD)/synth
@@ -304,6 +307,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=1; \
 	$(MAKE) checks unit || status=1; \
+	$(MAKE) integration-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -1,0 +1,74 @@
+# Generated parts of the integration notes, from the final layout and the
+# last sign-off run
+
+INTEGRATION_DIR ?= build/integration
+INTEGRATION_SDC := constraints/$(DESIGN_NAME)_func.sdc
+ABSTRACT_LEF ?= build/$(DESIGN_NAME)/views/$(DESIGN_NAME).lef
+SIGNOFF_REPORT ?= build/signoff/full/report.json
+IDLE_POWER_LOG ?= $(CHECK_DIR)/power/power.log
+INTEGRATION_LIMITS := signoff/$(DESIGN_NAME).limits.toml
+
+# The figures name the layout by LAYOUT_SOURCE (scripts/docs.mk)
+INTEGRATION_DOCS := doc/integration_pins.rst doc/integration_figures.rst
+SIGNOFF_DOCS := doc/integration_signoff.rst
+
+.PHONY: integration-notes integration-layout integration-signoff integration-selftest
+
+integration-notes: integration-layout integration-signoff
+
+integration-layout: $(INTEGRATION_DOCS)
+
+integration-signoff: $(SIGNOFF_DOCS)
+
+# Pin map
+doc/integration_pins.rst: $(CHECK_DEF) $(CHECK_NETLIST) scripts/pin_map.py FORCE
+	python3 scripts/pin_map.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --source "$(LAYOUT_SOURCE)" --output $@
+
+# Worst crossing slacks between clk_core and clk_cfg, by corner
+$(INTEGRATION_DIR)/crossings/%.tsv: $(CHECK_DEF) $(CHECK_SPEF) $(INTEGRATION_SDC) scripts/crossing_slack.tcl \
+    scripts/load_layout.tcl
+	@mkdir -p $(@D)
+	OUTPUT=$@ $(call layout_session,scripts/crossing_slack.tcl,func,$*,$(INTEGRATION_SDC)) > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; rm -f $@; exit 1; }
+
+# Clock insertion at SS, TT and FF, the alignment budget, chains, abstract
+FIGURE_ARRIVALS = $(foreach corner,ss tt ff,$(CHECK_DIR)/trunk/$(corner).tsv)
+FIGURE_CROSSINGS = $(foreach corner,ss ff,$(INTEGRATION_DIR)/crossings/$(corner).tsv)
+FIGURE_ARGUMENTS = --def $(CHECK_DEF) --lef $(CHECK_LEFS) --abstract $(ABSTRACT_LEF) --chains $(SCAN_CHAINS)
+
+doc/integration_figures.rst: $(FIGURE_ARRIVALS) $(FIGURE_CROSSINGS) $(ABSTRACT_LEF) scripts/integration_figures.py FORCE
+	python3 scripts/integration_figures.py $(FIGURE_ARGUMENTS) --source "$(LAYOUT_SOURCE)" --output $@ \
+	  --arrivals $(foreach corner,ss tt ff,$(corner)=$(CHECK_DIR)/trunk/$(corner).tsv) \
+	  --crossings $(foreach corner,ss ff,$(corner)=$(INTEGRATION_DIR)/crossings/$(corner).tsv)
+
+# Supply feed, static IR drop and power, from the last sign-off run on this
+# layout and the idle power check of make checks
+SIGNOFF_ARGUMENTS = --def $(CHECK_DEF) --sources $(IR_SOURCES) --report $(SIGNOFF_REPORT) \
+  --idle-log $(IDLE_POWER_LOG) --limits $(INTEGRATION_LIMITS)
+
+doc/integration_signoff.rst: $(CHECK_DEF) $(IR_SOURCES) scripts/signoff_figures.py FORCE
+	python3 scripts/signoff_figures.py $(SIGNOFF_ARGUMENTS) --source "$(LAYOUT_SOURCE)" --output $@
+
+# Each script on a faulty input: a DEF without req_valid, the shift
+# constraints (which define neither crossing clock), a crossing table
+# without its hold row into clk_cfg, and a sign-off report of another DEF
+SELFTEST_DIR = $(INTEGRATION_DIR)/selftest
+
+integration-selftest: $(CHECK_DEF) $(CHECK_NETLIST) $(FIGURE_ARRIVALS) $(FIGURE_CROSSINGS) $(ABSTRACT_LEF)
+	@mkdir -p $(SELFTEST_DIR)
+	python3 scripts/integration_faults.py drop-pin $(CHECK_DEF) req_valid $(SELFTEST_DIR)/no_pin.def
+	$(call expect_miss,python3 scripts/pin_map.py --def $(SELFTEST_DIR)/no_pin.def --netlist $(CHECK_NETLIST) \
+	  --source "$(LAYOUT_SOURCE)" --output $(SELFTEST_DIR)/pins.rst,$(SELFTEST_DIR)/pins.txt,^FAIL port req_valid)
+	$(call expect_miss,OUTPUT=$(SELFTEST_DIR)/shift.tsv \
+	  $(call layout_session,scripts/crossing_slack.tcl,func,ss,constraints/$(DESIGN_NAME)_shift.sdc),\
+	  $(SELFTEST_DIR)/crossings.txt,^ERROR the constraints define no clock)
+	python3 scripts/integration_faults.py drop-row $(INTEGRATION_DIR)/crossings/ff.tsv clk_core clk_cfg hold \
+	  $(SELFTEST_DIR)/no_hold.tsv
+	$(call expect_miss,python3 scripts/integration_figures.py $(FIGURE_ARGUMENTS) --source "$(LAYOUT_SOURCE)" \
+	  --output $(SELFTEST_DIR)/figures.rst --arrivals $(foreach corner,ss tt ff,$(corner)=$(CHECK_DIR)/trunk/$(corner).tsv) \
+	  --crossings ss=$(INTEGRATION_DIR)/crossings/ss.tsv ff=$(SELFTEST_DIR)/no_hold.tsv,\
+	  $(SELFTEST_DIR)/figures.txt,^ERROR .*no hold slack from clk_core to clk_cfg)
+	python3 scripts/integration_faults.py stale-report $(SIGNOFF_REPORT) $(CHECK_DEF) $(SELFTEST_DIR)/stale_report.json
+	$(call expect_miss,python3 scripts/signoff_figures.py $(subst $(SIGNOFF_REPORT),$(SELFTEST_DIR)/stale_report.json,\
+	  $(SIGNOFF_ARGUMENTS)) --source "$(LAYOUT_SOURCE)" --output $(SELFTEST_DIR)/signoff.rst,\
+	  $(SELFTEST_DIR)/signoff.txt,^ERROR .* judged the DEF sha256)
