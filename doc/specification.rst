@@ -477,8 +477,21 @@ Regions are placed from the data flow:
 * lists, lower center, under the trunk, between the sketch that sends
   estimates and the swap engine that takes candidates. It is dense with flops
   and holds no macros.
-* swap, lower east, beside the ``swp_`` pins. The staging macro faces east and
-  the line vectors sit at the north edge of the region, next to S3.
+* swap, lower east, beside the ``swp_`` pins. The staging macro faces east.
+  The line vectors and the slot registers sit at the north edge of the
+  region, next to S3, because the ownership stage reads them in the same
+  cycle.
+
+Placement holds the lists to their region with a fence during global
+placement. Left free, the placer split them over the sketch rows and the
+staging macro and pulled them north, mainly toward the slot registers, whose
+stripes (128 bits in all) go to the compare of every list entry. The fence is the
+column between the sketch rows and the staging macro, from the core bottom up
+to the remap band. That column holds less than the lists need at the
+placement density, so the fence also takes a shoulder to the west over the
+sketch rows. The fence is removed after global placement, so that the repair,
+clock and hold buffers of later steps are placed freely. Run 13 compares the
+two placements.
 * config, the west half of the north strip, under the ``axil_`` pins.
 
 ::

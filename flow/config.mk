@@ -66,6 +66,8 @@ export SCAN_CHAINS_CFG = 1
 
 # Placement
 export PLACE_DENSITY = 0.62
+# 1: fence the candidate lists into the lower centre for global placement
+export LISTS_REGION = 1
 export GPL_TIMING_DRIVEN = 1
 
 # Clock tree. The trunk and leaf buffers are SLVT and the ungated nets and
