@@ -274,6 +274,7 @@ package hre_model_pkg;
     int            host_writes;
     int            swap_reads;
     int            swap_writes;
+    int            rereads;
 
     function new();
       next_sequence = 1;
@@ -356,6 +357,7 @@ package hre_model_pkg;
       active_episodes.delete();
       first_read.delete();
       line_reads.delete();
+      rereads = 0;
       half_valid = 1'b0;
       half_between.delete();
       range_valid = 1'b0;
@@ -388,8 +390,12 @@ package hre_model_pkg;
       stripe = physical[39:8];
       swap_reads++;
       check_range(physical, "read");
-      if (line_reads.exists(physical)) line_reads[physical]++;
-      else line_reads[physical] = 1;
+      if (line_reads.exists(physical)) begin
+        line_reads[physical]++;
+        rereads++;
+      end else begin
+        line_reads[physical] = 1;
+      end
       if (episode_of.exists(stripe)) begin
         episode_of[stripe].reads++;
       end else begin
@@ -859,6 +865,13 @@ package hre_model_pkg;
       last_estimate[key] = estimate;
       samples++;
       return estimate;
+    endfunction
+
+    // The halving walk of an epoch end, once it has passed every word
+    function void halve();
+      for (int row = 0; row < SKETCH_ROWS; row++) begin
+        for (int index = 0; index < SKETCH_COUNTERS; index++) counters[row][index] >>= 1;
+      end
     endfunction
 
     function int unsigned figure(logic [31:0] stripe);

@@ -553,6 +553,58 @@ package hre_tb_pkg;
       @(posedge pins.clk_core);
     endtask
 
+    // A second write offered while the first response waits for bready.
+    // The slave may hold the second back, but each write gets a response
+    // of its own.
+    task axi_write_behind(input logic [11:0] first_address, input logic [31:0] first_data,
+                          input logic [11:0] second_address, input logic [31:0] second_data);
+      bit address_now;
+      bit data_now;
+      bit second_offered;
+      int offered_at;
+      int responses;
+      int waited;
+      responses = 0;
+      waited = 0;
+      second_offered = 1'b0;
+      offered_at = 0;
+      cfg_edge();
+      pins.axil_awaddr = first_address;
+      pins.axil_wdata = first_data;
+      pins.axil_wstrb = 4'hF;
+      pins.axil_awvalid = 1'b1;
+      pins.axil_wvalid = 1'b1;
+      pins.axil_bready = 1'b0;
+      while (responses < 2 && waited < 200) begin
+        #(pins.period_ns / 4.0);
+        if (pins.rst_n !== 1'b1) break;
+        if (pins.axil_bvalid === 1'b1 && pins.axil_bready === 1'b1) begin
+          if (pins.axil_bresp !== 2'b00) fail($sformatf("write %0d of two answered %b", responses + 1, pins.axil_bresp));
+          responses++;
+        end
+        address_now = pins.axil_awvalid && (pins.axil_awready === 1'b1);
+        data_now = pins.axil_wvalid && (pins.axil_wready === 1'b1);
+        cfg_edge();
+        if (address_now) pins.axil_awvalid = 1'b0;
+        if (data_now) pins.axil_wvalid = 1'b0;
+        if (!second_offered && !pins.axil_awvalid && !pins.axil_wvalid) begin
+          second_offered = 1'b1;
+          offered_at = waited;
+          pins.axil_awaddr = second_address;
+          pins.axil_wdata = second_data;
+          pins.axil_awvalid = 1'b1;
+          pins.axil_wvalid = 1'b1;
+        end
+        pins.axil_bready = second_offered && (waited >= offered_at + 6) && responses < 2;
+        waited++;
+      end
+      if (responses != 2) fail($sformatf("two writes, the second offered while the first response waited, got %0d responses", responses));
+      pins.axil_awvalid = 1'b0;
+      pins.axil_wvalid = 1'b0;
+      pins.axil_bready = 1'b0;
+      @(posedge pins.clk_core);
+    endtask
+
     task axi_read(input logic [11:0] address, output logic [31:0] data,
                   output logic [1:0] response);
       bit address_done;
@@ -1051,17 +1103,14 @@ package hre_tb_pkg;
       foreach (model.partner[stripe]) read_stripe(stripe);
     endtask
 
+    // Every read of a copy that was already read since the line last moved
+    // is a recopy, counted from reset.
     task check_recopy_count();
       logic [31:0] value;
-      int          rereads;
-      rereads = 0;
-      foreach (model.finished_episodes[index]) begin
-        rereads += model.finished_episodes[index].reads - 2 * LINES;
-      end
       read_register(REG_RECOPY_COUNT, value);
-      $display("RECOPY_COUNT %0d, %0d line reads beyond the first two of each line", value, rereads);
-      if ((value == 0) != (rereads == 0) || value > rereads) begin
-        fail($sformatf("RECOPY_COUNT is %0d with %0d extra line reads", value, rereads));
+      $display("RECOPY_COUNT %0d, %0d copies read again on the swap port", value, model.rereads);
+      if (value != model.rereads) begin
+        fail($sformatf("RECOPY_COUNT is %0d, the swap port read %0d copies again", value, model.rereads));
       end
     endtask
 
@@ -1562,6 +1611,15 @@ package hre_tb_pkg;
       read_status(value);
       if (!value[STATUS_RANGE_VALID]) fail("RANGE_VALID is 0 after STRIPE_LIMIT writes");
 
+      // A write behind a write whose response is held back
+      axi_write_behind(REG_HOT_THRESHOLD, 32'h0000_0321, REG_COLD_THRESHOLD, 32'h0000_0654);
+      shadow[REG_HOT_THRESHOLD] = 32'h0000_0321;
+      shadow[REG_COLD_THRESHOLD] = 32'h0000_0654;
+      read_register(REG_HOT_THRESHOLD, value);
+      if (value != 32'h321) fail($sformatf("HOT_THRESHOLD is %h after the first of two writes", value));
+      read_register(REG_COLD_THRESHOLD, value);
+      if (value != 32'h654) fail($sformatf("COLD_THRESHOLD is %h after the second of two writes", value));
+
       // A write and a read at once
       begin
         logic [31:0] old_value;
@@ -1611,6 +1669,7 @@ package hre_tb_pkg;
       check_table();
       expect_command(COMMAND_SWAP, 32'h0000_0505, 32'h0000_0106, RESULT_REFUSED, REASON_WAY, "set full");
       expect_command(COMMAND_SWAP, 32'h0000_0105, 32'h0000_0108, RESULT_REFUSED, REASON_HOME, "stripe in the table");
+      expect_command(COMMAND_SWAP, 32'h0000_0108, 32'h0000_0305, RESULT_REFUSED, REASON_HOME, "B in the table");
       expect_command(COMMAND_RESTORE, 32'h0000_0106, 32'h0, RESULT_REFUSED, REASON_ENTRY, "restore of a stripe at home");
 
       // SWAP_COMMAND while busy: with one idle west cycle in 256 the table
@@ -1720,6 +1779,7 @@ package hre_tb_pkg;
       read_register(REG_ENTRY_COUNT, value);
       if (value != 0) fail($sformatf("ENTRY_COUNT is %0d after the last restore", value));
       report_swaps("axi swap");
+      check_recopy_count();
     endtask
 
     task check_slots(logic [31:0] a0, logic [31:0] b0, logic [31:0] a1, logic [31:0] b1);
@@ -1988,12 +2048,15 @@ package hre_tb_pkg;
       full_write_percent = 15;
       partial_percent = 15;
       traffic_percent = 90;
+      wait_transit_count(2, 15000);
+      check_lists_clear_of_slots();
       wait_finished_episodes(3, 25000);
       wait_cycles(2000);
       write_register(REG_CONTROL, 32'h1);
       stop_traffic();
       wait_swaps_idle(10000);
       report_swaps("hot swap");
+      check_recopy_count();
       if (model.finished_episodes.size() != 3) fail($sformatf("%0d swaps, expected three", model.finished_episodes.size()));
       foreach (hot[index]) begin
         if (episodes_with(hot[index]) != 1) fail($sformatf("hot stripe %h swapped %0d times", hot[index], episodes_with(hot[index])));
@@ -2016,6 +2079,39 @@ package hre_tb_pkg;
         end
       end
       foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
+    // While a slot is active neither list holds its stripes, whatever the
+    // host. A slot that ends during the reads is left out.
+    task check_lists_clear_of_slots();
+      swap_episode active [$];
+      list_entry_t hot [$];
+      list_entry_t cold [$];
+      int          failed;
+      active = model.active_episodes;
+      if (active.size() == 0) fail("no slot active for the list check");
+      read_list(1, hot);
+      read_list(2, cold);
+      failed = error_count;
+      foreach (active[index]) begin
+        logic [31:0] pair [2];
+        if (active[index].done) continue;
+        pair[0] = active[index].stripe_x;
+        pair[1] = active[index].stripe_y;
+        foreach (pair[side]) begin
+          foreach (hot[entry]) begin
+            if (hot[entry].valid && hot[entry].stripe == pair[side]) begin
+              fail($sformatf("hot entry %0d holds %h (host %0d), which is in an active slot", entry, pair[side], hot[entry].host));
+            end
+          end
+          foreach (cold[entry]) begin
+            if (cold[entry].valid && cold[entry].stripe == pair[side]) begin
+              fail($sformatf("cold entry %0d holds %h, which is in an active slot", entry, pair[side]));
+            end
+          end
+        end
+      end
+      if (error_count == failed) $display("lists at cycle %0d hold no stripe of the %0d active slots", cycle, active.size());
     endtask
 
     // List order over several epoch boundaries
@@ -2055,6 +2151,19 @@ package hre_tb_pkg;
         $display("round %0d: %0d epochs", round, value);
       end
       if (value < 3) fail($sformatf("only %0d epochs in the run", value));
+
+      // A software swap of the two hottest stripes of the last round takes
+      // every entry of both off both lists for as long as its slot is active
+      groups.delete();
+      for (int index = 0; index < 24; index++) add_group(keys[(index + 6) % 24], 1, 1, 1 + (24 - index) * (24 - index) / 8);
+      steady_phase = cycle + 1;
+      traffic_steady = 1'b1;
+      wait_cycles(600);
+      expect_command(COMMAND_SWAP, keys[6], keys[7], RESULT_STARTED, 0, "swap of two listed stripes");
+      wait_transit_count(1, 5000);
+      check_lists_clear_of_slots();
+      stop_traffic();
+      wait_swaps_idle(20000);
     endtask
 
     // Restore everything, reset, and find the memory intact
@@ -2165,6 +2274,7 @@ package hre_tb_pkg;
       stop_traffic();
       wait_swaps_idle(20000);
       report_swaps("table swap");
+      check_recopy_count();
       read_register(REG_SWAP_COUNT, value);
       if (value != model.finished_episodes.size()) fail($sformatf("SWAP_COUNT is %0d, %0d seen", value, model.finished_episodes.size()));
       check_table();
@@ -2173,6 +2283,101 @@ package hre_tb_pkg;
         int cold_valid;
         check_lists(hot_valid, cold_valid);
       end
+
+      // A fresh table and lists for the pair at the tail of both lists
+      reset_at(8, 1'b1);
+      wait_ready();
+      tail_candidates(32'h0000_5800);
+    endtask
+
+    // After a reset the hot list holds 31 keys of filler stripes and, last,
+    // one key of stripe X. The cold list holds the 32 stripes of channel 0
+    // of the range, untouched but for T, which is swapped and comes second
+    // to last, and Y, last. The range then shrinks to T up to Y, which
+    // leaves every entry ahead of them out, so the automatic start must
+    // drop T, found in the table, and swap the pair at the tail.
+    task tail_candidates(logic [31:0] base);
+      logic [31:0] hot_stripe;
+      logic [31:0] table_stripe;
+      logic [31:0] cold_stripe;
+      sketch_key_t keys [$];
+      sketch_key_t fillers [$];
+      list_entry_t hot [$];
+      list_entry_t cold [$];
+      int          start;
+
+      table_stripe = base + 32'hF0;
+      hot_stripe = base + 32'hF7;
+      cold_stripe = base + 32'hF8;
+      write_range(base, base + 32'hFF);
+      expect_command(COMMAND_SWAP, base + 32'hF3, table_stripe, RESULT_STARTED, 0, "swap that puts T in the table");
+      wait_swaps_idle(10000);
+      write_register(REG_PROBE_BUDGET, 32'h3FF);
+      write_register(REG_CONTROL, 32'h1);
+
+      // Y goes first, so that the hotter keys push its entries off the hot
+      // list. T is swapped, so its requests only raise its figure.
+      for (int host = 0; host < 4; host++) keys.push_back(sketch_key(2'(host), cold_stripe));
+      for (int host = 0; host < 2; host++) keys.push_back(sketch_key(2'(host), table_stripe));
+      for (int request = 0; request < 3; request++) keys.push_back(sketch_key(2'd1, hot_stripe));
+      for (int m = 0; m < 6; m++) begin
+        for (int channel = 1; channel < 7; channel++) begin
+          if (fillers.size() < HOT_DEPTH - 1) fillers.push_back(sketch_key(2'(m), base + 32'(8 * m + channel)));
+        end
+      end
+      for (int round = 0; round < 6; round++) begin
+        foreach (fillers[index]) keys.push_back(fillers[index]);
+      end
+      send_keys(keys, 8);
+
+      // Requests outside the range keep sampling live while the walk
+      // lists T and Y again
+      keep_alive(sketch_key(2'd0, base + 32'h100), 1500);
+      wait_cycles(300);
+
+      read_list(1, hot);
+      read_list(2, cold);
+      foreach (hot[index]) begin
+        if (!hot[index].valid) begin
+          fail($sformatf("hot entry %0d is empty before the tail test", index));
+        end else if (index < HOT_DEPTH - 1 && hot[index].stripe >= table_stripe && hot[index].stripe <= cold_stripe) begin
+          fail($sformatf("hot entry %0d holds %h, which should have fallen out", index, hot[index].stripe));
+        end
+      end
+      if (hot[HOT_DEPTH - 1].stripe != hot_stripe) begin
+        fail($sformatf("the last hot entry holds %h, expected %h", hot[HOT_DEPTH - 1].stripe, hot_stripe));
+      end
+      foreach (cold[index]) begin
+        if (!cold[index].valid || cold[index].stripe[2:0] != 3'd0) begin
+          fail($sformatf("cold entry %0d is %s %h before the tail test", index,
+                         cold[index].valid ? "stripe" : "empty", cold[index].stripe));
+        end
+      end
+      if (cold[COLD_DEPTH - 2].stripe != table_stripe || cold[COLD_DEPTH - 1].stripe != cold_stripe) begin
+        fail($sformatf("the last cold entries hold %h and %h, expected %h and %h", cold[COLD_DEPTH - 2].stripe,
+                       cold[COLD_DEPTH - 1].stripe, table_stripe, cold_stripe));
+      end
+
+      write_register(REG_HOT_THRESHOLD, 32'(hot[HOT_DEPTH - 1].figure));
+      write_register(REG_COLD_THRESHOLD, 32'(cold[COLD_DEPTH - 1].figure));
+      write_range(table_stripe, cold_stripe);
+      write_register(REG_CONTROL, 32'h2);
+      start = cycle;
+      while (!model.in_transit(hot_stripe) && episodes_with(hot_stripe) == 0 && cycle - start < 4000) begin
+        @(posedge pins.clk_core);
+      end
+      if (!model.partner.exists(hot_stripe)) begin
+        fail($sformatf("no automatic swap of %h and %h, the only eligible pair, %0d cycles after the range was cut to them",
+                       hot_stripe, cold_stripe, cycle - start));
+      end else if (model.partner[hot_stripe] != cold_stripe) begin
+        fail($sformatf("automatic swap of %h with %h, expected %h", hot_stripe, model.partner[hot_stripe], cold_stripe));
+      end else begin
+        $display("tail pair %h and %h swapped, first move %0d cycles after the range was cut to them",
+                 hot_stripe, cold_stripe, cycle - start);
+      end
+      write_register(REG_CONTROL, 32'h0);
+      wait_swaps_idle(10000);
+      check_table();
     endtask
 
     // Reference sketch. With requests eight cycles apart the sketch samples
@@ -2363,7 +2568,7 @@ package hre_tb_pkg;
       int          bound;
       int          count;
       int          start;
-      watchdog_cycles = 60000;
+      watchdog_cycles = 80000;
       start_run();
 
       // The cold list is empty after reset
@@ -2453,16 +2658,49 @@ package hre_tb_pkg;
       check_hot_exact();
       check_cold_exact(cold);
 
-      // Probes during a halving walk. Channel 7 gets the fewest requests of
-      // the epoch, and its stripes of the range alternate between ones with
-      // four requests of host 0 and ones with none. The range is installed
-      // only after the epoch, so every probe is of channel 7 and falls in
-      // the walk. A figure carried from one stripe to the next shows up as
-      // an idle stripe with a figure or a busy one without.
-      reset_at(8, 1'b1);
-      wait_ready();
-      sketch_tracking = 1'b1;
+      // Every request so far was sampled, so the sample count of the epoch
+      // is the reference's, and the epoch must end with its 2048th sample.
+      // The requests that fill the epoch are outside the range.
+      write_register(REG_EPOCH_LENGTH, 2048);
       begin
+        sketch_key_t more [$];
+        for (int index = int'(sketch.samples); index < 2047; index++) begin
+          more.push_back(sketch_key(2'(index), 32'h0003_0000 + 32'(index % 509)));
+        end
+        send_keys(more, 8);
+        read_register(REG_EPOCH_COUNT, value);
+        if (value != 0) fail($sformatf("EPOCH_COUNT is %0d after %0d samples, EPOCH_LENGTH is 2048", value, sketch.samples));
+        more.delete();
+        more.push_back(row_two_key);
+        send_keys(more, 8);
+        read_register(REG_EPOCH_COUNT, value);
+        if (value != 1) fail($sformatf("EPOCH_COUNT is %0d after %0d samples, EPOCH_LENGTH is 2048", value, sketch.samples));
+      end
+
+      // The lists halve at the epoch end, and the walk halves every counter
+      // in 256 maintenance slots. Estimates made after the walk come from
+      // the halved counters, and those of the two keys of one row show it
+      // in that row alone.
+      foreach (hot_expected[key]) hot_expected[key] >>= 1;
+      sketch.halve();
+      wait_cycles(4400);
+      begin
+        sketch_key_t again [$];
+        again.push_back(row_two_key);
+        again.push_back(row_three_key);
+        for (int index = 0; index < 16; index++) again.push_back(plan[index * 41 % plan.size()]);
+        send_keys(again, 8);
+      end
+      check_hot_exact();
+
+      // Probes during a halving walk, once with channel 5 and once with
+      // channel 7, the last one scanned, as the channel with the fewest
+      // requests of the epoch. Its stripes of the range alternate between
+      // ones with four requests of host 0 and ones with none. The range is
+      // installed only after the epoch, so every probe is of that channel
+      // and falls in the walk. A figure carried from one stripe to the next
+      // shows up as an idle stripe with a figure or a busy one without.
+      for (int walk_channel = 5; walk_channel < 8; walk_channel += 2) begin
         logic [31:0] busy_stripes [$];
         logic [31:0] idle_stripes [$];
         logic [31:0] fillers [$];
@@ -2470,14 +2708,19 @@ package hre_tb_pkg;
         logic [31:0] range_base = 32'h000A_0000;
         int          epoch_cycle;
         int          listed;
+        reset_at(8, 1'b1);
+        wait_ready();
+        sketch_tracking = 1'b1;
         for (int k = 0; k < 32; k++) begin
           logic [31:0] stripe;
-          stripe = range_base + 32'(8 * k + 7);
+          stripe = range_base + 32'(8 * k + walk_channel);
           if (k % 2 == 0) busy_stripes.push_back(stripe);
           else idle_stripes.push_back(stripe);
           for (int host = 0; host < 4; host++) walk_keys.push_back(sketch_key(2'(host), stripe));
         end
-        for (int channel = 0; channel < 7; channel++) fillers.push_back(stripe_apart(32'h000C_0000, channel, walk_keys));
+        for (int channel = 0; channel < 8; channel++) begin
+          if (channel != walk_channel) fillers.push_back(stripe_apart(32'h000C_0000, channel, walk_keys));
+        end
         write_register(REG_EPOCH_LENGTH, 2048);
         write_register(REG_PROBE_BUDGET, 512);
         write_register(REG_CONTROL, 32'h1);
@@ -2509,9 +2752,9 @@ package hre_tb_pkg;
           listed++;
           busy = 1'b0;
           foreach (busy_stripes[other]) if (busy_stripes[other] == entries[index].stripe) busy = 1'b1;
-          if (entries[index].stripe[2:0] != 3'd7) begin
-            fail($sformatf("cold entry %0d holds %h, but channel 7 had the fewest requests of the epoch",
-                           index, entries[index].stripe));
+          if (entries[index].stripe[2:0] != 3'(walk_channel)) begin
+            fail($sformatf("cold entry %0d holds %h, but channel %0d had the fewest requests of the epoch",
+                           index, entries[index].stripe, walk_channel));
           end else if (busy && entries[index].figure == 0) begin
             fail($sformatf("cold entry %0d: stripe %h had four requests but has figure 0", index, entries[index].stripe));
           end else if (!busy && entries[index].figure != 0) begin
@@ -2520,8 +2763,8 @@ package hre_tb_pkg;
           end
         end
         check_order(entries, 1'b1, "cold");
-        if (listed != 32) fail($sformatf("%0d cold entries after the probes of channel 7", listed));
-        $display("cold list during the halving walk: %0d channel 7 entries", listed);
+        if (listed != 32) fail($sformatf("%0d cold entries after the probes of channel %0d", listed, walk_channel));
+        $display("cold list during the halving walk: %0d channel %0d entries", listed, walk_channel);
         traffic_percent = 0;
         groups.delete();
       end
@@ -2596,7 +2839,7 @@ package hre_tb_pkg;
       logic [31:0] value;
       int          start;
       int          mark;
-      watchdog_cycles = 40000;
+      watchdog_cycles = 80000;
       start_run();
       write_range(32'h0000_9000, 32'h0000_90FF);
       write_register(REG_RECOPY_LIMIT, 0);
@@ -2650,10 +2893,160 @@ package hre_tb_pkg;
       held.delete();
       wait_swaps_idle(20000);
       report_swaps("forced swap");
+      check_recopy_count();
       read_register(REG_SWAP_COUNT, value);
       if (value != 2) fail($sformatf("SWAP_COUNT is %0d after two swaps", value));
       check_table();
       foreach (model.partner[stripe]) read_stripe(stripe);
+      wait_directed();
+
+      force_every_line('{32'h0000_9035, 32'h0000_9047}, '{32'h0000_90D2, 32'h0000_90E9});
+      force_second_line(32'h0000_905A, 32'h0000_90B7);
+    endtask
+
+    // Lines 0 and 1 of one slot have their B copies staged and clean at
+    // once. With RECOPY_LIMIT 0 a full-line write to A[1] must move line 1,
+    // whatever line 0 does.
+    task force_second_line(logic [31:0] a, logic [31:0] b);
+      int start;
+      hold_stripe(a, 1'b1);
+      hold_stripe(b, 1'b1);
+      held.delete({b, 8'd0});
+      held.delete({b, 8'd1});
+      expect_command(COMMAND_SWAP, a, b, RESULT_STARTED, 0, "swap with two lines staged");
+      start = cycle;
+      while (!(responded.exists({b, 8'd0}) && responded.exists({b, 8'd1})) && cycle - start < 2000) begin
+        @(posedge pins.clk_core);
+      end
+      wait_cycles(30);
+      for (int line = 1; line >= 0; line--) begin
+        directed_t request;
+        request.cycle = cycle + 2;
+        request.data = make_request(a, 8'(line), HOST_WRITE, 2'd1);
+        directed.push_back(request);
+        wait_cycles(30);
+        if (!forced_line(a, b, line)) begin
+          fail($sformatf("full-line write to %s with %s staged clean did not move the line, while line %0d was staged too",
+                         line_text({a, 8'(line)}), line_text({b, 8'(line)}), 1 - line));
+        end
+      end
+      held.delete();
+      wait_swaps_idle(10000);
+    endtask
+
+    // Two swaps, one in each slot, whose every line moves by a full-line
+    // write. All read responses are held, and only the staged copy of the
+    // line in turn is let through, so that line alone can move, and only
+    // by the write. The writing side alternates by line. A read of the
+    // staged copy goes just ahead of each write and reads of both copies
+    // just behind it, so a line bit that flips early or not at all sends
+    // one of them to the wrong place. A second full-line write follows,
+    // which must not move the line again. On lines 5 and 6 the first write
+    // comes right behind a write to the staged copy and must leave the
+    // line where it is until that copy has been read again.
+    task force_every_line(logic [31:0] stripe_a [2], logic [31:0] stripe_b [2]);
+      int next_line [2];
+      int tried [2];
+      int since [2];
+      bit dirtied [2];
+      int start;
+      foreach (stripe_a[pair]) begin
+        next_line[pair] = 0;
+        tried[pair] = -1000;
+        since[pair] = 0;
+        dirtied[pair] = 1'b0;
+        hold_stripe(stripe_a[pair], 1'b1);
+        hold_stripe(stripe_b[pair], 1'b1);
+        held.delete({stripe_b[pair], 8'd0});
+      end
+      expect_command(COMMAND_SWAP, stripe_a[0], stripe_b[0], RESULT_STARTED, 0, "swap moved by writes in slot 0");
+      expect_command(COMMAND_SWAP, stripe_a[1], stripe_b[1], RESULT_STARTED, 0, "swap moved by writes in slot 1");
+      start = cycle;
+      while ((next_line[0] < LINES || next_line[1] < LINES) && cycle - start < 30000) begin
+        @(posedge pins.clk_core);
+        foreach (stripe_a[pair]) begin
+          int            line;
+          logic [31:0]   writer;
+          logic [31:0]   staged;
+          line_address_t staged_line;
+          directed_t     request;
+          line = next_line[pair];
+          if (line >= LINES) continue;
+          writer = line[0] ? stripe_b[pair] : stripe_a[pair];
+          staged = line[0] ? stripe_a[pair] : stripe_b[pair];
+          staged_line = {staged, 8'(line)};
+
+          // Moved: the writer's response, dropped by the block, goes out,
+          // and the next line's staged copy is let through
+          if (model.partner.exists(writer) && model.moved[writer][line]) begin
+            if (dirtied[pair] && !(responded.exists(staged_line) && responded[staged_line] >= since[pair])) begin
+              fail($sformatf("%s moved by a full-line write right behind a write to %s",
+                             line_text({writer, 8'(line)}), line_text(staged_line)));
+            end
+            held.delete({writer, 8'(line)});
+            next_line[pair]++;
+            dirtied[pair] = 1'b0;
+            if (next_line[pair] < LINES) begin
+              held.delete({next_line[pair] % 2 ? stripe_a[pair] : stripe_b[pair], 8'(next_line[pair])});
+            end
+            continue;
+          end
+
+          // Staged copy back for 20 cycles, and no write tried lately
+          if (cycle - tried[pair] < 24) continue;
+          if (!responded.exists(staged_line) || responded[staged_line] < since[pair] ||
+              cycle - responded[staged_line] < 20) continue;
+          tried[pair] = cycle;
+          request.cycle = cycle + 2;
+          if ((line == 5 || line == 6) && !dirtied[pair]) begin
+            request.data = make_request(staged, 8'(line), HOST_PARTIAL, 2'd0);
+            directed.push_back(request);
+            request.cycle++;
+            request.data = make_request(writer, 8'(line), HOST_WRITE, 2'd1);
+            directed.push_back(request);
+            dirtied[pair] = 1'b1;
+            since[pair] = cycle + 3;
+          end else begin
+            request.data = make_request(staged, 8'(line), HOST_READ, 2'd0);
+            directed.push_back(request);
+            request.cycle++;
+            request.data = make_request(writer, 8'(line), HOST_WRITE, 2'd1);
+            directed.push_back(request);
+            request.cycle++;
+            request.data = make_request(writer, 8'(line), HOST_READ, 2'd2);
+            directed.push_back(request);
+            request.cycle++;
+            request.data = make_request(staged, 8'(line), HOST_READ, 2'd3);
+            directed.push_back(request);
+            request.cycle += 2;
+            request.data = make_request(writer, 8'(line), HOST_WRITE, 2'd0);
+            directed.push_back(request);
+          end
+        end
+      end
+      foreach (stripe_a[pair]) begin
+        if (next_line[pair] < LINES) begin
+          fail($sformatf("line %02h of %h and %h did not move in %0d cycles of full-line writes",
+                         next_line[pair], stripe_a[pair], stripe_b[pair], cycle - start));
+        end
+      end
+      held.delete();
+      wait_swaps_idle(10000);
+      foreach (model.finished_episodes[index]) begin
+        foreach (stripe_a[pair]) begin
+          if (model.finished_episodes[index].stripe_x == stripe_a[pair] ||
+              model.finished_episodes[index].stripe_y == stripe_a[pair]) begin
+            if (model.finished_episodes[index].forced_moves != LINES) begin
+              fail($sformatf("swap of %h and %h: %0d of %0d lines moved by full-line writes", stripe_a[pair],
+                             stripe_b[pair], model.finished_episodes[index].forced_moves, LINES));
+            end else begin
+              $display("swap of %h and %h: every line moved by a full-line write, %0d cycles", stripe_a[pair],
+                       stripe_b[pair], model.finished_episodes[index].last_move_cycle - start);
+            end
+          end
+        end
+      end
+      check_table();
     endtask
 
     // Run selection
