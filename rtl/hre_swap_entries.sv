@@ -189,55 +189,66 @@ module hre_swap_entries (
     end
   end
 
-  // Forced move candidate per slot: a line read again often enough whose
-  // partner copy is staged and clean
-  logic [1:0]      force_valid;
-  logic [1:0]      force_by_a;
-  logic [1:0]      force_by_b;
+  // Forced move candidates: every line read again often enough whose partner
+  // copy is staged and clean, flagged a cycle ahead
+  logic [ENTRIES-1:0] force_able;
+  logic [ENTRIES-1:0] force_able_a;
+  logic [ENTRIES-1:0] force_able_b;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      force_valid <= 2'b00;
-      force_entry <= 8'd0;
-      force_line <= 16'd0;
-      force_by_a <= 2'b00;
-      force_by_b <= 2'b00;
+      force_able <= '0;
+      force_able_a <= '0;
+      force_able_b <= '0;
     end else begin
-      for (int s = 0; s < 2; s++) begin
-        force_valid[s] <= 1'b0;
-        for (int e = ENTRIES - 1; e >= 0; e--) begin
-          if (used[e] & ~moving[e] & (slot[e] == s[0]) & (recopies[e] >= cfg_recopy_limit)
-              & ((staged[e][1] & ~dirty_next[e][1]) | (staged[e][0] & ~dirty_next[e][0]))) begin
-            force_valid[s] <= 1'b1;
-            force_entry[s*4 +: 4] <= 4'(e);
-            force_line[s*8 +: 8] <= line[e];
-            force_by_a[s] <= staged[e][1] & ~dirty_next[e][1];
-            force_by_b[s] <= staged[e][0] & ~dirty_next[e][0];
-          end
-        end
+      for (int e = 0; e < ENTRIES; e++) begin
+        force_able_a[e] <= used[e] & ~moving[e] & (recopies[e] >= cfg_recopy_limit) & staged[e][1] & ~dirty_next[e][1];
+        force_able_b[e] <= used[e] & ~moving[e] & (recopies[e] >= cfg_recopy_limit) & staged[e][0] & ~dirty_next[e][0];
+        force_able[e] <= used[e] & ~moving[e] & (recopies[e] >= cfg_recopy_limit)
+                         & ((staged[e][1] & ~dirty_next[e][1]) | (staged[e][0] & ~dirty_next[e][0]));
       end
     end
   end
 
   // Forced move, decided with the full-line write at the ownership stage.
-  // A write to the partner copy now in S3 cancels it. Everything but the
-  // stripe compare comes from flops, so that own_force is early enough for
-  // the remap.
-  logic       room_force;
-  logic       room_move;
-  logic [1:0] force_ready;
-  logic [1:0] force_by_a_now;
-  logic [1:0] force_by_b_now;
-  logic       force_go;
+  // A slot holds each line in one entry at most, so the write's line picks
+  // one candidate. A write to the partner copy now in S3 cancels it.
+  // Everything but the stripe compare comes from flops, so that own_force is
+  // early enough for the remap.
+  logic                    room_force;
+  logic                    room_move;
+  logic [ENTRIES-1:0]      force_match;
+  logic [1:0]              force_ready;
+  logic [1:0]              force_by_a;
+  logic [1:0]              force_by_b;
+  logic [1:0]              force_by_a_now;
+  logic [1:0]              force_by_b_now;
+  logic                    force_go;
 
   assign room_force = ~schedule_busy & ~force_last & (credits >= 4'd2) & (queue_free != 3'd0);
   assign room_move = ~schedule_busy & ~force_last & (credits >= 4'd3) & (queue_free >= 3'd2);
 
   always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      force_match[e] = force_able[e] & (line[e] == obs_line);
+    end
     for (int s = 0; s < 2; s++) begin
-      force_ready[s] = force_valid[s] & obs_full & (obs_line == force_line[s*8 +: 8]) & room_force;
-      force_by_a_now[s] = force_by_a[s] & ~(seen_write & seen_on_b[s] & (seen_line == force_line[s*8 +: 8]));
-      force_by_b_now[s] = force_by_b[s] & ~(seen_write & seen_on_a[s] & (seen_line == force_line[s*8 +: 8]));
+      force_ready[s] = 1'b0;
+      force_by_a[s] = 1'b0;
+      force_by_b[s] = 1'b0;
+      force_entry[s*4 +: 4] = 4'd0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (force_match[e] & (slot[e] == s[0])) begin
+          force_ready[s] = 1'b1;
+          force_by_a[s] = force_by_a[s] | force_able_a[e];
+          force_by_b[s] = force_by_b[s] | force_able_b[e];
+          force_entry[s*4 +: 4] = force_entry[s*4 +: 4] | 4'(e);
+        end
+      end
+      force_ready[s] = force_ready[s] & obs_full & room_force;
+      force_line[s*8 +: 8] = obs_line;
+      force_by_a_now[s] = force_by_a[s] & ~(seen_write & seen_on_b[s] & (seen_line == obs_line));
+      force_by_b_now[s] = force_by_b[s] & ~(seen_write & seen_on_a[s] & (seen_line == obs_line));
       own_force[s] = force_ready[s] & ((obs_on_a[s] & force_by_a_now[s]) | (obs_on_b[s] & force_by_b_now[s]));
     end
   end
