@@ -19,6 +19,10 @@ PNR = $(LAYPNR) -exit
 # Repair on the routed database, sourced by flow/eco.tcl
 export ECO_REPAIR_TCL := tools/hooks/eco_repair.tcl
 
+# Text of the first line of every file that the layout tool writes, which
+# names its build
+PNR_HEADER = generated-by: $(LAYPNR)
+
 # Layout log lines that mean a constraint matched nothing
 PNR_UNMATCHED = STA-0349|STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471
 
