@@ -80,6 +80,30 @@ as a listed miss. While it fails, the mutant check cannot run, because it
 requires every run to pass with no mutant. The "after" counts above were
 measured on the testbench without that one call.
 
+The test was committed first, failing, as the reason for an RTL change
+after the freeze. The engine now flags every staging entry that may be
+forced a cycle ahead and picks the one whose line the full-line write
+names, instead of keeping only the lowest entry of each slot. The bench
+then passes all twelve runs, forced_moves included. On the changed RTL the
+three draws give:
+
+============ ================ ======= =======
+Draw         --out            All     Control
+============ ================ ======= =======
+default      lead-mut1        26/30   17/20
+``--seed 2`` lead-mut2        27/30   18/20
+``--seed 3`` lead-mut3        23/30   15/20
+============ ================ ======= =======
+
+The default draw and seed 2 pass both bars, and seed 3 again fails the
+first bar with the survivors argued below. The draw of the changed module
+differs from that of the frozen RTL, so seed 2 gains one survivor in the
+new compare (number 27, below), and seed 3 loses one control catch. Its new
+control survivor, number 113 (swap_slot.sv:54, bit 0 of the phase value
+after PHASE_SETTLE stuck at 1 under reset), was not analysed and has no
+answer yet. The other seed 3 survivors are those of the table below under
+new numbers.
+
 Survivors
 ---------
 
@@ -102,6 +126,7 @@ seed 2 104 (c)     swap_slot.sv:128             slot 0 line A4 not flipped by a 
 seed 2 108 (c)     swap_start.sv:396            take of a cold stripe found in the table     caught, table_ways (T)
 seed 2 18          lists_queue.sv:33            cold update queue, slot 1 reads slot 0       stays: slot 1 never fills
 seed 2 22          sketch_channels.sv:85        neighbour's request counted at the clear     stays: off by one at an epoch end
+seed 2 27          swap_entries.sv:207          force_able sees recopy count bit 0 set       stays: normal move held a cycle
 seed 2 97 (c)      lists_requests.sv:37         cold queue halve flag stuck at 0             stays: see below
 seed 2 110 (c)     lists.sv:372                 settle cleared outside reset                 stays: lists gate enable only
 seed 3 1           lists_queue.sv:27            cold take queue shifts every cycle           caught, three_hot
@@ -129,8 +154,8 @@ Numbers marked (c) are in the control draw.
 
 The reasons for those that stay are as follows. A stuck-open gate, or an
 enable that only opens a gate, changes power and nothing at the ports,
-since every gate is transparent to function. The project's idle-power
-script covers these, not the testbench. The second slot of a list request
+since every gate is transparent to function. The testbench cannot see
+them, and the idle-power check was not run on these mutants. The second slot of a list request
 queue never fills. Each queue takes at most one request every second cycle,
 and its head waits at most one cycle, because the array raises
 search_valid for one cycle at a time. Inverting an index bit of a row for
@@ -151,5 +176,30 @@ order and timing free. Seed 2 number 22 moves a channel count by one at an
 epoch end, which can change the least-loaded channel only when two counts
 are within one of each other.
 
-Not run here: coverage and gatesim on the new testbench, and any
-sign-off beyond design, bench and mutants.
+Seed 2 number 27 survives on the changed RTL. It sets bit 0 of one entry's
+recopy count in the compare that feeds force_able, so with an odd
+RECOPY_LIMIT that entry is flagged one recopy early. The forced move itself
+also needs force_able_a or force_able_b, whose compares are separate and
+unchanged, so no line moves early. The early flag only holds a normal move
+back for the cycle of the full-line write, and the specification leaves the
+cycle of a move free within its conditions.
+
+We still added the phase force_at_limit to forced_moves, because no run
+checked a forced move against an odd limit. With RECOPY_LIMIT 1 and then 3,
+lines 0 to 15 of one slot (staging entries 0 to 15) have only B's copy let
+through, and each partial write to it costs one recopy. A full-line write to
+A must leave the line in place at every count below the limit and move it
+at the limit. On a scratch copy of the RTL in which all three compares of
+entry 5 see bit 0 set, the phase fails as it should::
+
+    BENCH FAIL [cycle 22744] forced move of 00009068.05 after 0 recopies, RECOPY_LIMIT is 1
+    BENCH FAIL [cycle 30596] forced move of 0000907c.05 after 2 recopies, RECOPY_LIMIT is 3
+
+On the current RTL the bench passes all twelve runs. forced_moves now takes
+38,445 cycles (21,579 before), and the twelve runs simulate for 2.6 s
+together (2.2 s before). The seed 2 draw with the phase
+(/var/cache/m2/seed2) gives the counts it gave without it, 27 of 30 and 18
+of 20, with number 27 among the survivors.
+
+Coverage and gatesim of the new testbench ran in the whole sign-off runs
+15 and 16, not here.

@@ -2902,6 +2902,9 @@ package hre_tb_pkg;
 
       force_every_line('{32'h0000_9035, 32'h0000_9047}, '{32'h0000_90D2, 32'h0000_90E9});
       force_second_line(32'h0000_905A, 32'h0000_90B7);
+      force_at_limit(32'h0000_9068, 32'h0000_90F3, 1);
+      force_at_limit(32'h0000_907C, 32'h0000_9096, 3);
+      check_recopy_count();
     endtask
 
     // Lines 0 and 1 of one slot have their B copies staged and clean at
@@ -2932,6 +2935,69 @@ package hre_tb_pkg;
       end
       held.delete();
       wait_swaps_idle(10000);
+    endtask
+
+    // Lines 0 to 15 of one slot, which take staging entries 0 to 15, with an
+    // odd RECOPY_LIMIT. Only B's copy of the line in turn is let through, and
+    // each partial write to it costs one recopy. Until the count reaches the
+    // limit, a full-line write to A must leave the line where it is, and
+    // once it does, the same write must move it.
+    task force_at_limit(logic [31:0] a, logic [31:0] b, int limit);
+      int errors_before;
+      errors_before = error_count;
+      write_register(REG_RECOPY_LIMIT, 32'(limit));
+      hold_stripe(a, 1'b1);
+      hold_stripe(b, 1'b1);
+      expect_command(COMMAND_SWAP, a, b, RESULT_STARTED, 0, $sformatf("swap with RECOPY_LIMIT %0d", limit));
+      wait_cycles(300);
+      for (int line = 0; line < 16; line++) begin
+        line_address_t staged_line;
+        int            since;
+        staged_line = {b, 8'(line)};
+        held.delete(staged_line);
+        since = 0;
+        for (int recopies = 0; recopies <= limit; recopies++) begin
+          directed_t request;
+          int        start;
+
+          // Staged copy back and clean
+          start = cycle;
+          while (!(responded.exists(staged_line) && responded[staged_line] >= since) && cycle - start < 2000) begin
+            @(posedge pins.clk_core);
+          end
+          if (cycle - start >= 2000) begin
+            fail($sformatf("no read response for %s", line_text(staged_line)));
+            return;
+          end
+          wait_cycles(30);
+
+          // Full-line write to A
+          request.cycle = cycle + 2;
+          request.data = make_request(a, 8'(line), HOST_WRITE, 2'd2);
+          directed.push_back(request);
+          wait_cycles(30);
+          if (recopies == limit) begin
+            if (!forced_line(a, b, line)) begin
+              fail($sformatf("full-line write to %s after %0d recopies did not move the line, RECOPY_LIMIT is %0d",
+                             line_text({a, 8'(line)}), recopies, limit));
+            end
+          end else if (move_cycle_of(a, b, line) >= 0) begin
+            fail($sformatf("%s moved after %0d recopies, RECOPY_LIMIT is %0d",
+                           line_text({a, 8'(line)}), recopies, limit));
+          end else begin
+            request.cycle = cycle + 2;
+            request.data = make_request(b, 8'(line), HOST_PARTIAL, 2'd1);
+            directed.push_back(request);
+            since = cycle + 3;
+          end
+        end
+        held.delete({a, 8'(line)});
+      end
+      held.delete();
+      wait_swaps_idle(10000);
+      if (error_count == errors_before) begin
+        $display("RECOPY_LIMIT %0d: lines 0 to 15 of %h moved by full-line writes at the limit, none before", limit, a);
+      end
     endtask
 
     // Two swaps, one in each slot, whose every line moves by a full-line
