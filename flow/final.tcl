@@ -41,6 +41,3 @@ write_verilog -include_pwr_gnd $out/${name}_final_physical.v
 # The kit has one set of extraction rules, so one file serves every corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out/${name}_final.spef
-
-# Abstract of the block for the level above
-write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef

@@ -70,14 +70,14 @@ endef
 .PHONY: checks checks-selftest check-slvt check-slvt-selftest check-gating check-gating-selftest \
   check-trunk check-trunk-selftest check-clock-slew check-clock-slew-selftest check-idle-power \
   check-idle-power-selftest ir-sources check-ir-sources check-ir-sources-selftest check-xcheck \
-  check-xcheck-selftest check-scan check-scan-selftest
+  check-xcheck-selftest check-scan check-scan-selftest check-views check-views-selftest
 
 checks: check-slvt check-gating check-trunk check-clock-slew check-idle-power check-ir-sources \
-  check-xcheck check-scan
+  check-xcheck check-scan check-views
 
 checks-selftest: check-slvt-selftest check-gating-selftest check-trunk-selftest \
   check-clock-slew-selftest check-idle-power-selftest check-ir-sources-selftest \
-  check-xcheck-selftest check-scan-selftest
+  check-xcheck-selftest check-scan-selftest check-views-selftest
 
 FORCE:
 
@@ -294,3 +294,70 @@ check-scan-selftest: $(SCAN_DIR)/hre_scan_chains.svh $(SIM_DIR)/$(DESIGN_NAME).v
 	  > $(CHECK_DIR)/selftest/scan/files.f
 	$(call expect_miss,$(call scan_run,$(CHECK_DIR)/selftest/scan/files.f,$(CHECK_DIR)/selftest/scan/shift.log),\
 	  $(CHECK_DIR)/selftest/scan/result.txt,chain [0-9]+: )
+
+# Timing models of the hand-off against flat timing of the routed block:
+# worst boundary slack by port group, in each mode at each corner. The flat
+# run times the layout from the constraints that the models were written
+# from; the model run times one instance of the block in a wrapper.
+VIEWS_BUILT := build/$(DESIGN_NAME)/views
+VIEWS_CHECK_DIR := $(CHECK_DIR)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := slow typical fast
+VIEW_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_WRAPPER := $(VIEWS_CHECK_DIR)/$(DESIGN_NAME)_wrapper.v
+STA ?= sta
+LIBS_slow = $(LIBS_ss)
+LIBS_typical = $(LIBS_tt)
+LIBS_fast = $(LIBS_ff)
+SPEF_slow = $(SPEF_ss)
+SPEF_typical = $(SPEF_tt)
+SPEF_fast = $(SPEF_ff)
+
+# Tolerances of the model against flat timing, derived in the integration
+# notes
+VIEW_OPTIMISTIC_PS := 5
+VIEW_PESSIMISTIC_PCT := 1
+
+VIEW_COMPARE = python3 scripts/check_views.py compare --optimistic-ps $(VIEW_OPTIMISTIC_PS) \
+  --pessimistic-pct $(VIEW_PESSIMISTIC_PCT)
+
+$(VIEW_WRAPPER): $(CHECK_NETLIST) scripts/check_views.py
+	@mkdir -p $(@D)
+	python3 scripts/check_views.py wrapper --netlist $< --top $(DESIGN_NAME) --wrapper $(DESIGN_NAME)_wrapper --output $@
+
+# A run that stops leaves no results, which the comparison then reports
+$(VIEWS_CHECK_DIR)/flat_%.tsv: $(CHECK_DEF) $(CHECK_SPEF) scripts/check_views.tcl scripts/load_layout.tcl \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_BUILT)/$(mode)_model.sdc)
+	@mkdir -p $(@D)
+	VIEW=flat OUTPUT=$@ $(call layout_session,scripts/check_views.tcl,$(word 1,$(subst _, ,$*)),\
+	  $(word 2,$(subst _, ,$*)),$(VIEWS_BUILT)/$(word 1,$(subst _, ,$*))_model.sdc) > $(@D)/flat_$*.log 2>&1 \
+	  || { tail -5 $(@D)/flat_$*.log; rm -f $@; }
+
+$(VIEWS_CHECK_DIR)/model_%.tsv: $(VIEWS_CHECK_DIR)/flat_%.tsv $(VIEWS_BUILT)/$(DESIGN_NAME)_%.lib $(VIEW_WRAPPER) \
+    scripts/check_views.tcl
+	VIEW=model MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  SDC_FILE=$(VIEWS_BUILT)/$(word 1,$(subst _, ,$*))_model.sdc LIBERTY=$(word 2,$^) WRAPPER=$(VIEW_WRAPPER) \
+	  WRAPPER_TOP=$(DESIGN_NAME)_wrapper REFERENCES=$< OUTPUT=$@ \
+	  $(STA) -no_splash -exit -threads $(CHECK_THREADS) scripts/check_views.tcl > $(@D)/model_$*.log 2>&1 \
+	  || { tail -5 $(@D)/model_$*.log; rm -f $@; }
+
+check-views: $(foreach run,$(VIEW_RUNS),$(VIEWS_CHECK_DIR)/flat_$(run).tsv $(VIEWS_CHECK_DIR)/model_$(run).tsv)
+	$(VIEW_COMPARE) --results $(VIEWS_CHECK_DIR) --modes $(VIEW_MODES) --corners $(VIEW_CORNERS) \
+	  | tee $(VIEWS_CHECK_DIR)/table.txt
+
+# A copy of the functional SS model whose rst_n setup arc is 20 ps short,
+# timed against the real flat run
+VIEWS_SELFTEST_DIR := $(CHECK_DIR)/selftest/views
+
+check-views-selftest: $(VIEWS_CHECK_DIR)/flat_func_slow.tsv $(VIEWS_BUILT)/$(DESIGN_NAME)_func_slow.lib $(VIEW_WRAPPER)
+	@mkdir -p $(VIEWS_SELFTEST_DIR)
+	python3 scripts/check_views.py shift-arc --liberty $(VIEWS_BUILT)/$(DESIGN_NAME)_func_slow.lib --pin rst_n \
+	  --timing-type setup_rising --delay -20 --output $(VIEWS_SELFTEST_DIR)/$(DESIGN_NAME)_func_slow.lib
+	cp $(VIEWS_CHECK_DIR)/flat_func_slow.tsv $(VIEWS_SELFTEST_DIR)/flat_func_slow.tsv
+	$(call expect_miss,VIEW=model MODE=func CORNER=slow SDC_FILE=$(VIEWS_BUILT)/func_model.sdc \
+	  LIBERTY=$(VIEWS_SELFTEST_DIR)/$(DESIGN_NAME)_func_slow.lib WRAPPER=$(VIEW_WRAPPER) \
+	  WRAPPER_TOP=$(DESIGN_NAME)_wrapper REFERENCES=$(VIEWS_SELFTEST_DIR)/flat_func_slow.tsv \
+	  OUTPUT=$(VIEWS_SELFTEST_DIR)/model_func_slow.tsv \
+	  $(STA) -no_splash -exit -threads $(CHECK_THREADS) scripts/check_views.tcl \
+	  && $(VIEW_COMPARE) --results $(VIEWS_SELFTEST_DIR) --modes func --corners slow,\
+	  $(VIEWS_SELFTEST_DIR)/result.txt,^FAIL func slow reset_in setup)

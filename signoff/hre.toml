@@ -37,3 +37,12 @@ reason = "scan flops are swapped in and stitched by location after placement"
 what = "unread_input"
 names = ["swp_in_cmd"]
 reason = "a read response is matched to its staging entry by its id alone; the op and line address that the channel controller echoes are not needed"
+
+# Hand-off views, as committed and as built by make views
+[[rebuilt]]
+committed = "views/hre.lef"
+built = "build/hre/views/hre.lef"
+
+[[rebuilt]]
+committed = "views/hre_*.lib"
+built = "build/hre/views/hre_*.lib"
