@@ -46,6 +46,9 @@ export PLACE_SITE = asap7sc7p5t
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
+# Outline frozen with the RTL: the width that the frozen netlist gave at
+# CORE_UTILIZATION; empty to size the die from the netlist
+export DIE_WIDTH = 138.672
 export MACRO_HALO = 1.0
 export MACRO_PIN_KEEPOUT = 3.0
 export TAPCELL_DISTANCE = 20

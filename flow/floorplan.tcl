@@ -35,10 +35,15 @@ set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_width [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
 # A width of whole pairs of sites keeps 1.5 times it on the 1 nm grid
 set die_width [expr {ceil($die_width / 0.108) * 0.108}]
-set die_height [expr {$ratio * $die_width}]
+puts [format "outline from the netlist: cells %.1f um2, macros %.1f um2, core %.1f um2, die width %.3f um" \
+  $cell_area $macro_area $core_area $die_width]
 
-puts [format "outline: cells %.1f um2, macros %.1f um2, core %.1f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_area $die_width $die_height]
+# The outline is frozen with the RTL, so later netlists keep it
+if {$::env(DIE_WIDTH) ne ""} {
+  set die_width $::env(DIE_WIDTH)
+}
+set die_height [expr {$ratio * $die_width}]
+puts [format "outline: die %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
