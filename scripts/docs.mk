@@ -1,6 +1,6 @@
 # Generated documents, from the final routed database
 
-LAYOUT_COMMIT = $(shell git describe --always --dirty --abbrev=7)
+LAYOUT_COMMIT := $(shell git describe --always --dirty --abbrev=7)
 LAYOUT_SOURCE = commit $(LAYOUT_COMMIT), DEF sha256 $(shell sha256sum $(CHECK_DEF) | cut -c1-16)
 
 .PHONY: docs
