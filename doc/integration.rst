@@ -1,11 +1,70 @@
 Integration notes
 =================
 
-These notes are for the chip team placing ``hre`` between the host port
-arbiter (west), the eight channel schedulers and the channel controllers
-(east), and the control bus (north). The ports, registers and the outcomes
-seen at them are defined in the interface specification. Here we collect what
-the neighbours must do for the block to work.
+``hre`` is a flat hard macro that sits between the host port arbiter (west),
+the eight channel schedulers and the channel controllers (east), and the
+control bus (north). The ports, registers and the outcomes seen at them are
+defined in the interface specification.
+
+Every measured figure below is generated from the final layout, or from the
+sign-off run on it, by a script that ``make integration-notes`` runs again.
+Each generated part begins by naming the commit and the DEF it was measured
+on, and it is written again rather than edited by hand.
+
+Pins
+----
+
+Signal pins sit on the die edges, on M4 on the east and west edges and on M5
+on the north edge. The south edge has no pins. The requests enter on the west
+edge level with the remap band and leave on the east edge at the same height,
+with the swap port below them. The AXI4-Lite port takes the west half of the
+north edge, the three clocks its centre and the reset and scan pins its east
+half.
+
+.. include:: integration_pins.rst
+
+Port timing
+-----------
+
+The budgets below are the delays outside the block, counted from the mean
+clock arrival at the block's flops (given under Clocks). Every port has a
+minimum delay of 0, so a neighbour may change its data at the clock's mean
+arrival, and outputs are held to zero external hold.
+
+=========================================== ===== ========= =========================
+Ports                                       Mode  Clock     External delay
+=========================================== ===== ========= =========================
+``req_`` (west, input)                      func  clk_core  450 ps
+``rmp_`` (east, output)                     func  clk_core  400 ps
+``swp_`` inputs (east)                      func  clk_core  500 ps
+``swp_`` outputs (east)                     func  clk_core  450 ps
+``axil_`` inputs and outputs                func  clk_cfg   900 ps
+``rst_n``, ``scan_en``, ``scan_mode``,      func  clk_core  500 ps (half the period)
+``scan_clk``, ``scan_in[6:0]``,
+``scan_out[6:0]``
+``scan_in[7]``, ``scan_out[7]``             func  clk_cfg   1 ns (half the period)
+every port but ``scan_clk``                 shift scan_clk  4 ns (40% of the period)
+=========================================== ===== ========= =========================
+
+In mode func ``scan_clk`` is timed as a data input, since the root muxes
+shut it out. In mode shift ``clk_core`` and ``clk_cfg`` are data inputs for
+the same reason. The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every
+input and loads of 4 fF on ``rmp_``, 10 fF on the ``swp_`` outputs and 6 fF
+on the ``axil_`` outputs and ``scan_out`` in mode func, and 10 fF on every
+output in mode shift. The hand-off constraints leave the driving cell out, so
+the parent sets its own.
+
+Two hold checks at the inputs rest on that driver. Without a driving cell,
+the flat timing of ``make check-views`` gives a hold slack of -1.6 ps on
+``scan_in`` in mode shift at FF and +0.2 ps on the ``axil_`` inputs in mode
+func at FF. With the ``BUFx2_ASAP7_75t_R`` driver, sign-off meets both. A
+parent that drives these inputs faster than that cell must add the
+difference as hold delay at its side.
+
+The arbiter and the schedulers abut the block, while the channel controllers
+sit farther off, which is why the swap port has the larger budget. The
+latency from the west port flop to the east port flop is four clk_core cycles
+for every request, with no stall.
 
 Ordering between the east port and the swap port
 ------------------------------------------------
@@ -36,32 +95,79 @@ controllers hold 2 credits after reset and send a read response only while
 they hold one. The block returns one ``swp_in_credit`` pulse for each
 response it has absorbed. Responses may come back in any order.
 
+Both counts start from their reset values, so the controllers' side of the
+swap port must be reset together with the block.
+
 Clocks
 ------
 
 clk_core (1.0 GHz) and clk_cfg (500 MHz) must come from the same PLL, with
 clk_cfg made by dividing clk_core by 2 outside the block and its rising edges
 aligned with those of clk_core. Every path between the two domains is a timed
-single-cycle path of 1 ns, and the block has no synchronizer, so the two
-clocks must arrive at the block's pins aligned. Any offset between them comes
-off the hold margin of those paths. Chip-level timing must define clk_cfg as
-generated from clk_core, so that the crossings are timed. The AXI4-Lite master
-must run on clk_cfg, or on a clock of the same phase.
+single-cycle path of 1 ns, and the block has no synchronizer. Chip-level
+timing must define clk_cfg as generated from clk_core, so that the crossings
+are timed. The AXI4-Lite master must run on clk_cfg, or on a clock of the
+same phase.
 
 scan_clk (100 MHz) is used only for scan shift. None of the three clocks is
 asynchronous to another.
 
+The three clocks enter at the centre of the north edge. clk_core and clk_cfg
+each pass a root mux, which selects scan_clk in mode shift, and then a trunk
+to the regional gates and a balanced leaf tree behind each gate. The table gives the insertion delay from
+the clock pins to the flops and the SRAM macros. The parent balances its own
+tree against the mean, which is also the reference of the port budgets. The
+per-region figures are in the document Clock trunk.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock insertion
+   :end-before: .. end clock insertion
+
+Alignment of clk_cfg
+~~~~~~~~~~~~~~~~~~~~
+
+Any offset between clk_cfg and clk_core at the pins shifts every clk_cfg flop
+against every clk_core flop. A clk_cfg that arrives late gives the paths into
+clk_cfg more setup slack and less hold slack, and the paths out of clk_cfg
+the opposite. The allowed late offset is therefore the smaller of the hold
+slack into clk_cfg and the setup slack out of it, and the allowed early
+offset the smaller of the setup slack into clk_cfg and the hold slack out of
+it, both at the worse of SS and FF. The constraints already hold back 40 ps
+of setup and 8 ps of hold uncertainty on these paths for clock jitter, so the
+offset below comes on top of them.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin clock alignment
+   :end-before: .. end clock alignment
+
+The divider, the clock tree of the parent and their variation must keep the
+offset within this window at every corner. A divider's output lags its
+source, so the parent must delay clk_core to its pin by about the divider's
+delay.
+
 Reset and bring-up
 ------------------
 
-``rst_n`` is synchronous to clk_core, active low, and resets both domains. It
-must be held low for at least 8 clk_core cycles.
+``rst_n`` is the only reset. It is synchronous to clk_core, active low, and
+resets both domains, and there is no reset of one domain alone. It is timed
+as a clk_core input with the budget above. It must be held low for at least
+8 clk_core cycles with both clocks running, which covers the reset flop, the
+clock-gate enable flops, the gates, the remap pipeline and two clk_cfg edges.
+
+A reset clears every register of both domains, the override table, the swap
+slots, the lists and the sketch. While ``rst_n`` is low no port accepts a
+transfer. From the sixth clk_core edge of the reset on, ``rmp_valid``,
+``swp_out_cmd_valid``, ``swp_out_data_valid``, ``swp_in_credit`` and the
+AXI4-Lite ready and valid outputs are 0, and they stay 0 until the reset
+ends.
 
 Let r be the first cycle with ``rst_n`` high. The block then clears its table
-and sketch for 256 cycles, and it drops any request driven before cycle r+256.
-The arbiter must keep ``req_valid`` low until cycle r+256. Where the arbiter
+and sketch for 256 cycles. A request driven in cycle r+256 or later is
+accepted, and one driven earlier is dropped without an east-port output, so
+the arbiter must keep ``req_valid`` low before cycle r+256. Where the arbiter
 cannot count cycles after reset, software can hold it and release it once
-STATUS.READY reads 1.
+STATUS.READY reads 1. The AXI4-Lite port answers from the first clk_cfg edge
+after the reset has ended.
 
 A reset loses the swap map, while memory keeps the swapped data. After a swap
 of A and B, A's data lives at B's place. Once the table is cleared, requests
@@ -100,73 +206,145 @@ Before a reset without memory reinitialisation:
 4. When ENTRY_COUNT reads 0 and no slot is active, ``rst_n`` can be asserted.
 
 A restore moves every line of the pair back and takes about as long as a
-swap, some 2,000 cycles.
-
-Port timing
------------
-
-The budgets below are the delays outside the block, counted from the mean
-clock arrival at the block's registers. Every port has a minimum delay of 0,
-so a neighbour may change its data at the clock's mean arrival, and outputs
-are held to zero external hold.
-
-=============================== ================ ==========================
-Ports                           Clock            External delay
-=============================== ================ ==========================
-``req_`` (west, input)          clk_core         450 ps
-``rmp_`` (east, output)         clk_core         400 ps
-``swp_`` inputs (east)          clk_core         500 ps
-``swp_`` outputs (east)         clk_core         450 ps
-``axil_`` in and out            clk_cfg          900 ps
-``rst_n``, ``scan_en``,         clk_core         500 ps (half the period)
-``scan_mode``, chains 0 to 6
-scan chain 7                    clk_cfg          1 ns (half the period)
-every port in shift mode        scan_clk         4 ns (40% of the period)
-=============================== ================ ==========================
-
-The arbiter and the schedulers abut the block, while the channel controllers
-sit farther off, which is why the swap port has the larger budget.
-
-The latency from the west port flop to the east port flop is four clk_core
-cycles for every request, with no stall.
-
-Scan
-----
-
-``scan_mode`` is static and selects scan_clk for every flop through the two
-root muxes. ``scan_en`` shifts the chains and holds every clock gate open.
-There are eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), stitched by
-location after placement. Chains 0 to 6 hold clk_core flops and chain 7 the
-clk_cfg flops. The scan flops have only an inverted output, so a chain may
-invert its data. The chain order can be traced in the hand-off netlist. The
-SRAM macros are not on the chains.
+swap, some 2,000 cycles without traffic and about twice that under full
+traffic (4,018 cycles a swap in the workload run recorded by sign-off run 10).
 
 Power
 -----
 
-The block has its top grid on M8 and M9 and is fed through segments of its M9
-straps, each as long as a pad, at most 50 um apart on each rail. The block
-holds its static drop within 3% of the supply on each rail, measured from
-those segments. Drops of the levels add, so the drop of the chip grid down to
-the block's feed segments must stay within the chip's share of the IR limit.
+The block has its top grid on M8 and M9. Its supply pins are the M9 straps,
+which run north-south over the whole outline, and it is fed from above onto
+segments of those straps, each as long as a pad, at most 50 um apart on each
+rail. The static IR figures of the block assume exactly these feed segments,
+which ``make ir-sources`` writes from the final DEF:
+
+.. include:: integration_signoff.rst
+   :start-after: .. begin supply feed
+   :end-before: .. end supply feed
+
+The block holds its static drop within 3% of the supply on each rail,
+measured from those segments. The drops of the levels add, so the drop of the
+chip grid down to the feed segments comes on top of the block's own and must
+fit in what the chip's limit leaves. If the chip holds the whole path to 3%
+per rail, its share is the last column below.
+
+.. include:: integration_signoff.rst
+   :start-after: .. begin ir drop
+   :end-before: .. end ir drop
+
+Power is given for the sustained workload of the testbench (one request per
+cycle with sampling and swaps) and for idle (no traffic, sampling or swap),
+when the regional gates stay closed. Only the root muxes, the trunk to the
+taps, the gate clock pins and the ungated flops then keep switching.
+
+.. include:: integration_signoff.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7 and keeps M8 and M9 for its top
+grid. The abstract obstructs M1 to M7 over the whole outline, so the parent
+routes its signals around the block. The M8 and M9 straps are supply pins of
+the abstract and carry no obstruction, so the chip grid may run its own M8
+and M9 straps over the block where they line up with the block's straps of
+the same rail, and it feeds the block through vias onto the M9 straps at the
+feed segments.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin abstract
+   :end-before: .. end abstract
+
+Scan
+----
+
+===== ============================ ==========================================
+Mode  Settings                     Clocking
+===== ============================ ==========================================
+func  scan_mode = 0, scan_en = 0   clk_core and clk_cfg, gates follow enables
+shift scan_mode = 1, scan_en = 1   every flop on scan_clk, every gate open
+===== ============================ ==========================================
+
+``scan_mode`` is static and selects scan_clk for every flop through the two
+root muxes. ``scan_en`` shifts the chains and holds every clock gate open.
+The shift runs at 100 MHz. The constraints and the timing models cover these
+two modes only, so a capture cycle (``scan_mode`` = 1, ``scan_en`` = 0) is not
+timed.
+
+The chains are stitched by location after placement, so their order changes
+with every layout, and the patterns must be made from the hand-off netlist of
+the layout that is taped out. Chains 0 to 6 hold the clk_core flops and chain
+7 the clk_cfg flops. The scan flops have only an inverted output, so a chain
+may invert its data, as the table gives for each. The SRAM macros are not
+on the chains.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin scan chains
+   :end-before: .. end scan chains
 
 Hand-off views
 --------------
 
+All views are built by ``make`` from the final layout. The views that are
+committed are kept under ``views/``. The netlists, GDS and SPEF are never
+committed and stay in the build folder.
+
 ================================ ==============================================
 View                             Contents
 ================================ ==============================================
-LEF                              abstract with pins on M4 (east, west) and M5
-                                 (north), routing blocked on M1 to M7, supply
-                                 on M8 and M9
-Liberty                          one model per mode (func, shift) and corner
-                                 (SS, FF)
-netlist                          the routed, scan-stitched netlist
-GDS                              the routed layout, merged with the kit cells
-SPEF                             extracted parasitics per corner
-SDC                              constraints per mode (func, shift)
+LEF                              abstract with the signal pins on M4 (east,
+                                 west) and M5 (north), the supply pins on the
+                                 M8 and M9 straps, and M1 to M7 obstructed
+                                 over the whole outline
+Liberty                          one timing model for each mode (func, shift)
+                                 at each corner (SS, TT, FF)
+netlist                          the routed, scan-stitched netlist, and a
+                                 physical netlist with the supply connections
+GDS                              the routed layout merged with the kit cells,
+                                 in which the SRAM macros are empty cells for
+                                 the chip's own SRAM layouts
+SPEF                             one file of extracted parasitics, which serves
+                                 every corner because the kit has one set of
+                                 extraction rules
+SDC                              constraints for each mode (func, shift),
+                                 without the driving cells
 trunk table                      tap latency, insertion delay and skew per
                                  region, from the routed database
 ================================ ==============================================
 
-The measured figures are in the README.
+The timing models and every figure that rests on the SRAM views are
+estimates, because the SRAMs have typical-only views with a 10% derate.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` times each Liberty model as the only instance of a
+wrapper, and the routed block flat, in both modes at SS, TT and FF. It
+compares the worst boundary slack of each port group, setup and hold, and
+fails on a group, mode or corner that has no result. Both runs read the
+same parasitics, constraints and derates, and the wrapper's port delays
+count from the same reference register as the flat run's. The two can then
+differ only where the model's tables are interpolated, where its values are
+rounded to 0.01 ps, and where the tool that wrote the model resolves a cell
+arc differently from the sign-off timer. On the layout of run 15 (DEF sha256
+``3bdadcf6``) the models were never more than 0.11 ps optimistic or 0.67 ps
+pessimistic. The widest gap so far came from the layout before it (DEF
+sha256 ``827efc63``), where the models were 5.65 ps pessimistic on the hold
+check from the swap port at SS, because the two timers gave one AO32 gate
+delays 5.2 ps apart. The faults that a model can carry are far larger. A
+driving cell counted into every arc adds about 25 ps, the slow
+clock-to-output in the fast model adds over 200 ps, and a clock tree
+changed after the models were written moves every arc by its change in
+latency.
+
+An optimistic model can hide a miss at the chip level, so the check allows
+at most 5 ps on that side. That is the margin which the routed repair keeps
+on setup and hold, and it is below the 8 ps hold uncertainty, so a port path
+that the model shows as just met is still met in flat timing. A pessimistic
+model only costs the chip some margin, so that side may reach 1% of the
+shortest clock period of the mode, which is 10 ps in mode func and 100 ps in
+mode shift. We do not use a share of the period on the optimistic side,
+because 1% of scan_clk is 100 ps and would let the driving-cell fault pass
+in shift mode, where scan_in has less than 7 ps of hold slack before the
+chip's own driver is added.

@@ -1,6 +1,8 @@
 Clock trunk
 ===========
 
+Generated from the layout of commit a957fe2-dirty, DEF sha256 c63489a9e3148086.
+
 Measured on ``build/hre/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
 (late derate included) from the clock port, in ps.
@@ -11,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      181.7 298.3         311.7         13.4
-sketch clk_core 951   1       4      183.8 287.8         304.2         16.4
-lists  clk_core 5188  1       0      185.2 296.8         311.2         14.4
-swap   clk_core 2563  2       1      150.8 281.2         299.8         18.6
-trunk  clk_core 0     11      0      -     296.9         308.5         11.7
-config clk_cfg  475   2       0      198.5 296.8         316.3         19.6
+remap  clk_core 500   74      4      183.7 277.5         288.4         10.9
+sketch clk_core 951   1       4      155.2 263.6         282.6         18.9
+lists  clk_core 5188  1       0      163.5 280.1         298.7         18.6
+swap   clk_core 2581  2       1      149.9 266.4         291.5         25.1
+trunk  clk_core 0     11      0      -     280.1         283.7         3.6
+config clk_cfg  475   2       0      173.8 278.1         289.1         11.0
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9300  281.2         311.7         30.5
-clk_cfg  477   296.8         316.3         19.6
+clk_core 9318  263.6         298.7         35.1
+clk_cfg  477   278.1         289.1         11.0
 ======== ===== ============= ============= ====
 
 FF corner
@@ -32,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      111.0 181.6         190.5         8.8
-sketch clk_core 951   1       4      118.2 185.8         199.8         14.0
-lists  clk_core 5188  1       0      113.4 184.0         194.8         10.8
-swap   clk_core 2563  2       1      98.7  185.4         197.3         11.8
-trunk  clk_core 0     11      0      -     184.1         189.1         5.0
-config clk_cfg  475   2       0      113.3 178.1         186.6         8.5
+remap  clk_core 500   74      4      109.1 167.6         177.7         10.1
+sketch clk_core 951   1       4      99.3  173.4         183.6         10.2
+lists  clk_core 5188  1       0      103.1 173.3         192.4         19.1
+swap   clk_core 2581  2       1      95.9  171.4         188.2         16.8
+trunk  clk_core 0     11      0      -     169.9         180.6         10.7
+config clk_cfg  475   2       0      98.2  169.9         174.0         4.1
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9300  181.6         199.8         18.1
-clk_cfg  477   178.1         186.6         8.5
+clk_core 9318  167.6         192.4         24.8
+clk_cfg  477   169.9         174.0         4.1
 ======== ===== ============= ============= ====
 
 Limits
