@@ -12,7 +12,7 @@ found four more (R2-1 to R2-4), which were fixed the same way.
 
 Each row names the bench run (the runs of the testbench in ``design.json``)
 or the run record under ``runs/`` that covers it, and the last column gives
-its result in that run.
+its result there. Every bench run passed in sign-off run 15.
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +32,9 @@ its result in that run.
      - serious
      - Enable flops reset to 1 and are forced on by reset, the sweep and
        pending accesses. Minimum ``rst_n`` length stated.
-     - four-state simulation from an unknown start (no unknown control
-       output after reset), bench run bringup (all 256 sets read back
-       after READY)
+     - four-state reset check of run 15 (no unknown control output
+       after reset, three seeds), bench run bringup (all 256 sets read
+       back after READY)
      - passes
    * - DR-2
      - The sketch rows are never cleared. From a random start the first
@@ -46,7 +46,8 @@ its result in that run.
        the project's overwrite models.
      - bench run sketch (every estimate against a reference count-min
        sketch, so a write of 2 over 1 that stored 3 fails), bench run
-       bringup (first estimate of a new key), four-state check
+       bringup (first estimate of a new key), four-state reset check of
+       run 15
      - passes
    * - DR-3
      - An enable built from E0's valid flop decides edge n+1 at edge n,
@@ -69,7 +70,7 @@ its result in that run.
      - bench run swap_collisions (70 to 100 cycle channel model, writes to
        staged lines while credits are held), assertion in the top level
        that the swap gate is enabled while a slot is active (seen to fire
-       on a copy whose busy drops), swap timeout in every run
+       on a copy whose busy drops), swap timeout in every bench run
      - passes
    * - DR-5
      - Swap start looks only at the list heads, which nothing removes.
@@ -93,7 +94,7 @@ its result in that run.
        line has passed it since the read command or lies beyond it.
      - bench run swap_collisions (writes to A[i] and B[i] at every offset
        from 8 cycles before the bit flips to 2 after), Murphi cycle model of
-       S1 to E4 (make model)
+       S1 to E4 (run 14)
      - passes
    * - DR-7
      - The responder count includes the key's old entry. In [300, 201 K,
@@ -101,9 +102,9 @@ its result in that run.
        [300, 150, 120, 90, 105]. Every hot key meets this at an epoch.
      - serious
      - The entry holding the same key is left out of the count.
-     - list unit test with this sequence, sorted-list assertions in the
-       list RTL in every run, bench run lists (read back over three
-       epochs)
+     - lists unit testbench with this sequence (run 14), sorted-list
+       assertions in the list RTL in every bench run, bench run lists
+       (read back over three epochs)
      - passes
    * - DR-8
      - Compare and a 40-input count in one cycle take about 1,320 ps at SS
@@ -112,8 +113,9 @@ its result in that run.
      - serious
      - Three-stage update with vector correction, resolver as a prefix-OR
        tree.
-     - placement timing report: worst lists path +21.9 ps at SS with no
-       SLVT cell on it; sign-off setup slack +46.6 ps (run 09)
+     - run 13: worst lists path -18.9 ps at SS at placement, before
+       repair, with the lists fenced; run 15: sign-off setup slack
+       +33.4 ps, worst path a swap-port input
      - passes
    * - DR-9
      - With no traffic every sketch slot probes, the lists update every
@@ -122,16 +124,17 @@ its result in that run.
      - serious
      - Probes only while sampling is live and within a budget per epoch.
        After 256 idle cycles sampling, probes and list updates stop.
-     - idle power check on the routed netlist: 3.16% of the workload's,
-       with every gate but config shut in the idle window (run 08)
+     - idle power check of run 15 on the routed netlist: 3.39% of the
+       workload's, with every gate but config shut in the idle window
      - passes
    * - DR-10
      - An RVT tree reaches about 430 ps at the farthest sketch or lists
        leaf (mux 45, trunk 115, gate 65 to 80, leaves 200).
      - serious
      - LVT tree cells, SLVT where needed, clock wires on M5 to M7.
-     - trunk table at SS on the routed layout: at most 311.7 ps on
-       clk_core and 316.3 ps on clk_cfg, with SLVT leaf buffers (run 08)
+     - trunk table of run 15 at SS on the routed layout: at most
+       298.7 ps on clk_core and 289.1 ps on clk_cfg, with SLVT leaf
+       buffers
      - passes
    * - DR-11
      - Point feeds on M9 50 um apart at 2.1 to 2.5 W/mm2 give an estimated
@@ -139,8 +142,8 @@ its result in that run.
      - serious
      - Feed stated as pad-length M9 strap segments at most 50 um apart per
        rail, M5 and M6 straps over the macro supply stripes.
-     - IR run with those sources: 1.51% on VDD and 1.85% on VSS (run 08);
-       the first grid dropped 32.9% and was made denser (run 05)
+     - IR check of run 15 with those sources: 1.67% on VDD and 1.86% on
+       VSS; the first grid dropped 32.9% and was made denser (run 05)
      - passes
    * - DR-12
      - Reset clears the table while memory keeps swapped data. After 100
@@ -158,8 +161,9 @@ its result in that run.
      - moderate
      - No idle cycle per move. A pair moves every 8 cycles, a swap in about
        2,048.
-     - bench run workload: 4,018 cycles and 2.67 recopies per swap under
-       full traffic, against about 2,048 cycles planned without traffic
+     - bench run workload (run 15): 4,018 cycles and 2.67 recopies per
+       swap under full traffic, against about 2,048 cycles planned without
+       traffic
      - passes
    * - R2-1
      - With 64 GB installed (stripes 0 to 0x3F_FFFF) the probe walk reaches
@@ -194,7 +198,7 @@ its result in that run.
        stage, with the partner staged clean, makes the move itself.
      - bench runs swap_collisions and forced_moves (line written faster
        than the round trip, swap completes), message model with every slot
-       a full-line write (make model)
+       a full-line write (run 14)
      - passes
    * - R2-4
      - The top hot stripe sits in a set whose four ways are taken. Every

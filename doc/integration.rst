@@ -207,7 +207,7 @@ Before a reset without memory reinitialisation:
 
 A restore moves every line of the pair back and takes about as long as a
 swap, some 2,000 cycles without traffic and about twice that under full
-traffic (4,018 cycles a swap in the workload run recorded by sign-off run 10).
+traffic (4,018 cycles a swap in the workload run of sign-off run 15).
 
 Power
 -----
