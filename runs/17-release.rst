@@ -17,6 +17,6 @@ bars are the same as in a normal run::
     SIGNOFF PASS hre: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The report gives ``release: true`` and the verdict PASS. The figures equal
-runs 15 and 16. The commits after ``6b0bf60`` up to the tag change only run
+runs 15 and 16. The commits after ``6b0bf60`` up to the release commit ``e98c774`` change only run
 records, the README and the generated sign-off figures of the integration
 notes.

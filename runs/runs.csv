@@ -13,4 +13,4 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 13-lists-region,62bfbe5,final,44.6,0,13.4,1,0,8322.9,flow figures of the fenced lists; baseline 38.7 ps setup and 7.5 ps hold
 15-signoff-record,1d9ec47,sign-off,33.4,0,7.4,0,0,8226.6,SIGNOFF PASS with lock and goals; figures recorded; own checks pass
 16-signoff-clean,6b0bf60 (clean checkout),sign-off,33.4,0,7.4,0,0,8226.6,make signoff: SIGNOFF PASS with lock goals record and rebuilt; own checks and unit benches pass
-17-release,6b0bf60 (clean checkout),sign-off,33.4,0,7.4,0,0,8226.6,--release: SIGNOFF PASS with lock goals record and rebuilt; tagged v1.0
+17-release,6b0bf60 (clean checkout),sign-off,33.4,0,7.4,0,0,8226.6,--release: SIGNOFF PASS with lock goals record and rebuilt; release commit e98c774
