@@ -152,7 +152,7 @@ controllers. Commands and responses share one format:
 Bits       Field of ``swp_out_cmd`` and ``swp_in_cmd``
 ========== ====================================================
 47:46      op: 01 read, 10 write, 11 read response
-45:40      id, returned unchanged with the read response
+45:40      id, returned unchanged with the read response: {slot, staging entry[3:0], side}
 39:0       line address {physical stripe[31:0], line[7:0]}
 ========== ====================================================
 
@@ -170,6 +170,98 @@ Inbound. A read response carries beat 0 in the cycle of
 holds a credit. It holds 2 credits after reset, and each ``swp_in_credit``
 pulse returns one. Responses may return in any order. ``op`` of a response
 is 11 and its line address is the one of the read.
+
+Read response check
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the block checks every read response against the read
+that its id names, because a response staged into the wrong entry would be
+written to the other stripe of a swap. Release 1.0 matched a response by its
+id alone. A response passes when all three hold, checked in this order:
+
+1. its id names an outstanding read: a read command with that id has left
+   the swap port, no response to it has been accepted yet, and the id's slot
+   bit is the slot of that read (cause 3 if not);
+2. ``op`` is 11 (cause 1 if not);
+3. its line address equals the one of the read command (cause 2 if not).
+
+The first check that fails gives the cause. A response that passes is
+accepted as before: both beats are written into the staging row of its id,
+the copy is staged, and ``swp_in_credit`` pulses in the third cycle after
+beat 0. A response that fails is dropped:
+
+================================ ================================= ======================================
+Outcome                          cause 1 or 2 (the id names an     cause 3 (the id names no outstanding
+                                 outstanding read)                 read)
+================================ ================================= ======================================
+staging data                     beat 0 may be written into the    nothing is written
+                                 read's row, whose copy is not
+                                 staged and is never sent; beat 1
+                                 is not written
+staged copy, line bit            unchanged; no line moves on the   unchanged
+                                 response
+the read it names                stays outstanding; a later        not applicable
+                                 response that passes is accepted
+inbound credit                   returned in the third cycle after returned in the third cycle after beat
+                                 beat 0, as for an accepted one    0, or in the second (see below)
+error record                     STATUS.ECHO_ERROR set, ECHO_COUNT incremented (see Registers)
+================================ ================================= ======================================
+
+A second response to one read, a response whose id is that of a read not
+yet sent, a response in the first cycle after a reset ends (cycle ``r``
+below) and a response whose beat 0 the swap clock does not take (the swap
+gate is closed when no slot is active and nothing is outstanding) all name
+no outstanding read. The last two are caught by an ungated flop, which is
+cleared only while ``rst_n`` is low. Their credit comes in the second cycle
+after beat 0 (cycle ``r+2`` for a response in cycle ``r``), and their
+record in the same cycle. Every response also opens the swap gate for the
+cycle of its beat 1. A data beat that does not follow a beat 0 taken in the
+cycle before is ignored: it is not written, returns no credit and is not
+recorded.
+
+For a response whose beat 0 is in cycle ``n`` and which the gated flops
+take, STATUS shows the failure from cycle ``n+3``. While STATUS.ECHO_ERROR
+is 1 the block sends no new read command. A read may still leave the swap
+port in the cycle after ECHO_ERROR rises, and none after that. Moves and
+forced moves of lines that are already staged and clean go on, and
+responses to reads already sent are checked and accepted as usual. A swap
+whose reads wait therefore stops, with SLOTn_STATE showing no more lines
+moved, until software clears the flag.
+
+Recovery. Software reads STATUS, makes sure that the channel controllers
+will send no further response to any read sent before (for example by
+draining their swap queues), and then writes STATUS with ``wdata[7]`` = 1
+and ``wstrb[0]`` = 1. The write takes effect in the ``clk_core`` cycle
+after the ``clk_cfg`` edge that takes it, which is the edge at which
+``axil_bvalid`` rises. If ECHO_ERROR is then 1, the write clears ECHO_ERROR,
+ECHO_COUNT, ECHO_ID and ECHO_CAUSE, and every read that is still
+outstanding is sent again and its copy unstaged, except the read of the
+host-written side of a forced move, which is given up (its line has already
+moved). The reads sent again go out like any other read, one a cycle while
+outbound credits last, the first in the third cycle after the clear at the
+earliest. A read sent again counts as a line read again in
+RECOPY_COUNT and towards RECOPY_LIMIT. A failure in that same cycle is
+recorded after the clear (ECHO_COUNT 1, with its id and cause).
+
+If ECHO_ERROR is 0, the write changes nothing, and so does a write with
+``wdata[7]`` = 0 or ``wstrb[0]`` = 0. Every write to STATUS is answered OKAY.
+
+A response that never comes, or comes without its beat 1, is not a failing
+response, and its read stays outstanding without its credit. The block
+records it by time instead: when reads are outstanding and no response has
+been accepted for 65,535 cycles, ECHO_ERROR is set with ECHO_CAUSE 0 and
+ECHO_ID 0, and ECHO_COUNT is incremented. Software then drains the
+controllers and clears the flag as above, which sends the outstanding reads
+again. The controllers' own count of inbound credits is theirs to restore.
+
+Limits. The block can't tell a late copy of a response from the response
+to a newer read of the same copy, because both carry the same id and line
+address. A duplicate that arrives after the block has sent that copy's read
+again (a recopy or a read sent again after a clear) passes the check, and
+its older data can be moved. The channel controllers must therefore never
+send a response twice, and software must drain them before every clear. A
+response in a cycle in which ``rst_n`` is low is ignored, as every port
+transfer during reset is, and its credit is not returned.
 
 Ordering contract
 -----------------
@@ -288,6 +380,8 @@ strobes apply to every read-write register. A read of an unmapped address,
 or of an address with ``addr[1:0]`` not zero, returns 0 with SLVERR, and a
 write there is ignored with SLVERR. A write to a read-only register is
 ignored and answered OKAY, and a read of SWAP_COMMAND returns 0 with OKAY.
+STATUS is read-only except for the clear of its echo fields (see Read
+response check).
 Any write to STRIPE_LIMIT sets RANGE_VALID, whatever its strobes.
 READ_DATA2 uses the layout of READ_INDEX.
 
@@ -296,7 +390,7 @@ Offset  Name              Type  Reset        Fields
 ======= ================= ===== ============ ======================================
 0x000   ID                RO    0x48524501   block identifier
 0x004   CONTROL           RW    0            [0] TRACK_EN, [1] AUTO_SWAP_EN
-0x008   STATUS            RO    0            see below
+0x008   STATUS            RO    0            see below; a write can clear the echo fields
 0x00C   EPOCH_LENGTH      RW    0x1000       [19:0] samples per epoch, 0 means 2^20
 0x010   HOT_THRESHOLD     RW    0x40         [15:0] least estimate of an eligible hot entry
 0x014   COLD_THRESHOLD    RW    0x8          [17:0] greatest figure of an eligible cold entry
@@ -336,6 +430,16 @@ Bit   Name           Meaning
 4     RANGE_VALID    STRIPE_LIMIT has been written since reset
 5     COMMAND_BUSY   a software command is pending
 6     READ_BUSY      an indirect read is pending
+7     ECHO_ERROR     a read response has failed the check, or reads have
+                     waited too long, since the last clear; reads are held
+                     back while it is 1. Writing 1 clears it (see Read
+                     response check).
+15:8  ECHO_COUNT     read responses that failed the check since the last
+                     clear, saturating at 255
+21:16 ECHO_ID        id of the first failing response since the last clear
+23:22 ECHO_CAUSE     cause of that response: 1 op not 11, 2 line address
+                     differs, 3 id names no outstanding read; 0 for reads
+                     that waited 65,535 cycles
 ===== ============== =====================================================
 
 SWAP_RESULT holds the outcome of the last software command: result 0 none,
@@ -439,4 +543,17 @@ a sample of a stripe that has just The list drops an insert whose stripe is in a
 entered a slot                     slot.
 AXI write and AXI read at once     Their order is free. A read that follows the write
                                    response sees the write.
+read response failing its check    Dropped with its credit returned. With the failing id
+during a forced move               that of the host-written side, whose response the forced
+                                   move drops anyway, the entry waits for a response that
+                                   passes or for the clear, which gives that read up. The
+                                   forced move itself has already gone out.
+read response in cycle ``r``       Names no outstanding read: dropped, credit returned in
+(first cycle after reset)          cycle ``r+2``, ECHO_ERROR set with cause 3, so no swap
+                                   read is sent until software clears it.
+clear of ECHO_ERROR while          Responses of reads sent before the clear are taken as
+responses are still in flight      responses of the reads sent again. Software must drain
+                                   the channel controllers first. A response accepted in
+                                   the cycle of the clear has its copy unstaged and read
+                                   again.
 ================================== ========================================================

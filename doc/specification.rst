@@ -286,6 +286,35 @@ both writes. The channel controllers hold 2 inbound credits for read
 responses. ``swp_out_credit`` is captured in an ungated flop, since the swap
 gate can be closed when it arrives.
 
+Read response check (release 1.1). ``hre_swap_echo`` checks each response
+as the interface's Read response check describes, in two steps so that no
+path runs from the input port into the staging macro:
+
+* In the cycle of beat 0 the id from the port selects the entry's pending
+  bit and slot. A response whose id names no outstanding read, or the read
+  whose response completes in this cycle, does not set the inbound data
+  flop, so neither beat reaches the staging macro.
+* The op and line address are captured with beat 0 and compared in the next
+  cycle with the read's place and line, taken from the entry and the slot.
+  Beat 1 enters the inbound data flop only if beat 0 passed both checks, so
+  a mismatch leaves the copy unstaged and the read pending, and a beat
+  without a beat 0 is ignored.
+
+A dropped response returns its credit through the same credit flop, in the
+cycle that an accepted one would. A response in the first cycle after reset
+or while the swap gate is closed is caught by an ungated flop (with its id),
+which opens the swap gate and is taken by the gated side as a response with
+no outstanding read. The port's ``swp_in_cmd_valid`` also opens the gate,
+so that beat 1 always finds it open. The catch flop is cleared by
+``rst_n`` itself, since the reset flop still holds in the first cycle after
+reset. The error record (flag, count, first id and cause)
+sits in the swap region and is read straight across into STATUS like the
+other core status bits. The clear is a toggle from the configuration
+registers, like the software command. While the flag is set the read pick
+is held off, and the clear marks every pending read for a new read (or, on
+an entry in a forced move, gives it up) and empties the count of reads in
+flight.
+
 Ordering rules settled by the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -366,7 +395,8 @@ The macros hang on the gated leaf tree of their region, not on a separate
 macro tree. A few flops stay ungated and hang on a balanced ungated net at
 their region's tap: the 73 west port flops, the ``swp_out_credit`` capture
 flop, the five enable flops, the two reset flops and the 10 flops of the
-bring-up sweep.
+bring-up sweep. Release 1.1 adds the seven flops that catch a response the
+swap clock misses (its flag and id).
 
 Each gate enable is registered one cycle ahead, in a flop placed at its tap.
 The busy terms come from leaf flops all over the region, and the gate latches
@@ -645,7 +675,7 @@ Gating and idle power
 ---------------------
 
 At least 85% of the flops must sit behind a regional gate. Only the 91 ungated
-flops listed above are outside, against about 3,700 flops in the lists alone,
+flops listed above (98 from release 1.1) are outside, against about 3,700 flops in the lists alone,
 so over 95% are gated.
 
 ======= ==================================================================
@@ -658,7 +688,9 @@ sketch  sampling is live with TRACK_EN set, a slot or halving pass is in
 lists   an update or read-back is in flight, or the sketch or swap engine is
         busy
 swap    a slot is active, a software command is pending, reads or credits
-        are outstanding, or the credit input flop is set
+        are outstanding, the credit input flop is set, or (release 1.1) a
+        response arrives, the ungated response flop is set or an echo clear
+        is pending
 config  an AXI4-Lite transfer or a toggle handshake is in progress
 ======= ==================================================================
 
