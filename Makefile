@@ -64,7 +64,7 @@ export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB VIEW_
   ci-function ci-flow ci-equiv ci-early model cts route eco final gds views update-views report final-image \
   signoff clean FORCE
 
-all: place-report image final gds views report final-image docs
+all: place-report image final gds views report final-image docs eco-all
 
 # A stage runs again when the content of its inputs changes, not their
 # dates. Its stamp holds the hashes of its input files and the settings in
@@ -351,9 +351,13 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=1; \
 	$(MAKE) checks unit || status=1; \
 	$(MAKE) integration-signoff || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Release 1.1, an ECO on the 1.0 database
+include eco/eco.mk

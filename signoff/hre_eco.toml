@@ -1,0 +1,54 @@
+include = ["signoff/hre_eco.limits.toml", "signoff/hre_eco_sources.toml"]
+design = "build/hre_eco/design.json"
+
+# clk_cfg is clk_core divided by two outside the block with its rising
+# edges aligned, so every crossing between them is a timed single-cycle
+# path and needs no synchronizer.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# The patched RTL synthesized whole, against which the ECO's netlist is
+# proved, and the layout that the ECO made of the 1.0 database
+[files]
+synth = "build/hre_eco/synth/hre_synth.v"
+def = "build/hre_eco/final/hre_final.def"
+gds = "build/hre_eco/final/hre_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hre_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after placement, and the ECO's flops join the chains on the routed database"
+
+# Start: the routed 1.0 layout. The ECO adds cells into free rows and moves
+# no start cell; the fillers that gave way to them are the only cells taken
+# out.
+[frozen]
+start = "build/hre/final/hre_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "fill is laid again around the new cells"
+
+# Hand-off views of release 1.1, as committed and as built
+[[rebuilt]]
+committed = "views/hre_eco/hre.lef"
+built = "build/hre_eco/views/hre.lef"
+
+[[rebuilt]]
+committed = "views/hre_eco/hre_*.lib"
+built = "build/hre_eco/views/hre_*.lib"
