@@ -79,6 +79,20 @@ module hre_tb;
     .axil_rresp         (pins.axil_rresp)
   );
 
+`ifdef GATE_CHECK
+  // Regional gate pins for the gate run. Sign-off also runs this bench on
+  // flat netlists and holds it to the ports, so its build leaves them out.
+  assign pins.gate_enable = {dut.u_trunk.u_gate_config.enable, dut.u_trunk.u_gate_swap.enable,
+                             dut.u_trunk.u_gate_lists.enable, dut.u_trunk.u_gate_sketch.enable,
+                             dut.u_trunk.u_gate_remap.enable};
+
+  always @(posedge dut.u_trunk.u_gate_remap.gclk) pins.gate_edges[0]++;
+  always @(posedge dut.u_trunk.u_gate_sketch.gclk) pins.gate_edges[1]++;
+  always @(posedge dut.u_trunk.u_gate_lists.gclk) pins.gate_edges[2]++;
+  always @(posedge dut.u_trunk.u_gate_swap.gclk) pins.gate_edges[3]++;
+  always @(posedge dut.u_trunk.u_gate_config.gclk) pins.gate_edges[4]++;
+`endif
+
   // Inputs start quiet, with reset asserted
   initial begin
     hre_bench bench;
@@ -101,6 +115,9 @@ module hre_tb;
     pins.axil_araddr = '0;
     pins.axil_rready = 1'b0;
     bench = new(pins);
+`ifdef GATE_CHECK
+    bench.gate_watch = 1'b1;
+`endif
     bench.run();
     $finish;
   end

@@ -39,6 +39,11 @@ interface hre_tb_pins;
   logic         axil_rready;
   logic [31:0]  axil_rdata;
   logic [1:0]   axil_rresp;
+
+  // Regional gates (remap, sketch, lists, swap, config), connected only in
+  // the gate run
+  logic [4:0]   gate_enable;
+  int unsigned  gate_edges [5];
 endinterface
 
 package hre_tb_pkg;
@@ -409,6 +414,7 @@ package hre_tb_pkg;
           sent_key.delete();
           sent_stripe.delete();
           sent_total = 0;
+          gate_reset();
         end
         reset_driven = 1'b1;
         reset_cycles_left--;
@@ -420,6 +426,207 @@ package hre_tb_pkg;
         end
         reset_driven = 1'b0;
         pins.rst_n = 1'b1;
+      end
+    endfunction
+
+    // Regional gates. The bench keeps the cycle in which the last cause of
+    // each region that it can see at the ports ends. Once the region's
+    // settle time has passed since then, its gate enable must be low and its
+    // gated clock still. Reset, the bring-up sweep and scan mode are causes
+    // for every region.
+    localparam int REGIONS = 5;
+    localparam int REMAP = 0;
+    localparam int SKETCH = 1;
+    localparam int LISTS = 2;
+    localparam int SWAP = 3;
+    localparam int CONFIG = 4;
+    localparam string REGION_NAMES [REGIONS] = '{"remap", "sketch", "lists", "swap", "config"};
+
+    // Settle times in clk_core cycles. They count from the cycle in which
+    // the last request is on the east port (remap), in which sampling stops
+    // being live (sketch, lists), of the last swap port transfer or credit
+    // with nothing outstanding (swap), and of the last AXI valid (config).
+    // They allow for the enable flop one cycle ahead of each gate, the last
+    // sketch slot and the list update that it sends, and the table writes
+    // and the last old lookup before a slot is released.
+    localparam int SAMPLING_LIVE = 256;
+    localparam int GATE_SETTLE [REGIONS] = '{4, 8, 16, 24, 4};
+
+    // A slot writes its table entries in idle west cycles before it is
+    // released, so requests right behind the last swap transfer keep the
+    // swap region busy.
+    localparam int SLOT_RELEASE = 8;
+
+    // With AUTO_SWAP_EN set, a list update, a register write or a freed
+    // slot starts a walk that tries the eligible entries one at a time, each
+    // with a read of two table sets. 1,024 cycles covers both lists.
+    localparam int START_WALK = 1024;
+
+    // An epoch can end at any sample once the requests since reset reach
+    // the shortest EPOCH_LENGTH written. Its halving walk then keeps the
+    // sketch busy for at most a backlog of 511 words, one word in each
+    // maintenance slot of 16 cycles.
+    localparam int HALVING_CYCLES = 511 * 16;
+
+    bit          gate_watch = 1'b0;
+    int          gate_cause [REGIONS];
+    int          gate_checked [REGIONS];
+    int          gate_longest [REGIONS];
+    int unsigned gate_edges_seen [REGIONS];
+    bit          gate_closed [REGIONS];
+    bit          gate_reported [REGIONS];
+
+    // Ends of the causes seen at the ports
+    int          last_setup = 0;
+    int          last_request = 0;
+    int          last_swap = 0;
+    int          last_axi = 0;
+    int          last_write = 0;
+    int          halving_until = 0;
+
+    // Register state that moves them
+    bit          command_pending = 1'b0;
+    bit          read_pending = 1'b0;
+    bit          command_before;
+    bit          read_before;
+    logic [31:0] control_value = '0;
+    logic [31:0] epoch_value = 32'h1000;
+    int          epoch_floor = 32'h1000;
+    bit          tracked = 1'b0;
+    int          tracked_out = 0;
+
+    function void gate_reset();
+      command_pending = 1'b0;
+      read_pending = 1'b0;
+      control_value = '0;
+      epoch_value = 32'h1000;
+      epoch_floor = 32'h1000;
+      tracked = 1'b0;
+      tracked_out = 0;
+      halving_until = 0;
+    endfunction
+
+    // A write lands before its response, so a toggle or an enable that it
+    // sets counts from the start of the write, and is taken back if the
+    // write is refused.
+    function void gate_write_start(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      command_before = command_pending;
+      read_before = read_pending;
+      case (address)
+        REG_CONTROL: begin
+          control_value |= strobe_merge(control_value, data, strobe) & register_mask(REG_CONTROL);
+          if (control_value[0]) tracked = 1'b1;
+        end
+        REG_SWAP_COMMAND: command_pending = 1'b1;
+        REG_READ_INDEX:   read_pending = 1'b1;
+        default: ;
+      endcase
+    endfunction
+
+    function void gate_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] response);
+      if (response !== 2'b00) begin
+        if (address == REG_SWAP_COMMAND) command_pending = command_before;
+        if (address == REG_READ_INDEX) read_pending = read_before;
+        return;
+      end
+      case (address)
+        REG_CONTROL: begin
+          control_value = strobe_merge(control_value, data, strobe) & register_mask(REG_CONTROL);
+          if (control_value[0]) tracked = 1'b1;
+        end
+        REG_EPOCH_LENGTH: begin
+          epoch_value = strobe_merge(epoch_value, data, strobe) & register_mask(REG_EPOCH_LENGTH);
+          if (epoch_value == 0 && epoch_floor > (1 << 20)) epoch_floor = 1 << 20;
+          if (epoch_value != 0 && epoch_value < epoch_floor) epoch_floor = epoch_value;
+          if (tracked && tracked_out >= epoch_floor) halving_until = cycle + HALVING_CYCLES;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void gate_status(logic [31:0] status, logic [1:0] response);
+      if (response !== 2'b00) return;
+      if (!status[STATUS_COMMAND_BUSY]) command_pending = 1'b0;
+      if (!status[STATUS_READ_BUSY]) read_pending = 1'b0;
+    endfunction
+
+    function int later(int first, int second);
+      return (first > second) ? first : second;
+    endfunction
+
+    function void gate_step();
+      bit swap_port;
+      bit outstanding;
+      int toggles;
+
+      // Causes seen in this cycle
+      if (reset_driven || cycle <= accept_cycle || pins.scan_mode !== 1'b0) last_setup = cycle;
+      if (pins.req_valid) last_request = cycle + 5;
+      if (pins.rmp_valid === 1'b1 && tracked) begin
+        tracked_out++;
+        if (tracked_out >= epoch_floor) halving_until = cycle + HALVING_CYCLES;
+      end
+      swap_port = pins.swp_out_cmd_valid === 1'b1 || pins.swp_out_data_valid === 1'b1 ||
+                  pins.swp_in_credit === 1'b1 || pins.swp_out_credit || pins.swp_in_cmd_valid ||
+                  pins.swp_in_data_valid;
+      outstanding = pending_reads.size() > 0 || second_beat || credit_due.size() > 0 ||
+                    block_credits != 8 || controller_credits != 2 || !model.quiet();
+      if (swap_port || outstanding || command_pending) last_swap = cycle;
+      if (pins.req_valid && cycle - last_swap <= SLOT_RELEASE) last_swap = cycle;
+      if (pins.axil_awvalid || pins.axil_wvalid || pins.axil_bvalid === 1'b1) last_write = cycle;
+      if (pins.axil_arvalid || pins.axil_rvalid === 1'b1 || command_pending || read_pending) last_axi = cycle;
+      last_axi = later(last_axi, last_write);
+
+      // Region causes. A register write may reach any region. A start and a
+      // swap end use the table, and the lists gate follows the sketch and
+      // the swap engine. An indirect read uses the table or the lists, and
+      // a software command the table.
+      toggles = later(last_write, (command_pending || read_pending) ? cycle : last_setup);
+      gate_cause[SKETCH] = later(later(last_setup, last_write), later(last_request + SAMPLING_LIVE, halving_until));
+      gate_cause[CONFIG] = later(last_setup, last_axi);
+      gate_cause[SWAP] = later(later(last_setup, last_write), last_swap);
+      if (control_value[1]) begin
+        gate_cause[SWAP] = later(gate_cause[SWAP],
+                                 later(later(last_swap, last_write), last_request + SAMPLING_LIVE) + START_WALK);
+      end
+      gate_cause[LISTS] = later(toggles, later(gate_cause[SKETCH], gate_cause[SWAP] + GATE_SETTLE[SWAP]));
+      gate_cause[REMAP] = later(toggles, later(last_request, gate_cause[SWAP] + GATE_SETTLE[SWAP]));
+
+      foreach (gate_cause[region]) begin
+        int since;
+        since = cycle - gate_cause[region];
+        if (gate_watch && pins.gate_enable[region] !== 1'b0 && since > gate_longest[region]) begin
+          gate_longest[region] = since;
+        end
+        if (since < GATE_SETTLE[region]) begin
+          gate_closed[region] = 1'b0;
+          gate_reported[region] = 1'b0;
+        end else if (gate_watch) begin
+          gate_checked[region]++;
+          if (!gate_reported[region] && pins.gate_enable[region] !== 1'b0) begin
+            gate_reported[region] = 1'b1;
+            fail($sformatf("%s gate enable is %b %0d cycles after the region's last cause (settle time %0d)",
+                           REGION_NAMES[region], pins.gate_enable[region], since, GATE_SETTLE[region]));
+          end else if (!gate_reported[region] && gate_closed[region] &&
+                       pins.gate_edges[region] != gate_edges_seen[region]) begin
+            gate_reported[region] = 1'b1;
+            fail($sformatf("%s gate passed a clock edge with its enable low, %0d cycles after the region's last cause",
+                           REGION_NAMES[region], since));
+          end
+          gate_closed[region] = (pins.gate_enable[region] === 1'b0);
+        end
+        gate_edges_seen[region] = pins.gate_edges[region];
+      end
+    endfunction
+
+    function void gate_summary();
+      if (!gate_watch) begin
+        $display("regional gates not watched: the gate pins are connected only in the gate run");
+        return;
+      end
+      foreach (gate_cause[region]) begin
+        $display("gate %s: %0d idle cycles checked, enable seen high at most %0d cycles after a cause",
+                 REGION_NAMES[region], gate_checked[region], gate_longest[region]);
       end
     endfunction
 
@@ -458,6 +665,7 @@ package hre_tb_pkg;
       drive_reset();
       drive_request();
       drive_controller();
+      gate_step();
     endfunction
 
     // Waits, all ending just after a rising edge of clk_core
@@ -510,6 +718,7 @@ package hre_tb_pkg;
       axi_aborted = 1'b0;
       response = 2'bxx;
       delay = $urandom_range(bready_delay_max, 0);
+      gate_write_start(address, data, strobe);
       cfg_edge();
       pins.axil_awaddr = address;
       pins.axil_wdata = data;
@@ -550,6 +759,7 @@ package hre_tb_pkg;
       pins.axil_awvalid = 1'b0;
       pins.axil_wvalid = 1'b0;
       pins.axil_bready = 1'b0;
+      gate_write(address, data, strobe, response);
       @(posedge pins.clk_core);
     endtask
 
@@ -599,6 +809,8 @@ package hre_tb_pkg;
         waited++;
       end
       if (responses != 2) fail($sformatf("two writes, the second offered while the first response waited, got %0d responses", responses));
+      gate_write(first_address, first_data, 4'hF, 2'b00);
+      gate_write(second_address, second_data, 4'hF, 2'b00);
       pins.axil_awvalid = 1'b0;
       pins.axil_wvalid = 1'b0;
       pins.axil_bready = 1'b0;
@@ -651,6 +863,7 @@ package hre_tb_pkg;
       end
       pins.axil_arvalid = 1'b0;
       pins.axil_rready = 1'b0;
+      if (address == REG_STATUS) gate_status(data, response);
       @(posedge pins.clk_core);
     endtask
 
@@ -1025,6 +1238,7 @@ package hre_tb_pkg;
         $display("east latency %0d to %0d cycles from the west flop", latency_min, latency_max);
       end
       if (late_directed > 0) $display("note: %0d directed requests left later than planned", late_directed);
+      gate_summary();
     endtask
 
     // Runs
@@ -1175,6 +1389,11 @@ package hre_tb_pkg;
       end
       read_status(status);
       if (status != (32'h1 | (32'h1 << STATUS_RANGE_VALID))) fail($sformatf("STATUS is %h at the end", status));
+      if (gate_watch) begin
+        foreach (gate_checked[region]) begin
+          if (gate_checked[region] == 0) fail($sformatf("no idle cycle of the %s region was checked", REGION_NAMES[region]));
+        end
+      end
       check_scan_clock();
     endtask
 
@@ -1984,12 +2203,65 @@ package hre_tb_pkg;
       wait_transit_count(0, 20000);
       traffic_percent = 0;
       wait_swaps_idle(5000);
+      release_window(32'h0000_2031, 32'h0000_20D5, 32'h0000_2035, 32'h0000_20E3);
       read_register(REG_SWAP_COUNT, value);
       if (value != model.finished_episodes.size()) fail($sformatf("SWAP_COUNT is %0d after %0d swaps", value, model.finished_episodes.size()));
       report_swaps("collision swap");
       check_recopy_count();
       check_table();
       foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
+    // The end of a swap and of a restore in slot 1, with slot 0 held open
+    // on its last line. Reads of B come in every cycle but every eighth, so
+    // each table write takes an idle cycle with reads of B just before it.
+    // The slot must cover every read that found the old table until it has
+    // left S3. Responses go out of order, so that the held line holds back
+    // no other.
+    task release_window(logic [31:0] a0, logic [31:0] b0, logic [31:0] a1, logic [31:0] b1);
+      logic [31:0] value;
+      int          start;
+      bit          in_order;
+      in_order = responses_in_order;
+      responses_in_order = 1'b0;
+      held[{a0, 8'hFF}] = 1'b1;
+      held[{b0, 8'hFF}] = 1'b1;
+      expect_command(COMMAND_SWAP, a0, b0, RESULT_STARTED, 0, "held swap in slot 0");
+      start = cycle;
+      while (!(model.in_transit(a0) && model.episode_of[a0].moves >= 255) && cycle - start < 10000) begin
+        @(posedge pins.clk_core);
+      end
+      for (int round = 0; round < 2; round++) begin
+        int last_move;
+        expect_command(round == 0 ? COMMAND_SWAP : COMMAND_RESTORE, a1, b1, RESULT_STARTED, 0,
+                       round == 0 ? "swap in slot 1" : "restore in slot 1");
+        read_register(REG_SLOT1_A, value);
+        if (value != a1) fail($sformatf("SLOT1_A is %h, the command on %h should sit in slot 1", value, a1));
+        start = cycle;
+        while (!(model.in_transit(a1) && model.episode_of[a1].moves >= 240) && cycle - start < 10000) begin
+          @(posedge pins.clk_core);
+        end
+        last_move = 0;
+        while (cycle - start < 10000 && (last_move == 0 || cycle < last_move + 64)) begin
+          directed_t request;
+          @(posedge pins.clk_core);
+          if (last_move == 0 && episodes_with(a1) > round) last_move = cycle;
+          if ((cycle + 2) % 8 == 0) continue;
+          request.cycle = cycle + 2;
+          request.data = make_request(b1, 8'($urandom), HOST_READ, 2'($urandom));
+          directed.push_back(request);
+        end
+        wait_directed();
+        if (last_move == 0) fail($sformatf("the %s of %h and %h in slot 1 did not finish", round == 0 ? "swap" : "restore", a1, b1));
+        start = cycle;
+        do begin
+          read_status(value);
+        end while (value[STATUS_SLOT1_ACTIVE] && cycle - start < 2000);
+        if (value[STATUS_SLOT1_ACTIVE]) fail("slot 1 still active 2000 cycles after its last move");
+      end
+      held.delete();
+      wait_swaps_idle(5000);
+      responses_in_order = in_order;
     endtask
 
     // With full_only the line gets full-line writes from the start, and the
