@@ -10,6 +10,7 @@ include flow/config.mk
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/unit.mk
+include scripts/gate.mk
 include scripts/docs.mk
 include scripts/integration.mk
 
@@ -349,7 +350,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	$(MAKE) ir-sources
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=1; \
-	$(MAKE) checks unit || status=1; \
+	$(MAKE) checks unit gate-run || status=1; \
 	$(MAKE) integration-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -698,7 +698,13 @@ Every gate is open during reset and the bring-up sweep. With no traffic, the
 remap gate closes a few cycles after the last request leaves, and the sketch
 and lists gates close about 256 cycles later, when sampling stops being live.
 The swap gate closes once no slot is active and nothing is outstanding, and
-the config gate once the AXI port is quiet. Then only the two root muxes, the
+the config gate once the AXI port is quiet. The testbench holds each enable
+low after these settle times from the last cause that the ports show: remap
+4 cycles after the last request on the east port, sketch 8 and lists 16
+after live sampling ends, swap 24 after the last swap-port transfer or
+credit with nothing outstanding, and config 4 ``clk_core`` cycles after the
+last AXI valid. A halving walk still running and an automatic start attempt
+keep the sketch, lists and swap gates open longer. Then only the two root muxes, the
 trunk to the taps, the clock pins of the five gates and the ungated flops keep
 switching, besides leakage. Idle standard-cell power (no traffic, sampling or
 swap) must be at most 18% of the power of the sustained workload.
