@@ -228,10 +228,10 @@ index 6c084a4..0170b1a 100644
      .fill_data         (fill_data),
 diff --git a/rtl/hre_swap_echo.sv b/rtl/hre_swap_echo.sv
 new file mode 100644
-index 0000000..5cb298b
+index 0000000..33db454
 --- /dev/null
 +++ b/rtl/hre_swap_echo.sv
-@@ -0,0 +1,216 @@
+@@ -0,0 +1,217 @@
 +// Read response check. We check each response in the cycle after beat 0
 +// for an outstanding id, op 11 and the read's line address, and a failing
 +// one keeps its beats out of staging, returns its credit and is recorded.
@@ -371,15 +371,16 @@ index 0000000..5cb298b
 +    end
 +  end
 +
-+  // A response opens the swap gate for its second beat
-+  assign drop_credit = ~rst & (drop_q | stray_q);
-+  assign wake = swp_in_cmd_valid | stray_q | clear_pending;
-+
 +  // Clear request from the configuration registers
 +  logic clear_seen_q;
 +  logic clear_pending;
 +
 +  assign clear_pending = clear_toggle ^ clear_seen_q;
++
++  // A response opens the swap gate for its second beat, and a dropped one
++  // keeps it open for the edge that ends its credit pulse
++  assign drop_credit = ~rst & (drop_q | stray_q);
++  assign wake = swp_in_cmd_valid | stray_q | drop_q | clear_pending;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin

@@ -36,7 +36,7 @@ export TAP_BUFFER_CELL = BUFx2_ASAP7_75t_R
 ECO_LAYOUT = FLOW_DIR=$(CURDIR)/flow
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: eco-source eco-synth eco-layout eco-views eco-update-views eco-report eco-checks eco-signoff eco-all
+.PHONY: ci-eco-function eco-equiv eco-source eco-synth eco-layout eco-views eco-update-views eco-report eco-checks eco-signoff eco-all
 
 # Patched copy of the design and testbench, and its design description
 ECO_BASE := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.f))
@@ -51,18 +51,6 @@ $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 	python3 eco/flow/design_paths.py $(ECO_SRC) > $@
 
 eco-source: $(ECO_DESIGN)
-
-# The patched RTL whole, which sign-off proves the ECO's netlist against
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/inputs.sha256 $(FUNC_SDC) tools/synth.tcl FORCE
-	$(call stamp,$(SYNTH_SETTINGS))
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256 $(ECO_DESIGN)
-	rm -rf $(ECO_SYNTH_DIR)/stages
-	SYNTH_DIR=$(ECO_SYNTH_DIR) VERILOG_FILES="$(ECO_RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
-	  $(SYNTH) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@head -4 $(ECO_SYNTH_DIR)/results.txt | tail -3
-
-eco-synth: $(ECO_SYNTH_NETLIST)
 
 # The changed part alone, written against the 1.0 netlist's registers,
 # and the list of edits that puts it into the database
@@ -80,6 +68,18 @@ $(ECO_DELTA_NETLIST): $(ECO_DELTA_DIR)/inputs.sha256 $(ECO_DESIGN)
 
 $(ECO_EDITS): $(ECO_DELTA_NETLIST) eco/flow/delta_edits.py
 	python3 eco/flow/delta_edits.py $< $@
+
+# The synthesis netlist of release 1.1: the 1.0 one with the same edits,
+# which sign-off proves the layout against. The equivalence run proves it
+# against the patched RTL.
+$(ECO_SYNTH_NETLIST): $(SYNTH_NETLIST) $(ECO_EDITS) eco/flow/apply_delta.py
+	@mkdir -p $(@D)
+	python3 eco/flow/apply_delta.py --start $(SYNTH_NETLIST) --edits $(ECO_EDITS) --output $@
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+eco-equiv: $(ECO_SYNTH_NETLIST) $(ECO_DESIGN)
+	$(call run_equiv,$(ECO_BUILD)/equiv,$(ECO_SYNTH_NETLIST),$(ECO_RTL_FILES),$(SYNTH_DIR)/stages)
 
 # Insertion, placement beside the logic, clocks, scan and routing on the
 # routed 1.0 database
@@ -194,3 +194,7 @@ eco-signoff: eco-all $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco || status=1; \
 	$(MAKE) $(ECO_CHECKS) checks || status=1; \
 	exit $$status
+
+# CI: the ECO's configuration on the patched copy
+ci-eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_CORES) --out build/signoff/eco-function

@@ -6,8 +6,10 @@ design = "build/hre_eco/design.json"
 # path and needs no synchronizer.
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The patched RTL synthesized whole, against which the ECO's netlist is
-# proved, and the layout that the ECO made of the 1.0 database
+# The synthesis netlist of release 1.1 is the 1.0 one with the synthesized
+# change applied by the same edits as the layout (make eco-equiv proves it
+# equal to the patched RTL), and the layout is the one that the ECO made of
+# the 1.0 database.
 [files]
 synth = "build/hre_eco/synth/hre_synth.v"
 def = "build/hre_eco/final/hre_final.def"
@@ -36,13 +38,10 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement, and the ECO's flops join the chains on the routed database"
 
 # Start: the routed 1.0 layout. The ECO adds cells into free rows and moves
-# no start cell; the fillers that gave way to them are the only cells taken
-# out.
+# no start cell.
 [frozen]
 start = "build/hre/final/hre_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill is laid again around the new cells"
 
 # Hand-off views of release 1.1, as committed and as built
 [[rebuilt]]
