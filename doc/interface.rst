@@ -152,7 +152,7 @@ controllers. Commands and responses share one format:
 Bits       Field of ``swp_out_cmd`` and ``swp_in_cmd``
 ========== ====================================================
 47:46      op: 01 read, 10 write, 11 read response
-45:40      id, returned unchanged with the read response: {slot, staging entry[3:0], side}
+45:40      id, returned unchanged with the read response: {slot, staging entry[3:0], side}, side 0 for A
 39:0       line address {physical stripe[31:0], line[7:0]}
 ========== ====================================================
 
@@ -210,8 +210,8 @@ error record                     STATUS.ECHO_ERROR set, ECHO_COUNT incremented (
 A second response to one read, a response whose id is that of a read not
 yet sent, a response in the first cycle after a reset ends (cycle ``r``
 below) and a response whose beat 0 the swap clock does not take (the swap
-gate is closed when no slot is active and nothing is outstanding) all name
-no outstanding read. The last two are caught by an ungated flop, which is
+gate can be closed when no slot is active and nothing is outstanding) all
+name no outstanding read. The last two are caught by an ungated flop, which is
 cleared only while ``rst_n`` is low. Their credit comes in the second cycle
 after beat 0 (cycle ``r+2`` for a response in cycle ``r``), and their
 record in the same cycle. Every response also opens the swap gate for the
@@ -231,26 +231,31 @@ moved, until software clears the flag.
 Recovery. Software reads STATUS, makes sure that the channel controllers
 will send no further response to any read sent before (for example by
 draining their swap queues), and then writes STATUS with ``wdata[7]`` = 1
-and ``wstrb[0]`` = 1. The write takes effect in the ``clk_core`` cycle
-after the ``clk_cfg`` edge that takes it, which is the edge at which
-``axil_bvalid`` rises. If ECHO_ERROR is then 1, the write clears ECHO_ERROR,
+and ``wstrb[0]`` = 1. Let cycle ``E`` be the first cycle with
+``axil_bvalid`` high for that write. The clear takes effect at the end of
+cycle ``E``, or of cycle ``E+1`` when the swap clock is stopped then, and
+STATUS shows its result from the next cycle. If ECHO_ERROR is then 1, the
+write clears ECHO_ERROR,
 ECHO_COUNT, ECHO_ID and ECHO_CAUSE, and every read that is still
 outstanding is sent again and its copy unstaged, except the read of the
 host-written side of a forced move, which is given up (its line has already
 moved). The reads sent again go out like any other read, one a cycle while
-outbound credits last, the first in the third cycle after the clear at the
-earliest. A read sent again counts as a line read again in
-RECOPY_COUNT and towards RECOPY_LIMIT. A failure in that same cycle is
-recorded after the clear (ECHO_COUNT 1, with its id and cause).
+outbound credits last, the first in the third cycle after ``E`` at the
+earliest. A read sent again counts as a line read again in RECOPY_COUNT and
+towards RECOPY_LIMIT. A failure whose credit is returned in the cycle after
+the clear takes effect, or later, is recorded after the clear (ECHO_COUNT 1,
+with its id and cause).
 
 If ECHO_ERROR is 0, the write changes nothing, and so does a write with
 ``wdata[7]`` = 0 or ``wstrb[0]`` = 0. Every write to STATUS is answered OKAY.
 
 A response that never comes, or comes without its beat 1, is not a failing
 response, and its read stays outstanding without its credit. The block
-records it by time instead: when reads are outstanding and no response has
-been accepted for 65,535 cycles, ECHO_ERROR is set with ECHO_CAUSE 0 and
-ECHO_ID 0, and ECHO_COUNT is incremented. Software then drains the
+records it by time instead. The block counts the cycles in which a read is
+outstanding, from the beat 1 of the last accepted response or from the last
+clear. When the count reaches 65,535, ECHO_ERROR is set with ECHO_CAUSE 0
+and ECHO_ID 0, and ECHO_COUNT is incremented, once. The count starts again
+at the next accepted response or clear. Software then drains the
 controllers and clears the flag as above, which sends the outstanding reads
 again. The controllers' own count of inbound credits is theirs to restore.
 
