@@ -152,7 +152,7 @@ controllers. Commands and responses share one format:
 Bits       Field of ``swp_out_cmd`` and ``swp_in_cmd``
 ========== ====================================================
 47:46      op: 01 read, 10 write, 11 read response
-45:40      id, returned unchanged with the read response: {slot, staging entry[3:0], side}, side 0 for A
+45:40      id, returned unchanged with the read response: {slot, staging entry[3:0], side}, side 0 for the copy of A's line
 39:0       line address {physical stripe[31:0], line[7:0]}
 ========== ====================================================
 
