@@ -65,7 +65,7 @@ export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB VIEW_
   ci-function ci-flow ci-equiv ci-early model cts route eco final gds views update-views report final-image \
   signoff clean FORCE
 
-all: place-report image final gds views report final-image docs eco-all
+all: place-report image final gds views report final-image docs eco-all eco-docs
 
 # A stage runs again when the content of its inputs changes, not their
 # dates. Its stamp holds the hashes of its input files and the settings in

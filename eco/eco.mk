@@ -198,3 +198,19 @@ eco-signoff: eco-all $(ECO_SYNTH_NETLIST)
 # CI: the ECO's configuration on the patched copy
 ci-eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(CI_CORES) --out build/signoff/eco-function
+
+# Generated documents of release 1.1. They name the last commit that changed
+# the inputs of the ECO's layout.
+ECO_LAYOUT_INPUTS := $(LAYOUT_INPUTS) eco
+ECO_LAYOUT_COMMIT := $(shell git log -1 --format=%h --abbrev=7 -- $(ECO_LAYOUT_INPUTS))$(shell git diff --quiet HEAD -- $(ECO_LAYOUT_INPUTS) || echo -dirty)
+ECO_LAYOUT_SOURCE = commit $(ECO_LAYOUT_COMMIT), DEF sha256 $(shell sha256sum $(ECO_FINAL_DEF) | cut -c1-16)
+ECO_TRUNK = $(ECO_BUILD)/checks/trunk
+
+.PHONY: eco-docs
+
+eco-docs: doc/eco_trunk_table.rst
+
+doc/eco_trunk_table.rst: $(ECO_FINAL_DEF) scripts/trunk_table.py
+	$(MAKE) $(ECO_CHECKS) $(ECO_TRUNK)/ss.tsv $(ECO_TRUNK)/ff.tsv
+	python3 scripts/trunk_table.py $(subst $(CHECK_DEF),$(ECO_FINAL_DEF),$(TRUNK_ARGUMENTS)) \
+	  --source "$(ECO_LAYOUT_SOURCE)" --output $@ --arrivals ss=$(ECO_TRUNK)/ss.tsv ff=$(ECO_TRUNK)/ff.tsv
