@@ -211,3 +211,110 @@ its result there. Every bench run passed in sign-off run 15.
      - bench run table_ways (blocked entry skipped, next entry swapped,
        block cleared by a restore)
      - passes
+
+Read response check (release 1.1)
+---------------------------------
+
+The read response check changes the rules of the swap protocol, so its
+specification got the same review: the requirements, the specification and
+the change were worked through in concrete cases, cycle by cycle where the
+timing mattered, and only faults with a failing case were kept. Nine were
+found (ECO-1 to ECO-9). The message model of the swap ordering, extended with
+the wrong echo as a legal message, found ECO-3 on its own as well. Every
+bench run of the patched design passed in sign-off run 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-1
+     - A response in cycle ``r``: the credit cycle given there (``r+2``)
+       contradicts the rule of the third cycle after beat 0, and a catch
+       flop reset like the others is cleared at the end of cycle ``r`` and
+       loses the response.
+     - moderate
+     - The catch flop is cleared only while ``rst_n`` is low. Responses it
+       catches get their credit and record in the second cycle after beat
+       0, stated as such.
+     - bench run bringup then echo_errors (steps 8 and 9: a response in the last cycle of reset is ignored, one in cycle ``r`` gets its credit in ``r+2`` and cause 3)
+     - passes
+   * - ECO-2
+     - The swap gate passes the edge of beat 0 but not that of beat 1:
+       beat 1 and the credit are lost, and after two such responses the
+       controller can send none.
+     - serious
+     - ``swp_in_cmd_valid`` opens the swap gate for the next edge, so beat
+       1 always finds it open.
+     - bench run bringup then echo_errors (steps 1 and 2: idle responses and clear races around the gate's closing, one credit each, in ``c+2`` or ``c+3``)
+     - passes
+   * - ECO-3
+     - A duplicate response that arrives after the same copy has been read
+       again passes the check (same id, same line address), and the line
+       can move on the older data.
+     - serious
+     - Not detectable with the 6-bit id. Stated as a limit: controllers
+       must never send a response twice, and software drains them before a
+       clear. The late-duplicate model (``make -C model check-limits``)
+       shows the loss.
+     - message model, late-duplicate variant
+     - open (limit)
+   * - ECO-4
+     - A response that fails on several counts: "lowest-numbered cause"
+       gives 1, "first check in the order id, op, line" gives 3.
+     - moderate
+     - The checks are numbered in order and the first that fails gives the
+       cause.
+     - bench run bringup then echo_errors (step 4: op and line both wrong gives cause 1, another read's id gives 2, a wrong slot bit 3)
+     - passes
+   * - ECO-5
+     - The cycle in which an error is recorded is not stated at the ports,
+       so the stop of reads cannot be tested.
+     - moderate
+     - STATUS shows a failure from cycle ``n+3`` (``n+2`` for a response
+       the catch flop takes); one more read may leave in the cycle after.
+     - bench run bringup then echo_errors (steps 3 and 5: no read from two cycles after ECHO_ERROR rises until the clear)
+     - passes
+   * - ECO-6
+     - The clear has no cycle relative to the AXI write, an error in the
+       cycle of the clear has no stated record, and a response accepted as
+       the clear acts is both staged and read again, so the line can move on
+       the older copy after a host write between the two reads.
+     - moderate
+     - The clear acts in the ``clk_core`` cycle after the ``clk_cfg`` edge
+       that raises ``axil_bvalid``. A failure in that cycle is recorded
+       after the clear (count 1). The clear also unstages every copy it
+       sends again.
+     - bench run bringup then echo_errors (steps 2, 9 and 10: clears raced against failures at 19 offsets, idle and with a slot active)
+     - passes
+   * - ECO-7
+     - A data beat with no beat 0 before it completes whatever read the
+       inbound index still names, so after a wrong-address failure the line
+       can move on that data. A response without beat 1 is not covered.
+     - moderate
+     - A beat other than beat 0 enters only right after a beat 0 that
+       passed. A missing beat 1 leaves the read outstanding, and the wait
+       limit records it.
+     - bench run bringup then echo_errors (step 4: lone data beats after passing responses and alone get no credit, no record and no data)
+     - passes
+   * - ECO-8
+     - A response that never comes records nothing, and the clear does
+       nothing while ECHO_ERROR is 0, so the swap stops with nothing for
+       software to see or undo.
+     - moderate
+     - Reads outstanding with no response accepted for 65,535 cycles set
+       ECHO_ERROR with cause 0; the clear then sends them again.
+     - bench run bringup then echo_errors (step 11: cause 0 at 65,535 cycles, once, restarted by a clear and by an accepted response)
+     - passes
+   * - ECO-9
+     - The count of ungated flops and the list of swap enable terms in the
+       specification leave out the new flops and terms.
+     - minor
+     - Both updated for release 1.1.
+     - specification, Clocks and trunk and Gating and idle power
+     - fixed

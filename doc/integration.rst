@@ -348,3 +348,43 @@ mode shift. We do not use a share of the period on the optimistic side,
 because 1% of scan_clk is 100 ps and would let the driving-cell fault pass
 in shift mode, where scan_in has less than 7 ps of hold slack before the
 chip's own driver is added.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the read response check of the swap port (interface
+specification, Read response check) as an ECO on the routed 1.0 database.
+The pins, their places and the outline are those of 1.0, so the abstract in
+``views/hre_eco/`` equals the one in ``views/`` line for line. The port
+budgets, the clock insertion targets, the supply feed and the routing over
+the block are unchanged. The timing models of 1.1 are in ``views/hre_eco/``,
+and the per-region trunk table of the 1.1 layout is
+``doc/eco_trunk_table.rst``. The 1.1 layout adds 88 flops, which join the
+scan chains next to their neighbours, so the chain lengths and order differ
+from 1.0 and patterns must be made from the 1.1 netlist.
+
+For the channel controllers:
+
+* A read response must carry op 11, the id of its read and the line address
+  of its read. A response that does not is dropped and recorded, and its
+  read stays outstanding. The block still returns its credit.
+* A response must be sent once. The block can't tell a late duplicate from
+  the response to a newer read of the same copy, which has the same id and
+  line address, and such a duplicate can move stale data.
+* A response must have both beats in consecutive cycles. A data beat
+  without a beat 0 before it is ignored and gets no credit back. A response
+  without its beat 1 leaves its read outstanding and its credit lost.
+* Responses belong after the reset has ended. One in the first cycle after
+  reset is recorded as naming no read, and gets its credit back two cycles
+  later.
+* When STATUS.ECHO_ERROR is set, the block sends no new read. Software
+  drains the controllers' swap queues and clears the flag, and the block then
+  sends every outstanding read again with the same id. The controllers must
+  hold no response to an earlier read at that point, and they restore their
+  own credit count where a response was lost.
+* Reads that get no accepted response for 65,535 cycles set ECHO_ERROR with
+  cause 0, which takes software through the same drain and clear.
+
+For software, STATUS bits 7 to 23 hold the record (flag, count, first id and
+cause), and a write of 1 to bit 7 clears it. The register table of the
+interface specification gives the fields.

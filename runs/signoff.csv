@@ -21,3 +21,25 @@ hre,setup_slack_ns,0.03342
 hre,synth_cells,49210
 hre,timed_endpoints,41730
 hre,wire_length_um,427005
+hre_eco,bench_idle_end_ns,3515.5
+hre_eco,bench_idle_start_ns,371.5
+hre_eco,bench_remap_gbps,63.75
+hre_eco,bench_remap_latency_max,4
+hre_eco,bench_remap_latency_min,4
+hre_eco,bench_swap_cycles,4018
+hre_eco,bench_swap_recopies,2.67
+hre_eco,bench_workload_end_ns,26967.5
+hre_eco,bench_workload_start_ns,2391.5
+hre_eco,cell_area_um2,8431.26
+hre_eco,core_area_um2,28086
+hre_eco,die_area_um2,28844.9
+hre_eco,die_aspect,1.5
+hre_eco,excepted_endpoints,0
+hre_eco,exceptions,4
+hre_eco,hold_slack_ns,0.012165
+hre_eco,period_ns,1
+hre_eco,power_mw,63.6323
+hre_eco,setup_slack_ns,0.012213
+hre_eco,synth_cells,50457
+hre_eco,timed_endpoints,42082
+hre_eco,wire_length_um,446496

@@ -51,3 +51,25 @@ built = "build/hre_eco/views/hre.lef"
 [[rebuilt]]
 committed = "views/hre_eco/hre_*.lib"
 built = "build/hre_eco/views/hre_*.lib"
+
+# Targets of the ECO, derived in its run record: no start cell moved, taken
+# out or resized, the cells that the change needs, and the nets it touches
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2000
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3100
