@@ -208,7 +208,12 @@ ECO_TRUNK = $(ECO_BUILD)/checks/trunk
 
 .PHONY: eco-docs
 
-eco-docs: doc/eco_trunk_table.rst
+eco-docs: doc/eco_trunk_table.rst doc/eco_layout.png
+
+# Picture of the placement with the ECO's cells in red
+doc/eco_layout.png: $(ECO_FINAL_DEF) $(FINAL_DEF) eco/flow/eco_picture.py
+	python3 eco/flow/eco_picture.py --def $(ECO_FINAL_DEF) --start $(FINAL_DEF) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --fill $(FILL_CELLS) $(TAP_CELL_NAME) --output $@
 
 doc/eco_trunk_table.rst: $(ECO_FINAL_DEF) scripts/trunk_table.py
 	$(MAKE) $(ECO_CHECKS) $(ECO_TRUNK)/ss.tsv $(ECO_TRUNK)/ff.tsv
