@@ -201,7 +201,8 @@ ci-eco-function: $(ECO_DESIGN)
 
 # Generated documents of release 1.1. They name the last commit that changed
 # the inputs of the ECO's layout.
-ECO_LAYOUT_INPUTS := $(LAYOUT_INPUTS) eco
+ECO_LAYOUT_INPUTS := $(LAYOUT_INPUTS) $(ECO_PATCH) eco/delta eco/flow/delta_edits.py eco/flow/insert.tcl \
+  eco/flow/repair.tcl
 ECO_LAYOUT_COMMIT := $(shell git log -1 --format=%h --abbrev=7 -- $(ECO_LAYOUT_INPUTS))$(shell git diff --quiet HEAD -- $(ECO_LAYOUT_INPUTS) || echo -dirty)
 ECO_LAYOUT_SOURCE = commit $(ECO_LAYOUT_COMMIT), DEF sha256 $(shell sha256sum $(ECO_FINAL_DEF) | cut -c1-16)
 ECO_TRUNK = $(ECO_BUILD)/checks/trunk
