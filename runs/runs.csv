@@ -14,3 +14,4 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 15-signoff-record,1d9ec47,sign-off,33.4,0,7.4,0,0,8226.6,SIGNOFF PASS with lock and goals; figures recorded; own checks pass
 16-signoff-clean,6b0bf60 (clean checkout),sign-off,33.4,0,7.4,0,0,8226.6,make signoff: SIGNOFF PASS with lock goals record and rebuilt; own checks and unit benches pass
 17-release,6b0bf60 (clean checkout),sign-off,33.4,0,7.4,0,0,8226.6,--release: SIGNOFF PASS with lock goals record and rebuilt; release commit e98c774
+19-eco-echo-check,c337095,sign-off (hre_eco),12.2,0,12.2,0,0,8431.3,ECO on the 1.0 database: SIGNOFF PASS with --record; 1922 cells added 0 moved; frozen equiv and rtl pass; ECO goals derived from it
