@@ -36,7 +36,7 @@ export TAP_BUFFER_CELL = BUFx2_ASAP7_75t_R
 ECO_LAYOUT = FLOW_DIR=$(CURDIR)/flow
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
-.PHONY: ci-eco-function eco-equiv eco-source eco-synth eco-layout eco-views eco-update-views eco-report eco-checks eco-signoff eco-all
+.PHONY: ci-eco-function eco-gate-run eco-equiv eco-source eco-synth eco-layout eco-views eco-update-views eco-report eco-checks eco-signoff eco-all
 
 # Patched copy of the design and testbench, and its design description
 ECO_BASE := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.f))
@@ -193,6 +193,7 @@ eco-signoff: eco-all $(ECO_SYNTH_NETLIST)
 	status=0; \
 	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco || status=1; \
 	$(MAKE) $(ECO_CHECKS) checks || status=1; \
+	$(MAKE) eco-gate-run || status=1; \
 	exit $$status
 
 # CI: the ECO's configuration on the patched copy
@@ -220,3 +221,7 @@ doc/eco_trunk_table.rst: $(ECO_FINAL_DEF) scripts/trunk_table.py
 	$(MAKE) $(ECO_CHECKS) $(ECO_TRUNK)/ss.tsv $(ECO_TRUNK)/ff.tsv
 	python3 scripts/trunk_table.py $(subst $(CHECK_DEF),$(ECO_FINAL_DEF),$(TRUNK_ARGUMENTS)) \
 	  --source "$(ECO_LAYOUT_SOURCE)" --output $@ --arrivals ss=$(ECO_TRUNK)/ss.tsv ff=$(ECO_TRUNK)/ff.tsv
+
+# The regional gate run on the patched copy
+eco-gate-run: $(ECO_DESIGN)
+	$(MAKE) gate-run GATE_DESIGN=$(ECO_DESIGN) GATE_DIR=$(ECO_BUILD)/gate

@@ -3,9 +3,10 @@
 # without it, since the check reads pins inside the block, which a flattened
 # netlist does not keep.
 
-GATE_DIR := build/gate
-GATE_FILES = { ls tb/models/*.v; python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
-  | sed "$(1)"; echo tb/hre_model.sv; echo tb/hre_tb_pkg.sv; echo tb/hre_tb.sv; }
+GATE_DIR ?= build/gate
+GATE_DESIGN ?= design.json
+GATE_FILES = { ls tb/models/*.v; python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)")); \
+  print("\n".join(design["files"] + design["bench"]["files"]))' | sed "$(1)"; }
 GATE_ARGUMENTS = +define+GATE_CHECK $(1) +period_ns=1
 
 .PHONY: gate-run gate-run-selftest
@@ -14,7 +15,7 @@ GATE_ARGUMENTS = +define+GATE_CHECK $(1) +period_ns=1
 gate-run:
 	@mkdir -p $(GATE_DIR)
 	@$(call GATE_FILES,) > $(GATE_DIR)/gate.f
-	@mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'); \
+	@mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"]]'); \
 	  [ $${#runs[@]} -gt 0 ] || { echo "gate run: no bench runs"; exit 1; }; \
 	  status=0; \
 	  for run in "$${runs[@]}"; do \
