@@ -224,10 +224,10 @@ with gate run  27/30   19/20   hand, numbers 20 and 105 (not counted by sign-off
 Not checked in the survivor work
 --------------------------------
 
-The mutant check, gatesim and coverage were not run with the new bench. The
-gate run of the patched copy has no make target, and CI's gate run builds
-the 1.0 sources. It covers numbers 20 and 105 only because the patch leaves
-those lines alone. The two-cycle credit allowance and the skipped cycle
+The mutant check, gatesim and coverage were not run with the new bench
+here. The gate run of the patched copy (``make eco-gate-run``, added after
+this work, in CI) passes all twelve runs of 1.1, so numbers 20 and 105 are
+caught on the patched design as well. The two-cycle credit allowance and the skipped cycle
 after a write are the bench's own figures, taken from the RTL, and the
 specification does not state them. Numbers 7, 10, 28 and 97 rest on the
 arguments above, and no proof was run.
@@ -235,7 +235,6 @@ arguments above, and no proof was run.
 Not checked
 -----------
 
-* The regional gate run (``make gate-run``) runs on the 1.0 design only.
 * The testbench's remaining questions on the specification: when an idle
   response gets its credit in ``c+2`` rather than ``c+3`` close to a clear
   or another response, the first cycle of the wait count to the cycle, an
