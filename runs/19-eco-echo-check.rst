@@ -241,4 +241,8 @@ Not checked
   upper bound for the reads sent again after a clear, and a passing response
   accepted in the cycle of the clear. The bench allows the stated windows.
 * The late duplicate (review row ECO-3) is a stated limit, shown by the
-  message model only.
+  message model only (``make -C model check-limits``). The bench has no run
+  of it, since its outcome is a move of older data that the block cannot
+  prevent; echo_errors covers a duplicate that comes before the copy is
+  read again (cause 3). The model's other counterexamples came from its
+  deliberate faults.
