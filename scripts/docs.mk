@@ -2,7 +2,7 @@
 
 # A document names the last commit that changed the layout's inputs, so that
 # it reads the same whatever commit it is made from
-LAYOUT_INPUTS := rtl constraints flow tools design.json
+LAYOUT_INPUTS := rtl constraints flow tools/synth.tcl tools/tools.mk tools/hooks design.json
 LAYOUT_COMMIT := $(shell git log -1 --format=%h --abbrev=7 -- $(LAYOUT_INPUTS))$(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) || echo -dirty)
 LAYOUT_SOURCE = commit $(LAYOUT_COMMIT), DEF sha256 $(shell sha256sum $(CHECK_DEF) | cut -c1-16)
 
