@@ -15,4 +15,5 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 16-signoff-clean,6b0bf60 (clean checkout),sign-off,33.4,0,7.4,0,0,8226.6,make signoff: SIGNOFF PASS with lock goals record and rebuilt; own checks and unit benches pass
 17-release,6b0bf60 (clean checkout),sign-off,33.4,0,7.4,0,0,8226.6,--release: SIGNOFF PASS with lock goals record and rebuilt; release commit e98c774
 19-eco-echo-check,c337095,sign-off (hre_eco),12.2,0,12.2,0,0,8431.3,ECO on the 1.0 database: SIGNOFF PASS with --record; 1922 cells added 0 moved; frozen equiv and rtl pass; ECO goals derived from it
-20-signoff-clean-1-1,c337095 (clean checkout),sign-off (hre and hre_eco),33.4 / 12.2,0,7.4 / 12.2,0,0,8226.6 / 8431.3,make signoff: SIGNOFF PASS on both (30 and 31 passed incl. record and goals); DEFs c63489a9 and 2c9acd97 rebuilt byte for byte; own checks pass on both
+20-signoff-clean-1-1,c337095 (clean checkout),sign-off (hre),33.4,0,7.4,0,0,8226.6,make signoff: SIGNOFF PASS (30 passed incl. record and goals); DEF c63489a9 rebuilt byte for byte; own checks pass
+20-signoff-clean-1-1,c337095 (clean checkout),sign-off (hre_eco),12.2,0,12.2,0,0,8431.3,make signoff: SIGNOFF PASS (31 passed incl. frozen record and goals); DEF 2c9acd97 rebuilt byte for byte; own checks pass
