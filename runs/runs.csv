@@ -17,3 +17,4 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 19-eco-echo-check,c337095,sign-off (hre_eco),12.2,0,12.2,0,0,8431.3,ECO on the 1.0 database: SIGNOFF PASS with --record; 1922 cells added 0 moved; frozen equiv and rtl pass; ECO goals derived from it
 20-signoff-clean-1-1,c337095 (clean checkout),sign-off (hre),33.4,0,7.4,0,0,8226.6,make signoff: SIGNOFF PASS (30 passed incl. record and goals); DEF c63489a9 rebuilt byte for byte; own checks pass
 20-signoff-clean-1-1,c337095 (clean checkout),sign-off (hre_eco),12.2,0,12.2,0,0,8431.3,make signoff: SIGNOFF PASS (31 passed incl. frozen record and goals); DEF 2c9acd97 rebuilt byte for byte; own checks pass
+21-release-1-1,79e18a0,sign-off (hre_eco),12.2,0,12.2,0,0,8431.3,--release: SIGNOFF PASS (31 passed); mutants 26/30 and 18/20 with the test for survivor 110
