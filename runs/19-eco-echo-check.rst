@@ -112,6 +112,60 @@ The mutant draw on the patched design left these survivors: all-draw 7, 10,
 20 and 28 and control 97, 105 and 110. Their answers are under Survivors
 below.
 
+Worst paths of the 1.1 layout
+-----------------------------
+
+The figures above give the worst slacks but not the paths. They were read
+afterwards from a sign-off timing run of the same layout (``signoff run
+signoff/hre_eco.toml --only timing`` on 239d8af, DEF sha256 ``2c9acd97``,
+which passed its 36 slack items). Both worst paths belong to the change.
+
+========= ====== ====== ======== ========================= ====================================
+Check     Mode   Corner Slack    Start                     End
+========= ====== ====== ======== ========================= ====================================
+setup     func   SS     +12.2 ps ``swp_in_cmd_valid``       ``u_swap.u_echo.address_q[24]``
+hold      func   FF     +12.2 ps ``axil_wdata[4]``          ``u_config.u_axi.write_data_q[4]``
+========= ====== ====== ======== ========================= ====================================
+
+The setup path starts at the swap port, 500 ps after the mean clock
+arrival, and runs through the port buffer, the tap buffer that isolates the
+1.0 net, the inverter and two buffers that spread ``swp_in_cmd_valid`` over
+the 36 address bits of the check, and three hold buffers that the repair
+put on the way into the capture flop::
+
+                              0.5000    0.7884 v input external delay
+     1    1.4713    0.0151    0.0053    0.7937 v swp_in_cmd_valid (in)
+     3    2.7903    0.0217    0.0372    0.8308 v input146/Y (BUFx2_ASAP7_75t_R)
+     5   10.1856    0.0327    0.0312    0.8621 v eco_tap_368/Y (BUFx3_ASAP7_75t_SL)
+     8    5.5434    0.0870    0.0568    0.9188 ^ eco_2171/Y (INVx1_ASAP7_75t_R)
+     4    5.9232    0.0503    0.0670    0.9858 ^ eco_2192/Y (BUFx2_ASAP7_75t_R)
+     7    4.4229    0.0393    0.0525    1.0383 ^ eco_2203/Y (BUFx2_ASAP7_75t_R)
+     1    1.3719    0.0321    0.0513    1.0897 ^ eco_2224/Y (AO32x1_ASAP7_75t_R)
+     1    0.8601    0.0130    0.0337    1.1233 ^ hold9779/Y (BUFx2_ASAP7_75t_R)
+     1    0.8166    0.0123    0.0265    1.1498 ^ hold9780/Y (BUFx2_ASAP7_75t_R)
+     1    1.0106    0.0136    0.0269    1.1767 ^ hold9883/Y (BUFx2_ASAP7_75t_R)
+                                        1.1768   data arrival time
+                                        1.1890   data required time
+                                        0.0122   slack (MET)
+
+The hold path is an AXI4-Lite write data bit, held by two hold buffers of
+1.0 against the clock of the configuration branch::
+
+                              0.0000    0.1499 v input external delay
+     1    0.6821    0.0051    0.0010    0.1509 v axil_wdata[4] (in)
+     1    1.5087    0.0073    0.0128    0.1637 v input55/Y (BUFx2_ASAP7_75t_R)
+     1    0.4629    0.0046    0.0123    0.1760 v hold8400/Y (BUFx2_ASAP7_75t_R)
+     1    0.4001    0.0045    0.0111    0.1871 v hold8401/Y (BUFx2_ASAP7_75t_R)
+     1    0.7083    0.0067    0.0122    0.1993 v _062512_/Y (AO32x1_ASAP7_75t_R)
+                                        0.1993   data arrival time
+                                        0.1872   data required time
+                                        0.0122   slack (MET)
+
+The 1.0 worst setup path (+33.4 ps) is left as it was, since the ECO moved
+no start cell. The margin of 1.1 is lower because the swap port's command
+now reaches new flops through the tap, and the hold repair of the ECO's own
+flops added delay on it.
+
 Survivors
 ---------
 
