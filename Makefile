@@ -7,6 +7,17 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 include flow/config.mk
+
+# Level built: hre, release 1.0, by default. hre_fast, the 1.2 GHz speed
+# grade, builds the same stages from its own sources, constraints and
+# settings into its own folder (fast/fast.mk calls this file with
+# LEVEL=hre_fast).
+LEVEL ?= $(DESIGN_NAME)
+DESIGN_JSON ?= design.json
+ifeq ($(LEVEL),hre_fast)
+include fast/config.mk
+endif
+
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/unit.mk
@@ -14,16 +25,16 @@ include scripts/gate.mk
 include scripts/docs.mk
 include scripts/integration.mk
 
-BUILD := build/$(DESIGN_NAME)
+BUILD := build/$(LEVEL)
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 REPORT_DIR := $(BUILD)/place/reports
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/$(DESIGN_NAME)_func.sdc
-SHIFT_SDC := constraints/$(DESIGN_NAME)_shift.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC := constraints/$(LEVEL)_func.sdc
+SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
@@ -54,7 +65,7 @@ LAYOUT_SETTINGS := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES AD
 # sign-off reads
 MODES := func shift
 CORNER_NAMES := slow typical fast
-MODE_SDC := $(foreach mode,$(MODES),$(mode) constraints/$(DESIGN_NAME)_$(mode).sdc)
+MODE_SDC := $(foreach mode,$(MODES),$(mode) constraints/$(LEVEL)_$(mode).sdc)
 SCENE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/scenes.tcl flow/clocks.tcl
 SCENE_SETTINGS := $(LAYOUT_SETTINGS) TYPICAL_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 SCENES = CORNERS="$(CORNER_NAMES)" MODE_SDC="$(MODE_SDC)" CLOCK_SCENE=$(firstword $(MODES))_$(firstword $(CORNER_NAMES))
@@ -63,7 +74,7 @@ export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB VIEW_
 
 .PHONY: all synth floorplan place place-report image check-floorplan check-floorplan-selftest \
   ci-function ci-flow ci-equiv ci-early model cts route eco final gds views update-views report final-image \
-  signoff clean FORCE
+  signoff clean class-report FORCE
 
 all: place-report image final gds views report final-image docs eco-all eco-docs
 
@@ -93,10 +104,10 @@ synth: $(SYNTH_NETLIST)
 
 # Floorplan, scan swap, taps and power grid
 FLOORPLAN_SETTINGS := $(LAYOUT_SETTINGS) MAKE_TRACKS PLACE_SITE CORE_UTILIZATION CORE_ASPECT_RATIO \
-  CORE_MARGIN DIE_WIDTH MACRO_HALO MACRO_PIN_KEEPOUT TAPCELL_DISTANCE TAP_CELL_NAME IO_PLACER_H IO_PLACER_V
+  CORE_MARGIN DIE_WIDTH MACRO_HALO MACRO_PIN_KEEPOUT TAPCELL_DISTANCE TAP_CELL_NAME IO_PLACER_H IO_PLACER_V PIN_ABSTRACT
 
 $(FLOORPLAN_DIR)/inputs.sha256: $(SYNTH_NETLIST) $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/floorplan.tcl \
-    flow/scan_swap.tcl flow/pdn.tcl FORCE
+    flow/scan_swap.tcl flow/pdn.tcl flow/pins_from_abstract.tcl $(PIN_ABSTRACT) FORCE
 	$(call stamp,$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha256
@@ -134,7 +145,7 @@ $(REPORT_DIR)/done: $(REPORT_DIR)/inputs.sha256
 	RESULT_DIR=$(PLACE_DIR) REPORT_DIR=$(REPORT_DIR) \
 	  $(PNR) flow/check_place.tcl > $(REPORT_DIR)/check.log 2>&1 || { tail -20 $(REPORT_DIR)/check.log; exit 1; }
 	for mode in func shift; do \
-	  RESULT_DIR=$(PLACE_DIR) REPORT_DIR=$(REPORT_DIR) MODE=$$mode SDC_FILE=constraints/$(DESIGN_NAME)_$$mode.sdc \
+	  RESULT_DIR=$(PLACE_DIR) REPORT_DIR=$(REPORT_DIR) MODE=$$mode SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
 	    $(PNR) flow/report_place.tcl > $(REPORT_DIR)/$$mode.log 2>&1 || { tail -20 $(REPORT_DIR)/$$mode.log; exit 1; }; \
 	done
 	@if grep -E '$(PNR_UNMATCHED)' $(REPORT_DIR)/func.log $(REPORT_DIR)/shift.log; then \
@@ -276,7 +287,7 @@ VIEW_SDC := $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 VIEW_SPEF := $(foreach corner,$(CORNER_NAMES),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).spef)
 VIEW_LAYOUT := $(VIEW_DIR)/$(DESIGN_NAME).v $(VIEW_DIR)/$(DESIGN_NAME).gds
 
-$(VIEW_DIR)/%_model.sdc: constraints/$(DESIGN_NAME)_%.sdc
+$(VIEW_DIR)/%_model.sdc: constraints/$(LEVEL)_%.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
@@ -299,7 +310,7 @@ $(VIEW_DIR)/raw/$(DESIGN_NAME).lef: $(FINAL_DB) flow/views.tcl $(LAYOUT_SCRIPTS)
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(VIEW_DIR)/raw/$(DESIGN_NAME).lef
 	{ echo '# $(VIEW_HEADER)'; sed '1{/$(PNR_HEADER)/d}' $<; } > $@
 
-$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc
+$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(LEVEL)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -319,14 +330,16 @@ views: $(VIEW_LIBS) $(VIEW_DIR)/$(DESIGN_NAME).lef $(VIEW_SDC) $(VIEW_SPEF) $(VI
 
 # The abstract and the timing models are kept in views/ as well, equal to
 # the ones built
+COMMITTED_VIEWS ?= views
+
 update-views: $(VIEW_LIBS) $(VIEW_DIR)/$(DESIGN_NAME).lef
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
 
 # Final timing, clocks and cells, one mode and corner a session
 $(FINAL_REPORT_DIR)/done: $(FINAL_DB) $(FINAL_SPEF) flow/report.tcl $(SCENE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
 	@for mode in $(MODES); do for corner in $(CORNER_NAMES); do \
-	  MODE=$$mode CORNERS=$$corner MODE_NAMES="$(MODES)" SDC_FILE=constraints/$(DESIGN_NAME)_$$mode.sdc \
+	  MODE=$$mode CORNERS=$$corner MODE_NAMES="$(MODES)" SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
 	    SPEF_FILE=$(FINAL_SPEF) REPORT_DIR=$(FINAL_REPORT_DIR) \
 	    $(PNR) flow/report.tcl > $(FINAL_REPORT_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(FINAL_REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
@@ -335,6 +348,17 @@ $(FINAL_REPORT_DIR)/done: $(FINAL_DB) $(FINAL_SPEF) flow/report.tcl $(SCENE_SCRI
 	touch $@
 
 report: $(FINAL_REPORT_DIR)/done
+
+# Worst setup path of each path class at SS, with the SRAM paths
+CLASS_REPORT := $(FINAL_REPORT_DIR)/classes_slow.tsv
+
+$(CLASS_REPORT): $(FINAL_DB) $(FINAL_SPEF) flow/report_classes.tcl $(LAYOUT_SCRIPTS) $(FUNC_SDC)
+	CORNERS=slow SDC_FILE=$(FUNC_SDC) SPEF_FILE=$(FINAL_SPEF) OUTPUT=$@ \
+	  $(PNR) flow/report_classes.tcl > $(FINAL_REPORT_DIR)/classes_slow.log 2>&1 \
+	  || { tail -20 $(FINAL_REPORT_DIR)/classes_slow.log; rm -f $@; exit 1; }
+
+class-report: $(CLASS_REPORT)
+	column -t -s "$$(printf '\t')" $<
 
 # Picture of the final layout
 final-image: $(FINAL_DIR)/$(DESIGN_NAME)_final.png
@@ -360,5 +384,9 @@ clean:
 
 FORCE:
 
+ifeq ($(LEVEL),$(DESIGN_NAME))
 # Release 1.1, an ECO on the 1.0 database
 include eco/eco.mk
+# The 1.2 GHz speed grade, built anew beside 1.0 and 1.1
+include fast/fast.mk
+endif

@@ -52,6 +52,9 @@ export DIE_WIDTH = 138.672
 export MACRO_HALO = 1.0
 export MACRO_PIN_KEEPOUT = 3.0
 export TAPCELL_DISTANCE = 20
+# Pins from the abstract of an earlier release (a drop-in); empty to place
+# them by interface
+export PIN_ABSTRACT =
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -225,14 +225,19 @@ source $flow_dir/pdn.tcl
 # West: request in, level with the remap band. East: remapped request out
 # level with the band, and the swap port below it. North: AXI4-Lite in the
 # west half, the clocks at the centre, reset and scan in the east half.
-set band_top [expr {$band_bottom + $ram_height}]
-set_io_pin_constraint -pin_names [get_ports req_*] -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [get_ports rmp_*] -region right:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [get_ports swp_*] -region right:[expr {$core_bottom + 1.0}]-[expr {$band_bottom - 2.0}]
-set_io_pin_constraint -pin_names [get_ports axil_*] -region top:[expr {$core_left + 2.0}]-[expr {$middle - 8.0}]
-set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg scan_clk}] -region top:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
-set_io_pin_constraint -pin_names [get_ports {rst_n scan_en scan_mode scan_in* scan_out*}] -region top:[expr {$middle + 8.0}]-[expr {$core_right - 2.0}]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -exclude bottom:*
+# A drop-in takes its pins from the abstract of the release it replaces.
+if {$::env(PIN_ABSTRACT) ne ""} {
+  source $flow_dir/pins_from_abstract.tcl
+} else {
+  set band_top [expr {$band_bottom + $ram_height}]
+  set_io_pin_constraint -pin_names [get_ports req_*] -region left:$band_bottom-$band_top
+  set_io_pin_constraint -pin_names [get_ports rmp_*] -region right:$band_bottom-$band_top
+  set_io_pin_constraint -pin_names [get_ports swp_*] -region right:[expr {$core_bottom + 1.0}]-[expr {$band_bottom - 2.0}]
+  set_io_pin_constraint -pin_names [get_ports axil_*] -region top:[expr {$core_left + 2.0}]-[expr {$middle - 8.0}]
+  set_io_pin_constraint -pin_names [get_ports {clk_core clk_cfg scan_clk}] -region top:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
+  set_io_pin_constraint -pin_names [get_ports {rst_n scan_en scan_mode scan_in* scan_out*}] -region top:[expr {$middle + 8.0}]-[expr {$core_right - 2.0}]
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -exclude bottom:*
+}
 
 global_connect
 check_power_grid -net VDD -floorplanning

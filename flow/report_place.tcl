@@ -41,16 +41,19 @@ proc worst {label from to} {
       lappend cells $inst
     }
   }
-  set slvt [llength [lsearch -all [lmap inst $cells {get_property $inst ref_name}] *_SL]]
-  return [format "%-34s %9.1f %5d %4d  %s -> %s" $label [sta::time_sta_ui [$end slack]] \
-    [llength $cells] $slvt [get_full_name [[$path start_path] pin]] [get_full_name [$end pin]]]
+  set masters [lmap inst $cells {get_property $inst ref_name}]
+  set lvt [llength [lsearch -all $masters *_L]]
+  set slvt [llength [lsearch -all $masters *_SL]]
+  return [format "%-34s %9.1f %5d %4d %4d  %s -> %s" $label [sta::time_sta_ui [$end slack]] \
+    [llength $cells] $lvt $slvt [get_full_name [[$path start_path] pin]] [get_full_name [$end pin]]]
 }
 
-set lines [list [format "%-34s %9s %5s %4s  %s" group "slack ps" cells slvt "start -> end"]]
+set lines [list [format "%-34s %9s %5s %4s %4s  %s" group "slack ps" cells lvt slvt "start -> end"]]
 if {$mode eq "func"} {
   lappend lines [worst "remap, table read to S2" [cells_like *u_remap*u_way*] {}]
   lappend lines [worst "remap, ownership stage" [cells_like u_swap.*] [cells_like u_remap.*]]
   lappend lines [worst "remap, any" {} [cells_like u_remap.*]]
+  lappend lines [worst "SRAM inputs" {} [get_pins -quiet -of_objects [cells_like *u_mem] -filter "direction == input"]]
   lappend lines [worst "sketch, row read" [cells_like *u_sketch*u_row*] {}]
   lappend lines [worst "sketch, update loop" {} [cells_like {u_sketch.word_q* u_sketch.count_q* u_sketch.est_value_q* u_sketch.read_forward_q*}]]
   lappend lines [worst "sketch, any" {} [cells_like u_sketch.*]]
@@ -64,6 +67,7 @@ if {$mode eq "func"} {
   lappend lines [worst "west inputs" [get_ports req_*] {}]
   lappend lines [worst "east outputs" {} [get_ports {rmp_* swp_*} -filter "direction == output"]]
   lappend lines [worst "east swap inputs" [get_ports swp_* -filter "direction == input"] {}]
+  lappend lines [worst "swap port into the fill data" [get_ports swp_in_data_valid] [cells_like u_swap.u_port.fill_data*]]
   lappend lines [worst "north AXI4-Lite" [get_ports axil_*] {}]
   lappend lines [worst "clk_core to clk_cfg" [get_clocks clk_core] [get_clocks clk_cfg]]
   lappend lines [worst "clk_cfg to clk_core" [get_clocks clk_cfg] [get_clocks clk_core]]

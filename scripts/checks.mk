@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 CHECK_DIR := build/checks
-FINAL_DIR := build/$(DESIGN_NAME)/final
+FINAL_DIR := build/$(LEVEL)/final
 
 # Layout under check, the final one unless named on the command line
 CHECK_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME)_final.def
@@ -30,7 +30,7 @@ FEED_LAYER := M9
 FEED_PAD_UM := 16
 FEED_POINT_UM := 2
 FEED_PITCH_UM := 50
-IR_SOURCES := signoff/$(DESIGN_NAME)_sources.toml
+IR_SOURCES ?= signoff/$(LEVEL)_sources.toml
 
 # Power is judged only where activity reaches as many pins as sign-off asks
 LEAST_ANNOTATED_PCT := 95
@@ -137,7 +137,7 @@ $(CHECK_DIR)/clock_slew/%.pass: $(CHECK_DEF) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(call layout_session,scripts/clock_slew.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),\
-	  constraints/$(DESIGN_NAME)_$(word 1,$(subst _, ,$*)).sdc) > $(@D)/$*.log 2>&1; \
+	  constraints/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc) > $(@D)/$*.log 2>&1; \
 	  status=$$?; grep -E "$(RESULT_LINES)" $(@D)/$*.log; exit $$status
 	touch $@
 
@@ -157,8 +157,8 @@ check-clock-slew-selftest: $(CHECK_DEF)
 SIM_DIR := $(CHECK_DIR)/sim
 KIT_MODELS = $(PLATFORM_DIR)/verilog/stdcell/empty.v $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 MACRO_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
   print(" ".join([design["model"]] + design["bench"]["files"]))')
 
 $(SIM_DIR)/$(DESIGN_NAME).v: $(CHECK_NETLIST)
@@ -172,6 +172,11 @@ $(SIM_DIR)/netlist.f: $(SIM_DIR)/$(DESIGN_NAME).v
 # window, each from a second run that records only that window
 POWER_DIR := $(CHECK_DIR)/power
 
+# The bench prints the window's ends to 0.1 ns, and at a period that is no
+# whole number of ps the run stops at the last clock edge before the end, so
+# the recorded time may fall short of the window by up to half a period.
+WINDOW_TOLERANCE_PS := 600
+
 .SECONDARY: $(foreach run,workload idle,$(POWER_DIR)/$(run).log $(POWER_DIR)/$(run)_pins.saif)
 
 $(POWER_DIR)/bench.f: $(SIM_DIR)/netlist.f $(BENCH_FILES)
@@ -179,7 +184,7 @@ $(POWER_DIR)/bench.f: $(SIM_DIR)/netlist.f $(BENCH_FILES)
 	{ cat $<; printf '%s\n' $(abspath $(BENCH_FILES)); } > $@
 
 $(POWER_DIR)/%.log: $(POWER_DIR)/bench.f $(MACRO_MODELS)
-	$(call simulate,$<,$(BENCH_TOP),$(SIM_SEED),$(SIM_NETLIST_OPTIONS) +test=$*) > $@.new 2>&1 \
+	$(call simulate,$<,$(BENCH_TOP),$(SIM_SEED),$(SIM_NETLIST_OPTIONS) $(BENCH_OPTIONS) +test=$*) > $@.new 2>&1 \
 	  || { tail -20 $@.new; exit 1; }
 	@grep "^BENCH PASS" $@.new || { tail -20 $@.new; echo "the $* run fails on the netlist"; exit 1; }
 	mv $@.new $@
@@ -188,10 +193,11 @@ $(POWER_DIR)/%_pins.saif: $(POWER_DIR)/%.log $(CHECK_NETLIST)
 	start=$$(awk '$$1 == "FIGURE" && $$2 == "$*_start_ns" { printf "%d", $$3 * 1000 }' $<); \
 	  end=$$(awk '$$1 == "FIGURE" && $$2 == "$*_end_ns" { printf "%d", $$3 * 1000 }' $<); \
 	  if [ -z "$$start" ] || [ -z "$$end" ]; then echo "no $*_start_ns or $*_end_ns in $<"; exit 1; fi; \
-	  $(call simulate_window,$(POWER_DIR)/bench.f,$(BENCH_TOP),$(SIM_SEED),$(SIM_NETLIST_OPTIONS) +test=$*,\
+	  $(call simulate_window,$(POWER_DIR)/bench.f,$(BENCH_TOP),$(SIM_SEED),$(SIM_NETLIST_OPTIONS) $(BENCH_OPTIONS) +test=$*,\
 	    $(POWER_DIR)/$*.saif,$(BENCH_TOP).dut,$$start,$$end,$(POWER_DIR)/$*_window.log); \
 	  python3 scripts/saif_pins.py --saif $(POWER_DIR)/$*.saif --netlist $(CHECK_NETLIST) --scope $(BENCH_TOP)/dut \
-	    --label $* --window-ps $$((end - start)) --output $@ | tee $(POWER_DIR)/$*_pins.txt
+	    --label $* --window-ps $$((end - start)) --tolerance-ps $(WINDOW_TOLERANCE_PS) --output $@ \
+	    | tee $(POWER_DIR)/$*_pins.txt
 
 POWER_SESSION = WORKLOAD_SAIF=$(1) IDLE_SAIF=$(2) SAIF_SCOPE=$(BENCH_TOP)/dut LIMIT_PCT=$(IDLE_LIMIT_PCT) \
   LEAST_ANNOTATED_PCT=$(LEAST_ANNOTATED_PCT) $(call layout_session,scripts/idle_power.tcl,func,tt,$(FUNC_SDC))
@@ -299,7 +305,7 @@ check-scan-selftest: $(SCAN_DIR)/hre_scan_chains.svh $(SIM_DIR)/$(DESIGN_NAME).v
 # worst boundary slack by port group, in each mode at each corner. The flat
 # run times the layout from the constraints that the models were written
 # from; the model run times one instance of the block in a wrapper.
-VIEWS_BUILT := build/$(DESIGN_NAME)/views
+VIEWS_BUILT ?= build/$(LEVEL)/views
 VIEWS_CHECK_DIR := $(CHECK_DIR)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := slow typical fast

@@ -1,15 +1,17 @@
-# Generated documents, from the final routed database
+# Generated documents, from the final routed database. Those of a level
+# other than 1.0 take a prefix of their own.
+DOC_PREFIX ?= doc/
 
 # A document names the last commit that changed the layout's inputs, so that
 # it reads the same whatever commit it is made from
-LAYOUT_INPUTS := rtl constraints flow tools/synth.tcl tools/tools.mk tools/hooks design.json
+LAYOUT_INPUTS := rtl constraints flow tools/synth.tcl tools/tools.mk tools/hooks design.json $(LEVEL_LAYOUT_INPUTS)
 LAYOUT_COMMIT := $(shell git log -1 --format=%h --abbrev=7 -- $(LAYOUT_INPUTS))$(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) || echo -dirty)
 LAYOUT_SOURCE = commit $(LAYOUT_COMMIT), DEF sha256 $(shell sha256sum $(CHECK_DEF) | cut -c1-16)
 
 .PHONY: docs
 
-docs: doc/trunk_table.rst integration-layout
+docs: $(DOC_PREFIX)trunk_table.rst integration-layout
 
-doc/trunk_table.rst: $(CHECK_DIR)/trunk/ss.tsv $(CHECK_DIR)/trunk/ff.tsv scripts/trunk_table.py
+$(DOC_PREFIX)trunk_table.rst: $(CHECK_DIR)/trunk/ss.tsv $(CHECK_DIR)/trunk/ff.tsv scripts/trunk_table.py
 	python3 scripts/trunk_table.py $(TRUNK_ARGUMENTS) --source "$(LAYOUT_SOURCE)" --output $@ \
 	  --arrivals ss=$(CHECK_DIR)/trunk/ss.tsv ff=$(CHECK_DIR)/trunk/ff.tsv

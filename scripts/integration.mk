@@ -2,15 +2,15 @@
 # last sign-off run
 
 INTEGRATION_DIR ?= build/integration
-INTEGRATION_SDC := constraints/$(DESIGN_NAME)_func.sdc
-ABSTRACT_LEF ?= build/$(DESIGN_NAME)/views/$(DESIGN_NAME).lef
+INTEGRATION_SDC := constraints/$(LEVEL)_func.sdc
+ABSTRACT_LEF ?= build/$(LEVEL)/views/$(DESIGN_NAME).lef
 SIGNOFF_REPORT ?= build/signoff/full/report.json
 IDLE_POWER_LOG ?= $(CHECK_DIR)/power/power.log
-INTEGRATION_LIMITS := signoff/$(DESIGN_NAME).limits.toml
+INTEGRATION_LIMITS := signoff/$(LEVEL).limits.toml
 
 # The figures name the layout by LAYOUT_SOURCE (scripts/docs.mk)
-INTEGRATION_DOCS := doc/integration_pins.rst doc/integration_figures.rst
-SIGNOFF_DOCS := doc/integration_signoff.rst
+INTEGRATION_DOCS := $(DOC_PREFIX)integration_pins.rst $(DOC_PREFIX)integration_figures.rst
+SIGNOFF_DOCS := $(DOC_PREFIX)integration_signoff.rst
 
 .PHONY: integration-notes integration-layout integration-signoff integration-selftest
 
@@ -21,7 +21,7 @@ integration-layout: $(INTEGRATION_DOCS)
 integration-signoff: $(SIGNOFF_DOCS)
 
 # Pin map
-doc/integration_pins.rst: $(CHECK_DEF) $(CHECK_NETLIST) scripts/pin_map.py FORCE
+$(DOC_PREFIX)integration_pins.rst: $(CHECK_DEF) $(CHECK_NETLIST) scripts/pin_map.py FORCE
 	python3 scripts/pin_map.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --source "$(LAYOUT_SOURCE)" --output $@
 
 # Worst crossing slacks between clk_core and clk_cfg, by corner
@@ -36,7 +36,7 @@ FIGURE_ARRIVALS = $(foreach corner,ss tt ff,$(CHECK_DIR)/trunk/$(corner).tsv)
 FIGURE_CROSSINGS = $(foreach corner,ss ff,$(INTEGRATION_DIR)/crossings/$(corner).tsv)
 FIGURE_ARGUMENTS = --def $(CHECK_DEF) --lef $(CHECK_LEFS) --abstract $(ABSTRACT_LEF) --chains $(SCAN_CHAINS)
 
-doc/integration_figures.rst: $(FIGURE_ARRIVALS) $(FIGURE_CROSSINGS) $(ABSTRACT_LEF) scripts/integration_figures.py FORCE
+$(DOC_PREFIX)integration_figures.rst: $(FIGURE_ARRIVALS) $(FIGURE_CROSSINGS) $(ABSTRACT_LEF) scripts/integration_figures.py FORCE
 	python3 scripts/integration_figures.py $(FIGURE_ARGUMENTS) --source "$(LAYOUT_SOURCE)" --output $@ \
 	  --arrivals $(foreach corner,ss tt ff,$(corner)=$(CHECK_DIR)/trunk/$(corner).tsv) \
 	  --crossings $(foreach corner,ss ff,$(corner)=$(INTEGRATION_DIR)/crossings/$(corner).tsv)
@@ -46,7 +46,7 @@ doc/integration_figures.rst: $(FIGURE_ARRIVALS) $(FIGURE_CROSSINGS) $(ABSTRACT_L
 SIGNOFF_ARGUMENTS = --def $(CHECK_DEF) --sources $(IR_SOURCES) --report $(SIGNOFF_REPORT) \
   --idle-log $(IDLE_POWER_LOG) --limits $(INTEGRATION_LIMITS)
 
-doc/integration_signoff.rst: $(CHECK_DEF) $(IR_SOURCES) scripts/signoff_figures.py FORCE
+$(DOC_PREFIX)integration_signoff.rst: $(CHECK_DEF) $(IR_SOURCES) scripts/signoff_figures.py FORCE
 	python3 scripts/signoff_figures.py $(SIGNOFF_ARGUMENTS) --source "$(LAYOUT_SOURCE)" --output $@
 
 # Each script on a faulty input: a DEF without req_valid, the shift
@@ -60,7 +60,7 @@ integration-selftest: $(CHECK_DEF) $(CHECK_NETLIST) $(FIGURE_ARRIVALS) $(FIGURE_
 	$(call expect_miss,python3 scripts/pin_map.py --def $(SELFTEST_DIR)/no_pin.def --netlist $(CHECK_NETLIST) \
 	  --source "$(LAYOUT_SOURCE)" --output $(SELFTEST_DIR)/pins.rst,$(SELFTEST_DIR)/pins.txt,^FAIL port req_valid)
 	$(call expect_miss,OUTPUT=$(SELFTEST_DIR)/shift.tsv \
-	  $(call layout_session,scripts/crossing_slack.tcl,func,ss,constraints/$(DESIGN_NAME)_shift.sdc),\
+	  $(call layout_session,scripts/crossing_slack.tcl,func,ss,constraints/$(LEVEL)_shift.sdc),\
 	  $(SELFTEST_DIR)/crossings.txt,^ERROR the constraints define no clock)
 	python3 scripts/integration_faults.py drop-row $(INTEGRATION_DIR)/crossings/ff.tsv clk_core clk_cfg hold \
 	  $(SELFTEST_DIR)/no_hold.tsv
@@ -72,3 +72,4 @@ integration-selftest: $(CHECK_DEF) $(CHECK_NETLIST) $(FIGURE_ARRIVALS) $(FIGURE_
 	$(call expect_miss,python3 scripts/signoff_figures.py $(subst $(SIGNOFF_REPORT),$(SELFTEST_DIR)/stale_report.json,\
 	  $(SIGNOFF_ARGUMENTS)) --source "$(LAYOUT_SOURCE)" --output $(SELFTEST_DIR)/signoff.rst,\
 	  $(SELFTEST_DIR)/signoff.txt,^ERROR .* judged the DEF sha256)
+

@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--label", required=True, help="name of the run in FIGURE lines")
     parser.add_argument("--window-ps", type=float, help="the time that the file must cover")
+    parser.add_argument("--tolerance-ps", type=float, default=1.0, help="how far the covered time may differ from it")
     arguments = parser.parse_args()
 
     scope = arguments.scope.split("/")
@@ -96,7 +97,7 @@ def main():
             print(f"ERROR unknown time unit {unit}")
             return 2
         covered = duration * float(number) * UNITS_PS[unit]
-        if abs(covered - arguments.window_ps) > 1.0:
+        if abs(covered - arguments.window_ps) > arguments.tolerance_ps:
             print(f"ERROR {arguments.saif} covers {covered:.0f} ps, the window is {arguments.window_ps:.0f} ps")
             return 2
 
