@@ -1,0 +1,97 @@
+# The 1.2 GHz speed grade (level hre_fast): the function of release 1.1
+# implemented anew from synthesis to GDS, beside 1.0 and 1.1
+#
+# The grade's sources are the 1.0 design with the 1.1 change and then the
+# speed patches in fast/patches applied in name order. Its stages are the
+# Makefile's own, run with LEVEL=hre_fast into build/hre_fast, with the
+# settings of fast/config.mk and the constraints constraints/hre_fast_*.sdc.
+
+FAST_NAME := hre_fast
+FAST_BUILD := build/$(FAST_NAME)
+FAST_SRC := $(FAST_BUILD)/src
+FAST_DESIGN := $(FAST_BUILD)/design.json
+FAST_CONFIG := signoff/$(FAST_NAME).toml
+FAST_PATCHES := $(sort $(wildcard fast/patches/*.patch))
+FAST_FUNC_SDC := constraints/$(FAST_NAME)_func.sdc
+FAST_PERIOD_NS := 0.8333
+
+# The stages of the Makefile, on the grade
+FAST_MAKE = $(MAKE) --no-print-directory LEVEL=$(FAST_NAME) DESIGN_JSON=$(FAST_DESIGN) \
+  CHECK_DIR=$(FAST_BUILD)/checks INTEGRATION_DIR=$(FAST_BUILD)/integration COMMITTED_VIEWS=views/$(FAST_NAME) \
+  BENCH_OPTIONS=+period_ns=$(FAST_PERIOD_NS)
+
+.PHONY: fast-source fast-synth fast-floorplan fast-place fast-place-report fast-image fast-layout fast-all \
+  fast-update-views fast-checks fast-signoff fast-equiv ci-fast-function ci-fast-flow ci-fast-early
+
+# Patched copy of the design and testbench, and the grade's description
+$(FAST_SRC)/inputs.sha256: $(ECO_PATCH) $(FAST_PATCHES) $(ECO_BASE) fast/design.py FORCE
+	$(call stamp,)
+
+$(FAST_DESIGN): $(FAST_SRC)/inputs.sha256
+	rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/design.json
+	cp -r rtl tb design.json $(FAST_SRC)/
+	patch -s -p1 -d $(FAST_SRC) < $(ECO_PATCH)
+	for file in $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SRC) < $$file || exit 1; done
+	python3 fast/design.py $(FAST_SRC) $(FAST_FUNC_SDC) > $@
+
+fast-source: $(FAST_DESIGN)
+
+fast-synth: $(FAST_DESIGN)
+	$(FAST_MAKE) synth
+
+fast-floorplan: $(FAST_DESIGN)
+	$(FAST_MAKE) floorplan
+
+fast-place: $(FAST_DESIGN)
+	$(FAST_MAKE) place
+
+fast-place-report: $(FAST_DESIGN)
+	$(FAST_MAKE) place-report image check-floorplan
+
+fast-layout: $(FAST_DESIGN)
+	$(FAST_MAKE) final gds views report final-image
+
+fast-all: fast-place-report fast-layout
+
+fast-update-views: $(FAST_DESIGN)
+	$(FAST_MAKE) update-views
+
+fast-checks: fast-all
+	$(FAST_MAKE) checks
+
+fast-equiv: $(FAST_DESIGN)
+	$(FAST_MAKE) ci-equiv
+
+# Sign-off of the grade's layout, then the own checks; both run whatever
+# the first gives
+fast-signoff: fast-all
+	$(FAST_MAKE) ir-sources
+	status=0; \
+	signoff run $(FAST_CONFIG) -j 4 --out build/signoff/fast || status=1; \
+	$(FAST_MAKE) checks || status=1; \
+	exit $$status
+
+# CI: the grade's configuration on its copy, and its placement
+ci-fast-function: $(FAST_DESIGN)
+	signoff run $(FAST_CONFIG) --only lock,design,bench -j $(CI_CORES) --out build/signoff/fast-function
+
+ci-fast-flow: $(FAST_DESIGN)
+	$(FAST_MAKE) place-report check-floorplan
+
+ci-fast-early: ci-fast-flow
+	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place/place.def --out build/signoff/fast-early
+
+# Generated documents of the grade: trunk table, integration figures and
+# sign-off figures (from the sign-off report named by FAST_REPORT), and the
+# layout picture
+FAST_REPORT ?= build/signoff/fast/report.json
+
+.PHONY: fast-docs
+
+fast-docs: $(FAST_DESIGN)
+	$(FAST_MAKE) SIGNOFF_REPORT=$(FAST_REPORT) docs integration-signoff
+	cp $(FAST_BUILD)/final/$(DESIGN_NAME)_final.png doc/fast_layout.png
+
+# Worst path of each class on the grade's layout at SS
+fast-classes: $(FAST_DESIGN)
+	$(FAST_MAKE) class-report
