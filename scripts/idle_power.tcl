@@ -3,22 +3,34 @@
 
 source [file join [file dirname [info script]] load_layout.tcl]
 
-# Power of the standard cells in watts: the total less macros and pads
+# Power and leakage of the standard cells in watts: the totals less macros
+# and pads
 proc standard_cell_power {} {
   with_output_to_variable report {report_power -digits 6}
   set found {}
   foreach line [split $report "\n"] {
-    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total]} {
-      dict set found $group $total
+    if {[regexp {^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+\S+\s+\S+\s+(\S+)\s+(\S+)} $line -> group leakage total]} {
+      dict set found $group [list $total $leakage]
     }
   }
   foreach group {Macro Pad Total} {
-    if {![dict exists $found $group] || ![string is double -strict [dict get $found $group]]} {
+    if {![dict exists $found $group]} {
       puts $report
       error "cannot read the $group power"
     }
+    foreach value [dict get $found $group] {
+      if {![string is double -strict $value]} {
+        puts $report
+        error "cannot read the $group power"
+      }
+    }
   }
-  return [expr {[dict get $found Total] - [dict get $found Macro] - [dict get $found Pad]}]
+  set sums {}
+  foreach column {0 1} {
+    lappend sums [expr {[lindex [dict get $found Total] $column] - [lindex [dict get $found Macro] $column]
+      - [lindex [dict get $found Pad] $column]}]
+  }
+  return $sums
 }
 
 # Share of the pins whose activity came from the file
@@ -40,10 +52,11 @@ foreach run {workload idle} {
     exit 2
   }
   read_saif -scope $::env(SAIF_SCOPE) $file
-  if {[catch {annotated_share} share] || [catch {standard_cell_power} watts]} {
-    puts "ERROR $share$watts"
+  if {[catch {annotated_share} share] || [catch {standard_cell_power} sums]} {
+    puts "ERROR $share$sums"
     exit 2
   }
+  lassign $sums watts leakage
   puts [format "%s: %.1f%% of pins annotated from %s" $run $share $file]
   if {$share < $least_annotated} {
     puts "ERROR only [format %.1f $share]% of pins have activity from $file"
@@ -51,6 +64,7 @@ foreach run {workload idle} {
   }
   dict set power $run $watts
   puts [format "FIGURE standard_cell_power_%s_mw %.3f" $run [expr {$watts * 1e3}]]
+  puts [format "FIGURE standard_cell_leakage_%s_mw %.3f" $run [expr {$leakage * 1e3}]]
 }
 
 set workload [dict get $power workload]
