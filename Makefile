@@ -76,7 +76,7 @@ export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB VIEW_
   ci-function ci-flow ci-equiv ci-early model cts route eco final gds views update-views report final-image \
   signoff clean class-report FORCE
 
-all: place-report image final gds views report final-image docs eco-all eco-docs
+all: place-report image final gds views report final-image docs eco-all eco-docs fast-all fast-docs
 
 # A stage runs again when the content of its inputs changes, not their
 # dates. Its stamp holds the hashes of its input files and the settings in
@@ -377,6 +377,7 @@ signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	$(MAKE) checks unit gate-run || status=1; \
 	$(MAKE) integration-signoff || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) fast-signoff || status=1; \
 	exit $$status
 
 clean:

@@ -69,6 +69,7 @@ fast-signoff: fast-all
 	status=0; \
 	signoff run $(FAST_CONFIG) -j 4 --out build/signoff/fast || status=1; \
 	$(FAST_MAKE) checks || status=1; \
+	$(MAKE) fast-signoff-docs || status=1; \
 	exit $$status
 
 # CI: the grade's configuration on its copy, and its placement
@@ -81,17 +82,16 @@ ci-fast-flow: $(FAST_DESIGN)
 ci-fast-early: ci-fast-flow
 	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place/place.def --out build/signoff/fast-early
 
-# Generated documents of the grade: trunk table, integration figures and
-# sign-off figures (from the sign-off report named by FAST_REPORT), and the
-# layout picture
+# Generated documents of the grade: trunk table, pin map and integration
+# figures, and the layout picture. The sign-off figures come from the
+# sign-off report named by FAST_REPORT.
 FAST_REPORT ?= build/signoff/fast/report.json
 
-.PHONY: fast-docs
+.PHONY: fast-docs fast-signoff-docs
 
 fast-docs: $(FAST_DESIGN)
-	$(FAST_MAKE) SIGNOFF_REPORT=$(FAST_REPORT) docs integration-signoff
+	$(FAST_MAKE) docs
 	cp $(FAST_BUILD)/final/$(DESIGN_NAME)_final.png doc/fast_layout.png
 
-# Worst path of each class on the grade's layout at SS
-fast-classes: $(FAST_DESIGN)
-	$(FAST_MAKE) class-report
+fast-signoff-docs: $(FAST_DESIGN)
+	$(FAST_MAKE) SIGNOFF_REPORT=$(FAST_REPORT) integration-signoff
