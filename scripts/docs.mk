@@ -4,7 +4,8 @@ DOC_PREFIX ?= doc/
 
 # A document names the last commit that changed the layout's inputs, so that
 # it reads the same whatever commit it is made from
-LAYOUT_INPUTS := rtl constraints flow tools/synth.tcl tools/tools.mk tools/hooks design.json $(LEVEL_LAYOUT_INPUTS)
+LAYOUT_INPUTS := rtl constraints/$(LEVEL)_func.sdc constraints/$(LEVEL)_shift.sdc flow tools/synth.tcl tools/tools.mk \
+  tools/hooks design.json $(LEVEL_LAYOUT_INPUTS)
 LAYOUT_COMMIT := $(shell git log -1 --format=%h --abbrev=7 -- $(LAYOUT_INPUTS))$(shell git diff --quiet HEAD -- $(LAYOUT_INPUTS) || echo -dirty)
 LAYOUT_SOURCE = commit $(LAYOUT_COMMIT), DEF sha256 $(shell sha256sum $(CHECK_DEF) | cut -c1-16)
 
