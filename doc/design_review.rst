@@ -318,3 +318,90 @@ bench run of the patched design passed in sign-off run 19.
      - Both updated for release 1.1.
      - specification, Clocks and trunk and Gating and idle power
      - fixed
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan for the 1.2 GHz grade was reviewed the same way before its first
+script: the budgets of every path class were recomputed at 833 ps with the
+OCV and uncertainty, and the outline, port budgets and IR figures were
+checked against the requirements. Five faults were found (DR-14 to DR-18).
+The grade needed no RTL change, so no RTL change for speed came up for
+review. Its layout passed sign-off in run 23 with every bench run of the
+1.1 testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-14
+     - The clk_cfg to clk_core crossings had +38.5 ps at SS over 1 ns in
+       1.0. Over one 833 ps clk_core cycle the same cones are about 128 ps
+       short, and the clk_cfg alignment window (late bound min(33.0,
+       -128.2) ps, early bound 40.1 ps) is empty, although the plan had
+       called them met.
+     - serious
+     - The crossings stay timed single-cycle paths with no new exception.
+       Their cones are closed by LVT synthesis and SLVT repair (the worst
+       one has 7 LVT and 21 SLVT cells of 33), so no register stage was
+       needed. The alignment window is derived from SS setup and FF hold
+       together.
+     - run 23 and the integration notes of the grade: worst crossing
+       +24.8 ps setup at SS and +23.8 ps hold at FF, so clk_cfg may come
+       24 ps late or 23 ps early
+     - passes
+   * - DR-15
+     - Keeping the 1.0 outline with the 1.1 function and faster closure
+       gives about 53.7% utilization and more, above the 53% of the
+       requirements, by a choice of the plan.
+     - serious
+     - The outline is sized at 53% of the grade's scan netlist. The 1.0
+       outline is kept only where that die lies inside the 2% band, else
+       the outline and pins are derived anew.
+     - runs 22 and 23: cells 7,824.5 um2 and macros 7,174.0 um2 give a
+       29,070 um2 die at 53%, inside 28,270 to 29,420 um2, so the 1.0
+       outline and pins are kept (53.4% of its core); frozen check passes
+     - passes
+   * - DR-16
+     - Port budgets as a share of the period gave 75 to 150 ps of the
+       external delays to the neighbours without cause. Under the 500 ps
+       of the requirements, ``swp_in_data_valid`` into the fill data has
+       303 ps inside against 437 ps used in 1.0, about -133 ps.
+     - serious
+     - Port budgets stay in ps as the requirements give them. The swap
+       input is closed by threshold voltage and sizing of the enable's
+       fan-out (6 SLVT cells of 10 on the worst path), which the placed
+       report showed was enough, so the port's capture is unchanged.
+     - run 23: +106.9 ps placed and +11.5 ps routed at SS into
+       ``u_swap.u_port.fill_data``, every port group met in sign-off, and
+       every bench run passes with the port checks unchanged
+     - passes
+   * - DR-17
+     - The block's drop at 1.2 GHz (about 2.2%) leaves the chip a smaller
+       share of the 3% than 1.0 did, while the chip's own current rises
+       too.
+     - moderate
+     - The block's limit stays at 3% per rail. The integration notes give
+       the grade's drop and the share left to the chip.
+     - run 23 with 3.6 and 6.0 mW per macro: 2.56% on VDD and 2.22% on
+       VSS, leaving the chip 0.44% and 0.78%
+     - passes
+   * - DR-18
+     - The SRAM read budget left out the 5% OCV, (833 - 30 - 252 - 30) /
+       1.05 = 496 ps and not 533 ps. An early macro clock is bound by the
+       80 ps skew limit (at most about 48 ps earlier than 1.0), not by
+       hold alone.
+     - moderate
+     - Budget corrected in the specification. The macros keep the clock
+       of their region's tree, with no early clock.
+     - run 23: worst SRAM read +130.9 ps (remap way 2 to stage S2) and
+       worst path into a macro +108.1 ps (staging write enable) at SS,
+       with the macro clocks at 266.1 to 285.5 ps and the clk_core skew
+       at 32.5 ps
+     - passes

@@ -388,3 +388,63 @@ For the channel controllers:
 For software, STATUS bits 7 to 23 hold the record (flag, count, first id and
 cause), and a write of 1 to bit 7 clears it. The register table of the
 interface specification gives the fields.
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade ``hre_fast`` has the function of release 1.1 and runs clk_core at
+1.2 GHz (833 ps) and clk_cfg at 600 MHz (1,666 ps), still divided by 2
+outside the block with aligned rising edges. Its layout was made anew from
+synthesis, but it keeps the 1.0 outline, pins and pin order, which the
+frozen check of its sign-off compares against the 1.0 DEF. The abstract in
+``views/hre_fast/`` equals the one in ``views/`` line for line, so the grade
+drops into the chip floorplan in place of 1.0 or 1.1 without a change of
+its routing. The timing models at the grade's periods are in
+``views/hre_fast/``, and the per-region trunk table of its layout is
+``doc/fast_trunk_table.rst``.
+
+The external delays of every port stay as the specification gives them in
+ps, so the neighbours and the channel controllers keep the budgets they had
+at 1.0 GHz. The time inside the block shrinks instead (specification, Speed
+grade 1.2 GHz). Reset and the scan controls keep half a cycle, which is now
+416 ps on clk_core.
+
+Clock insertion of the grade:
+
+.. include:: fast_integration_figures.rst
+   :start-after: .. begin clock insertion
+   :end-before: .. end clock insertion
+
+The alignment of clk_cfg follows the same rule as at 1.0 GHz (see Alignment
+of clk_cfg above). The window is narrower at 833 ps, and the parent must hold
+the offset within it at every corner:
+
+.. include:: fast_integration_figures.rst
+   :start-after: .. begin clock alignment
+   :end-before: .. end clock alignment
+
+Power and static drop at 1.2 GHz, with the macro power scaled to 3.6 mW
+and 6.0 mW. The block takes 2.56% of the 3% on VDD against 1.67% for 1.0, so
+the chip's own grid has 0.44% left on VDD and 0.78% on VSS where it feeds
+the grade, while its own current also rises with the clock.
+
+.. include:: fast_integration_signoff.rst
+   :start-after: .. begin ir drop
+   :end-before: .. end ir drop
+
+.. include:: fast_integration_signoff.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The feed points of the drop run are those of 1.0 on the same straps:
+
+.. include:: fast_integration_signoff.rst
+   :start-after: .. begin supply feed
+   :end-before: .. end supply feed
+
+The grade's netlist has 9,874 flops, so its scan chains differ from those of
+1.0 and 1.1, and patterns must be made from its own netlist:
+
+.. include:: fast_integration_figures.rst
+   :start-after: .. begin scan chains
+   :end-before: .. end scan chains

@@ -709,6 +709,172 @@ trunk to the taps, the clock pins of the five gates and the ungated flops keep
 switching, besides leakage. Idle standard-cell power (no traffic, sampling or
 swap) must be at most 18% of the power of the sustained workload.
 
+Speed grade 1.2 GHz
+-------------------
+
+The speed grade ``hre_fast`` serves an expander whose core PLL runs at 1.2
+GHz. It has the function of release 1.1 (the 1.0 RTL with the read response
+check), implemented anew from synthesis to GDS at the faster clock, and it
+must pass the testbench of release 1.1 unchanged. Releases 1.0 and 1.1 are
+built beside it and are not changed by it. The RTL is changed for speed only
+where a placed or routed report shows that placement, threshold voltage and
+sizing cannot close a path, and never in its latency or port behaviour.
+
+The grade takes one request per cycle, which with the arbiter's idle cycle
+in 256 is 64 B x 1.2 GHz x 255/256 = 76.5 GB/s. Every request takes exactly
+4 clk_core cycles (3.33 ns) from the west port flop to the east port flop.
+
+========= ========== ===== ===== ===============================================
+Clock     Period     Setup Hold  Source
+========= ========== ===== ===== ===============================================
+clk_core  0.8333 ns  30 ps 8 ps  core PLL
+clk_cfg   1.6667 ns  40 ps 8 ps  clk_core divided by 2 outside, edges aligned
+scan_clk  10 ns      40 ps 8 ps  scan shift only
+========= ========== ===== ===== ===============================================
+
+Setup and hold give the clock uncertainty, and crossings between clk_core
+and clk_cfg take 40 ps of setup uncertainty in both directions. The
+constraints give the periods in whole picoseconds (833 ps and 1666 ps), on
+the safe side. Cells and nets take 5% OCV early and late, and the SRAM
+macros 10% in its place, because their view is typical-only. The modes are
+func and shift, as in 1.0.
+
+Port budgets
+~~~~~~~~~~~~
+
+The external delays stay in picoseconds as 1.0 has them, because the output
+paths of the neighbours and the flight to the channel controllers do not
+shrink with the period. The time inside the block is the period less the
+external delay and the setup uncertainty. For an input it includes the setup
+of the capture flop, and for an output it runs from the launch clock to the
+pin. Reset, the scan controls (``scan_clk`` included, a data input in mode
+func) and the scan chain ports keep half a cycle of their clock. In mode
+shift every port keeps 4 ns of the 10 ns scan_clk period, as in 1.0.
+
+==================================== ======== ============= ===========
+Ports                                Clock    External (ps) Inside (ps)
+==================================== ======== ============= ===========
+``req_`` (west, input)               clk_core 450           353
+``rmp_`` (east, output)              clk_core 400           403
+``swp_`` inputs (east)               clk_core 500           303
+``swp_`` outputs (east)              clk_core 450           353
+``axil_`` inputs and outputs         clk_cfg  900           726
+reset, scan controls, chains 0 to 6  clk_core 416           387
+``scan_in[7]``, ``scan_out[7]``      clk_cfg  833           793
+==================================== ======== ============= ===========
+
+Internal budgets
+~~~~~~~~~~~~~~~~
+
+The budgets are at SS, 0.63 V and 100 C with the OCV above. For the flops we
+take the scan flop SDFHx1 (RVT) of the kit's SS Liberty at 40 ps of slew and
+2.88 fF, about 106 ps clock-to-output and 33 ps setup. The regional gates are
+ICGx4 (LVT) in the netlist, with about 52 ps of enable setup in the SS
+Liberty. The Liberty of both macro types gives 218 ps clock-to-output and 50
+ps of setup and of hold on every input, at any slew and load. The SRAM read
+budget counts the 10% macro derate on top of the 5% OCV (252 ps), which is
+on the safe side, since the timer applies the macro derate in place of the
+5% (240 ps) and so gives the read paths about 9 ps more. Dividing by 1.05
+takes the 5% off the rest of the path.
+
+=================================== =========== ==================================================
+Path class                          Budget (ps) Made of (ps)
+=================================== =========== ==================================================
+flop to flop                        627         (833 - 30 - 33 setup) / 1.05 - 106 clock-to-output
+SRAM read to the next flop          496         (833 - 30 - 252 clock-to-output - 30) / 1.05
+flop to a macro input               611         (833 - 30 - 50 macro setup) / 1.05 - 106, less
+                                                any early macro clock
+swap port input into the fill data  303         833 - 500 - 30, with the capture flop's setup
+clk_cfg and clk_core crossings      618         (833 - 40 - 33) / 1.05 - 106 in one clk_core
+                                                cycle, less the skew between the trees
+list count and insert stages        627         flop to flop, against 786 at 1.0 GHz
+sketch two-cycle loop               496         macro read to the registered minimum, then 611
+gate enable to the gate at its tap  394         (833 - 30 - 52 ICG setup) / 1.05 - 215 tap to
+                                                leaf - 106
+hold, flop to flop                  8           over the flop's hold, at SS and FF
+hold, into a macro input            58          50 macro hold + 8, at every corner
+=================================== =========== ==================================================
+
+Synthesis at 833 ps maps the compare and select cones after the SRAM reads,
+the lists and the sketch loop with LVT where they need it, and timing repair
+takes SLVT on the worst cones. An early macro clock would buy read time only
+within the 80 ps skew limit and take the same time from the paths into the
+macros, so the macros keep the clock of their region's tree. The enable
+flops stay beside their taps. Hold closed at +7.4 ps in 1.0 (run 15), and
+LVT and SLVT cells are faster at FF, so hold buffers are RVT.
+
+The swap port input was expected to be the largest gap.
+``swp_in_data_valid`` enables the 256 fill data flops, and in 1.0 its worst
+path used about 437 ps inside the block (33.4 ps of slack in 470 ps,
+sign-off run 15), about 134 ps more than the grade allows. The placed
+report of the grade showed the path met with threshold voltage and sizing
+of the enable's fan-out (+106.9 ps at placement, +11.5 ps routed at SS in
+run 23), so the port's capture is the same as in 1.0.
+
+In 1.0 the worst crossing from clk_cfg to clk_core had 38.5 ps of setup
+slack at SS over 1 ns (integration notes, Alignment of clk_cfg), so the same
+cones would be about 128 ps short over 833 ps and leave no alignment
+window. Synthesized with LVT and repaired with SLVT, the worst crossing has
++24.8 ps at SS in run 23, and the crossings stay timed single-cycle paths
+without a register stage. The window derived from SS setup and FF hold
+together lets clk_cfg arrive up to 24 ps late and 23 ps early (integration
+notes, Speed grade 1.2 GHz).
+
+Outline
+~~~~~~~
+
+The outline is sized as for 1.0, at 53% utilization of the grade's own
+scan-inserted netlist and 1.5:1. Where that die lies within 2% of the 1.0
+die (28,270 to 29,420 um2), the grade keeps the 1.0 outline, pins, pin order
+and macro places, and it is a drop-in for the chip floorplan. Otherwise the
+outline is derived anew and the pins are placed again. The floorplan stage
+of the grade gives the areas (``outline from the netlist`` in its log).
+
+============================== =========================================
+standard cells                 7,824.5 um2
+macros                         7,174.0 um2
+core at 53%                    28,299.1 um2
+die at 53% and 1.5:1           139.212 x 208.818 um (29,070 um2)
+1.0 die                        138.672 x 208.008 um (28,845 um2)
+utilization of the 1.0 core    53.4% of 28,086 um2
+============================== =========================================
+
+The die at 53% lies inside the 2% band, so the grade keeps the 1.0 outline.
+
+Power and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro power for IR analysis (3 mW and 5 mW) holds at 1.0 GHz, so the
+grade scales it to 3.6 mW for each ``fakeram_256x64`` and 6.0 mW for the
+``fakeram7_64x256``. The static drop must stay within 3% on each rail. The
+1.0 drops of 1.67% and 1.86% (run 15) scaled by 1.2 give an estimate of
+about 2.0% and 2.2% before any added leakage. The integration notes give the
+grade's measured drop and the share left to the chip.
+
+Synthesis maps the logic to RVT and LVT, with LVT where a cone needs it, and
+SLVT is used only in the clock tree and timing repair. SLVT must stay at or
+below 32% of the cells, counted over every cell. The trunk limits of 1.0
+stay, so insertion is at most 350 ps to every flop and macro and skew at
+most 80 ps within each clock at SS. At least 85% of the flops must sit
+behind a regional gate. Idle standard-cell power must be at most 18% of the
+workload's at 1.2 GHz with the grade's threshold-voltage mix. The mix below
+comes from the final layout of the grade in run 23, against 1.0 (run 15).
+Shares are of all standard cells, and the idle leakage is at TT, as a share
+of the idle standard-cell power.
+
+.. table:: Threshold-voltage mix of the grade
+
+   ========================= ================= =================
+   Figure                    1.0               Grade
+   ========================= ================= =================
+   RVT cells                 52,089 (92.5%)    46,967 (81.0%)
+   LVT cells                 2,881 (5.1%)      6,811 (11.8%)
+   SLVT cells                1,352 (2.4%)      4,183 (7.2%)
+   idle leakage at TT        0.036 mW (6.2%)   0.079 mW (11.2%)
+   idle standard-cell power  3.39%             3.37% of the workload's
+   hold buffers              2,504             2,345
+   ========================= ================= =================
+
 Open items
 ----------
 
