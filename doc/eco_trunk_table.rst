@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit bb0102c, DEF sha256 2c9acd97a3e5a76c.
+Generated from the layout of commit 34f972c, DEF sha256 2c9acd97a3e5a76c.
 
 Measured on ``build/hre_eco/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge

@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 1d9ec47, DEF sha256 c63489a9e3148086.
+Generated from the layout of commit 34f972c, DEF sha256 c63489a9e3148086.
 
 Measured on ``build/hre/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
