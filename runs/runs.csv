@@ -18,3 +18,7 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 20-signoff-clean-1-1,c337095 (clean checkout),sign-off (hre),33.4,0,7.4,0,0,8226.6,make signoff: SIGNOFF PASS (30 passed incl. record and goals); DEF c63489a9 rebuilt byte for byte; own checks pass
 20-signoff-clean-1-1,c337095 (clean checkout),sign-off (hre_eco),12.2,0,12.2,0,0,8431.3,make signoff: SIGNOFF PASS (31 passed incl. frozen record and goals); DEF 2c9acd97 rebuilt byte for byte; own checks pass
 21-release-1-1,79e18a0,sign-off (hre_eco),12.2,0,12.2,0,0,8431.3,--release: SIGNOFF PASS (31 passed); mutants 26/30 and 18/20 with the test for survivor 110
+22-fast-first-layout,b271f8e with uncommitted changes,placement (hre_fast),11.5,0,19.7,,,,pins by the pin placer; every class met at SS with ideal clocks; synthesis 50858 cells at 833 ps
+22-fast-first-layout,b271f8e with uncommitted changes,sign-off (hre_fast),12.4,0,6.7,,,,flow's routed timing; sign-off frozen failed on 778 pin and 332 pin order changes; pins now from the 1.0 abstract
+23-fast-signoff-record,70cd932 (layout) and 6df3849 (configuration),placement (hre_fast),-16.8,-71.2,19.8,,,,1.0 pins; only the chain 5 scan output short at placement; +25.4 ps after global route
+23-fast-signoff-record,70cd932 (layout) and 6df3849 (configuration),sign-off (hre_fast),16.0,0,7.0,8,0,8415.9,--record: SIGNOFF PASS (30 passed); IR 2.56/2.22%; SLVT 7.22%; no RTL change
