@@ -19,6 +19,12 @@ Every bench run of the 1.1 testbench passed at 0.8333 ns, with 76.5 GB/s
 and a latency of exactly 4 cycles. The mutant draws caught 26 of 30 and 18
 of 20, the same as 1.1 in run 21.
 
+The grade's constraints hold no false path, multicycle path or delay
+bound. Their four exceptions are the case analyses of ``scan_mode`` and
+``scan_en`` in each mode, which sign-off found commented and matching paths
+(``exceptions``, 3 items passed), so no exception needed a new proof at
+833 ps.
+
 Placement and routing
 ---------------------
 
