@@ -22,3 +22,4 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 22-fast-first-layout,b271f8e with uncommitted changes,sign-off (hre_fast),12.4,0,6.7,,,,flow's routed timing; sign-off frozen failed on 778 pin and 332 pin order changes; pins now from the 1.0 abstract
 23-fast-signoff-record,70cd932 (layout) and 6df3849 (configuration),placement (hre_fast),-16.8,-71.2,19.8,,,,1.0 pins; only the chain 5 scan output short at placement; +25.4 ps after global route
 23-fast-signoff-record,70cd932 (layout) and 6df3849 (configuration),sign-off (hre_fast),16.0,0,7.0,8,0,8415.9,--record: SIGNOFF PASS (30 passed); IR 2.56/2.22%; SLVT 7.22%; no RTL change
+24-release-2-0,0872ada,sign-off (hre_fast),16.0,0,7.0,,0,8415.9,--release: SIGNOFF PASS (31 passed incl. frozen record and goals); mutants 26/30 and 18/20; CI 18/18 on a fresh clone
