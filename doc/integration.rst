@@ -405,9 +405,21 @@ its routing. The timing models at the grade's periods are in
 
 The external delays of every port stay as the specification gives them in
 ps, so the neighbours and the channel controllers keep the budgets they had
-at 1.0 GHz. The time inside the block shrinks instead (specification, Speed
-grade 1.2 GHz). Reset and the scan controls keep half a cycle, which is now
-416 ps on clk_core.
+at 1.0 GHz. The time inside the block shrinks instead. Reset and the scan
+controls keep half a cycle, which is now 416 ps on clk_core. As at 1.0 GHz
+the delays count from the mean clock arrival at the block's flops.
+
+==================================== ======== ============= =============
+Ports                                Clock    Outside (ps)  Inside (ps)
+==================================== ======== ============= =============
+``req_`` (west, input)               clk_core 450           353
+``rmp_`` (east, output)              clk_core 400           403
+``swp_`` inputs (east)               clk_core 500           303
+``swp_`` outputs (east)              clk_core 450           353
+``axil_`` inputs and outputs         clk_cfg  900           726
+reset, scan controls, chains 0 to 6  clk_core 416           387
+``scan_in[7]``, ``scan_out[7]``      clk_cfg  833           793
+==================================== ======== ============= =============
 
 Clock insertion of the grade:
 
