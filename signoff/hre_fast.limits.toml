@@ -4,8 +4,7 @@
 # speed grade (architecture plan, Speed grade). Port delays and uncertainties
 # stay in ps, as the sheet gives them.
 # Utilization, trunk insertion and skew, gated-flop share, idle power and the
-# SLVT share are measured by the project's own scripts, not here. The outline
-# joins these limits as a die-area goal once the grade's netlist is frozen.
+# SLVT share are measured by the project's own scripts, not here.
 
 kind = "block"
 kit = "asap7"
@@ -116,6 +115,14 @@ figure = "die_aspect"
 value = "die_height_um / die_width_um"
 min = 1.495
 max = 1.505
+
+# Outline at the grade's netlist freeze (the 1.1 RTL): 53% utilization of its
+# scan-inserted netlist gave 29,070 um2, inside the band of 2% either way
+# around the 1.0 die of 28,845 um2, so the grade keeps the 1.0 outline.
+[[goal]]
+figure = "die_area_um2"
+min = 28270
+max = 29420
 
 # Sustained workload: one 64-byte request per cycle, less the arbiter's idle
 # cycle in 256 (64 B x 1.2 GHz x 255/256). Printed by the workload run as
