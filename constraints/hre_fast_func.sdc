@@ -12,6 +12,10 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 40 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
 
+# Clock-path slew. The flop budgets allow 60 ps of clock slew at SS, well
+# inside the 60 ps at TT (about 84 ps at SS) that sign-off reads itself.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Crossings between clk_core and clk_cfg stay single-cycle timed paths. They
 # take the larger of the two setup margins in both directions.
 set_clock_uncertainty -setup 40 -from [get_clocks clk_core] -to [get_clocks clk_cfg]

@@ -8,6 +8,10 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 40 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
+# Clock-path slew. The flop budgets allow 60 ps of clock slew at SS, well
+# inside the 60 ps at TT (about 84 ps at SS) that sign-off reads itself.
+set_max_transition -clock_path 60 [all_clocks]
+
 # Shift. The root muxes pass scan_clk to both trunks, the test enable holds
 # every regional gate open, and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_mode]
