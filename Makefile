@@ -66,6 +66,15 @@ LAYOUT_SETTINGS := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES AD
 MODES := func shift
 CORNER_NAMES := slow typical fast
 MODE_SDC := $(foreach mode,$(MODES),$(mode) constraints/$(LEVEL)_$(mode).sdc)
+
+# With BARE_SHIFT_MODE = 1 the repairs also see mode shift without the
+# input driving cells, as a parent that drives scan_in with no cell of its
+# own would, so that scan_in keeps its hold margin inside the block.
+BARE_SDC := $(BUILD)/shift_bare.sdc
+ifeq ($(BARE_SHIFT_MODE),1)
+MODE_SDC += shift_bare $(BARE_SDC)
+endif
+SCENE_SDC := $(filter %.sdc,$(MODE_SDC))
 SCENE_SCRIPTS := $(LAYOUT_SCRIPTS) flow/scenes.tcl flow/clocks.tcl
 SCENE_SETTINGS := $(LAYOUT_SETTINGS) TYPICAL_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 SCENES = CORNERS="$(CORNER_NAMES)" MODE_SDC="$(MODE_SDC)" CLOCK_SCENE=$(firstword $(MODES))_$(firstword $(CORNER_NAMES))
@@ -119,9 +128,11 @@ floorplan: $(FLOORPLAN_DB)
 
 # Global placement, scan chains, electrical repair, legal placement
 PLACE_SETTINGS := $(LAYOUT_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-  PORT_BUFFER_CELL PLACE_DENSITY LISTS_REGION MACRO_HALO SCAN_CHAINS_CORE SCAN_CHAINS_CFG TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+  PORT_BUFFER_CELL PLACE_DENSITY LISTS_REGION MACRO_HALO SCAN_CHAINS_CORE SCAN_CHAINS_CFG TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT \
+  SPARES SPARE_PITCH SPARE_REACH SPARE_LEAST_CELLS SPARE_LEAST_PER_REGION SPARE_NEAR_EPOCH SPARE_EPOCH_REGISTER SPARE_CROWDED
 
-$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl FORCE
+$(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) $(FUNC_SDC) $(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl \
+    $(if $(filter 1,$(SPARES)),flow/spares.tcl $(SPARE_CROWDED)) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
@@ -208,7 +219,7 @@ model:
 CTS_SETTINGS := $(SCENE_SETTINGS) TRUNK_BUFFER FREE_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER MACRO_CLOCK_BUFFER CLOCK_PAD_BUFFER CLOCK_PAD_STEP SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
-$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(SCENE_SCRIPTS) flow/cts.tcl flow/trunk.tcl FORCE
+$(CTS_DIR)/inputs.sha256: $(PLACE_DB) $(SCENE_SDC) $(SCENE_SCRIPTS) flow/cts.tcl flow/trunk.tcl FORCE
 	$(call stamp,$(CTS_SETTINGS))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha256
@@ -221,7 +232,7 @@ cts: $(CTS_DB)
 # Global route, repair, detailed route
 ROUTE_SETTINGS := $(SCENE_SETTINGS) ROUTING_LAYER_ADJUSTMENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 
-$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) $(FUNC_SDC) $(SHIFT_SDC) $(SCENE_SCRIPTS) flow/route.tcl FORCE
+$(ROUTE_DIR)/inputs.sha256: $(CTS_DB) $(SCENE_SDC) $(SCENE_SCRIPTS) flow/route.tcl FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 
 $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
@@ -231,10 +242,14 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 
 route: $(ROUTE_DB)
 
+$(BARE_SDC): $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
 # Timing on extracted wires, and repair on the routed database
 ECO_SETTINGS := $(SCENE_SETTINGS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
-$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) $(FUNC_SDC) $(SHIFT_SDC) $(SCENE_SCRIPTS) flow/eco.tcl $(ECO_REPAIR_TCL) FORCE
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) $(SCENE_SDC) $(SCENE_SCRIPTS) flow/eco.tcl $(ECO_REPAIR_TCL) FORCE
 	$(call stamp,$(ECO_SETTINGS))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha256

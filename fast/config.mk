@@ -15,4 +15,24 @@ export PIN_ABSTRACT = views/hre.lef
 # Generated documents of the grade, and the inputs of its layout beside
 # those of 1.0
 DOC_PREFIX = doc/fast_
-LEVEL_LAYOUT_INPUTS = fast/config.mk fast/design.py fast/patches eco/echo_check.patch views/hre.lef
+LEVEL_LAYOUT_INPUTS = fast/config.mk fast/design.py fast/crowded_gcells.txt fast/patches eco/echo_check.patch views/hre.lef
+
+# Spare-cell islands (release 2.1): a staggered grid of SPARE_PITCH, every
+# cell within SPARE_REACH of an island at placement (20 um in the final
+# layout, after legalization), at least SPARE_LEAST_PER_REGION islands in
+# each region and SPARE_NEAR_EPOCH within reach of the EPOCH_LENGTH
+# register. A grid point with fewer than SPARE_LEAST_CELLS cells around it
+# lies over a macro and gets none. Islands keep off the crowded tiles of
+# the release 2.0 routing (SPARE_CROWDED).
+export SPARES = 1
+export SPARE_PITCH = 20
+export SPARE_REACH = 18
+export SPARE_LEAST_CELLS = 50
+export SPARE_LEAST_PER_REGION = 3
+export SPARE_NEAR_EPOCH = 6
+export SPARE_EPOCH_REGISTER = u_config.epoch_length_q
+export SPARE_CROWDED = fast/crowded_gcells.txt
+
+# Repairs also see mode shift without input driving cells
+BARE_SHIFT_MODE = 1
+

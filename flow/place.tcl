@@ -139,6 +139,10 @@ if {$::env(LISTS_REGION)} {
   odb::dbRegion_destroy $region
 }
 
+if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
+  source $flow_dir/spares.tcl
+}
+
 source $flow_dir/scan_stitch.tcl
 global_connect
 

@@ -71,7 +71,8 @@ dict for {region gate} $gates {
 proc region_of {inst gates} {
   set name [$inst getName]
   foreach region [dict keys $gates] {
-    if {[string match u_${region}.* $name] || [string match u_trunk.en_${region}_q* $name]} {
+    if {[string match u_${region}.* $name] || [string match u_trunk.en_${region}_q* $name]
+        || [string match spare_tap_${region}_* $name]} {
       return $region
     }
   }
