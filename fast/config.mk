@@ -36,3 +36,7 @@ export SPARE_CROWDED = fast/crowded_gcells.txt
 # Repairs also see mode shift without input driving cells
 BARE_SHIFT_MODE = 1
 
+
+# A repeater halfway down the clk_core trunk keeps its slew under the
+# clock-path limit
+export TRUNK_REPEATER = 1

@@ -49,7 +49,16 @@ lassign [location $mux_core] root_x root_y
 lassign [location [dict get $gates lists]] lists_x lists_y
 
 set trunk [trunk_buffer clk_core_trunk $::env(TRUNK_BUFFER) $middle [expr {$root_y - 3.0}] $core_root]
-set spine [trunk_buffer clk_core_spine $::env(TRUNK_BUFFER) $middle [expr {$lists_y + 3.0}] $trunk]
+set spine_input $trunk
+
+# The run of about 128 um from the trunk buffer to the spine reached 69 ps
+# of slew at the spine buffer, over a clock-path limit of 60 ps. With
+# TRUNK_REPEATER = 1 a buffer halfway splits it.
+if {[info exists ::env(TRUNK_REPEATER)] && $::env(TRUNK_REPEATER) eq "1"} {
+  set spine_input [trunk_buffer clk_core_repeater $::env(TRUNK_BUFFER) $middle \
+    [expr {($root_y + $lists_y) / 2.0}] $trunk]
+}
+set spine [trunk_buffer clk_core_spine $::env(TRUNK_BUFFER) $middle [expr {$lists_y + 3.0}] $spine_input]
 set tap_nets [dict create remap $trunk sketch $spine lists $spine swap $spine]
 
 # clk_cfg trunk, along the north strip to the config tap
