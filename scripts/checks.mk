@@ -35,6 +35,15 @@ IR_SOURCES ?= signoff/$(LEVEL)_sources.toml
 # Power is judged only where activity reaches as many pins as sign-off asks
 LEAST_ANNOTATED_PCT := 95
 
+# Spare-cell islands, on a level that has them (SPARES = 1 in its settings):
+# reach from every standard cell, islands in each region and near the
+# EPOCH_LENGTH register
+SPARES ?=
+SPARE_REACH_UM := 20
+SPARE_LEAST_ISLANDS := 3
+SPARE_NEAR_REGISTER := 6
+SPARE_REGISTER := u_config.epoch_length_q
+
 CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 TYPICAL_LIB_FILES = $(call corner_libs,RVT,TT) $(call corner_libs,LVT,TT) $(call corner_libs,SLVT,TT)
 LIBS_ss = $(SLOW_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -78,6 +87,12 @@ checks: check-slvt check-gating check-trunk check-clock-slew check-idle-power ch
 checks-selftest: check-slvt-selftest check-gating-selftest check-trunk-selftest \
   check-clock-slew-selftest check-idle-power-selftest check-ir-sources-selftest \
   check-xcheck-selftest check-scan-selftest check-views-selftest
+
+ifeq ($(strip $(SPARES)),1)
+.PHONY: check-spares check-spares-selftest
+checks: check-spares
+checks-selftest: check-spares-selftest
+endif
 
 FORCE:
 
@@ -131,7 +146,7 @@ check-trunk-selftest: $(CHECK_DIR)/trunk/ss.tsv
 
 # Clock-path slew in each mode at each corner, where the constraints set a
 # limit for it
-CLOCK_SLEW_RUNS = $(foreach mode,func shift,$(foreach corner,ss ff,$(CHECK_DIR)/clock_slew/$(mode)_$(corner).pass))
+CLOCK_SLEW_RUNS = $(foreach mode,func shift,$(foreach corner,ss tt ff,$(CHECK_DIR)/clock_slew/$(mode)_$(corner).pass))
 
 $(CHECK_DIR)/clock_slew/%.pass: $(CHECK_DEF) FORCE
 	@mkdir -p $(@D)
@@ -150,6 +165,25 @@ check-clock-slew-selftest: $(CHECK_DEF)
 	printf '\nset_max_transition 1 -clock_path [all_clocks]\n' >> $(CHECK_DIR)/selftest/clock_slew.sdc
 	$(call expect_miss,$(call layout_session,scripts/clock_slew.tcl,func,ss,$(CHECK_DIR)/selftest/clock_slew.sdc),\
 	  $(CHECK_DIR)/selftest/clock_slew.txt,^FAIL)
+
+# Spare-cell islands: mix, ties, clocks and chains of the spare flops, and
+# their places. CHECK_DEF may also name the placed layout.
+ifeq ($(strip $(SPARES)),1)
+SPARE_ARGUMENTS = --lef $(CHECK_LEFS) --reach $(SPARE_REACH_UM) --least-per-region $(SPARE_LEAST_ISLANDS) \
+  --near-register $(SPARE_NEAR_REGISTER) --register $(SPARE_REGISTER)
+
+check-spares: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_spares.py --def $(CHECK_DEF) $(SPARE_ARGUMENTS) | tee $(CHECK_DIR)/spares.txt
+
+# A copy of the layout without one spare gate, which the check must name
+check-spares-selftest: $(CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)/selftest
+	python3 scripts/selftest_inputs.py drop-spare $(CHECK_DEF) $(CHECK_DIR)/selftest/dropped_spare.def \
+	  | tee $(CHECK_DIR)/selftest/dropped_spare.txt
+	$(call expect_miss,python3 scripts/check_spares.py --def $(CHECK_DIR)/selftest/dropped_spare.def $(SPARE_ARGUMENTS),\
+	  $(CHECK_DIR)/selftest/spares.txt,^FAIL .*$$(sed -n 's/^drop-spare: removed //p' $(CHECK_DIR)/selftest/dropped_spare.txt))
+endif
 
 # Netlist simulation. The kit has simulation models of its RVT cells only;
 # LVT and SLVT cells have the same functions, so the simulated copy names

@@ -12,26 +12,17 @@ REPEATER = re.compile(r"^(BUF|INV|CKINV|HB)\w*_ASAP7")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7")
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--chains", type=int, required=True)
-    parser.add_argument("--output", required=True)
-    arguments = parser.parse_args()
+class ChainError(Exception):
+    pass
 
-    try:
-        lef = read_lef(arguments.lef)
-        module, ports, instances = read_netlist(arguments.netlist)
-    except (OSError, LayoutError, NetlistError) as error:
-        print(f"ERROR {error}")
-        return 2
 
+def trace_chains(instances, lef, count):
+    """Flops of each chain in shift order, from scan_in, and the inverters
+    passed on the way to scan_out."""
     loads = {}
     for name, (master, pins) in instances.items():
         if master not in lef:
-            print(f"ERROR {name}: master {master} is in no LEF")
-            return 2
+            raise ChainError(f"{name}: master {master} is in no LEF")
         for pin, net in pins.items():
             if lef[master]["pins"].get(pin, {}).get("direction") == "INPUT":
                 loads.setdefault(net, []).append((name, pin))
@@ -57,43 +48,65 @@ def main():
                     queue.append((instances[name][1]["Y"], inversions + master.startswith(("INV", "CKINV"))))
         return found
 
-    lengths = []
-    parities = []
+    chains = []
     on_chain = set()
-    for chain in range(arguments.chains):
+    for chain in range(count):
         net = f"scan_in[{chain}]"
-        flops = 0
+        flops = []
         inverters = 0
         while True:
             stages = next_stages(net)
             if len(stages) != 1:
-                print(f"ERROR chain {chain} has {len(stages)} next stages after {flops} flops: {stages[:3]}")
-                return 2
+                raise ChainError(f"chain {chain} has {len(stages)} next stages after {len(flops)} flops: {stages[:3]}")
             kind, name, inversions = stages[0]
             inverters += inversions
             if kind == "port":
                 if name != f"scan_out[{chain}]":
-                    print(f"ERROR chain {chain} ends at {name}")
-                    return 2
+                    raise ChainError(f"chain {chain} ends at {name}")
                 break
             if name in on_chain:
-                print(f"ERROR chain {chain} meets {name} a second time")
-                return 2
+                raise ChainError(f"chain {chain} meets {name} a second time")
             on_chain.add(name)
-            flops += 1
+            flops.append(name)
             net = instances[name][1].get("QN")
             if net is None:
-                print(f"ERROR {name} has no QN output")
-                return 2
-        lengths.append(flops)
-        # SDFH flops have only QN, so each one inverts
-        parities.append((flops + inverters) % 2)
-        print(f"chain {chain}: {flops} flops, {inverters} inverters, {'inverts' if parities[-1] else 'keeps'} the data")
+                raise ChainError(f"{name} has no QN output")
+        chains.append((flops, inverters))
 
     scan_flops = {name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)}
     if scan_flops - on_chain:
-        print(f"ERROR {len(scan_flops - on_chain)} scan flops on no chain, such as {sorted(scan_flops - on_chain)[0]}")
+        raise ChainError(f"{len(scan_flops - on_chain)} scan flops on no chain, such as {sorted(scan_flops - on_chain)[0]}")
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    try:
+        lef = read_lef(arguments.lef)
+        module, ports, instances = read_netlist(arguments.netlist)
+    except (OSError, LayoutError, NetlistError) as error:
+        print(f"ERROR {error}")
         return 2
+
+    try:
+        chains = trace_chains(instances, lef, arguments.chains)
+    except ChainError as error:
+        print(f"ERROR {error}")
+        return 2
+
+    lengths = []
+    parities = []
+    for chain, (flops, inverters) in enumerate(chains):
+        lengths.append(len(flops))
+        # SDFH flops have only QN, so each one inverts
+        parities.append((len(flops) + inverters) % 2)
+        print(f"chain {chain}: {len(flops)} flops, {inverters} inverters, {'inverts' if parities[-1] else 'keeps'} the data")
 
     with open(arguments.output, "w") as stream:
         stream.write(f"// Scan chains of {arguments.netlist}, written by scripts/scan_chains.py\n")

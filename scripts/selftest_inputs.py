@@ -43,6 +43,19 @@ def cut_chain(text):
     return re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", text, count=1)
 
 
+def drop_spare(text):
+    """The first spare gate of an island leaves the layout, with its connections."""
+    pattern = re.compile(r"^ +- (spare_[a-z]+_\d+_(?!tie|flop)\w+) .*;\n", re.M)
+    match = pattern.search(text, text.index("\nCOMPONENTS "))
+    if match is None:
+        return text, 0, None
+    name = match.group(1)
+    text = text[:match.start()] + text[match.end():]
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda found: f"COMPONENTS {int(found.group(1)) - 1} ;", text, count=1, flags=re.M)
+    text = re.sub(r" \( " + re.escape(name) + r" \S+ \)", "", text)
+    return text, 1, name
+
+
 def late_sink(text, delay):
     """The first flop's clock arrives later by the given delay."""
     lines = text.split("\n")
@@ -57,7 +70,7 @@ def late_sink(text, delay):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["all-slvt", "ungate", "move-strap", "cut-chain", "late-sink"])
+    parser.add_argument("fault", choices=["all-slvt", "ungate", "move-strap", "cut-chain", "late-sink", "drop-spare"])
     parser.add_argument("input")
     parser.add_argument("output")
     parser.add_argument("--region", default="lists")
@@ -75,6 +88,10 @@ def main():
         text, count = move_strap(text, arguments.layer, arguments.net)
     elif arguments.fault == "cut-chain":
         text, count = cut_chain(text)
+    elif arguments.fault == "drop-spare":
+        text, count, name = drop_spare(text)
+        if name:
+            print(f"drop-spare: removed {name}")
     else:
         text, count = late_sink(text, arguments.delay)
     if count == 0:

@@ -7,11 +7,13 @@ import sys
 from layout_reader import LayoutError, cell_kind, read_def, read_lef
 
 FLAVORS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-ROLES = ["flops", "clock gates and muxes", "clock buffers", "hold buffers", "repair buffers",
+ROLES = ["spare cells", "flops", "clock gates and muxes", "clock buffers", "hold buffers", "repair buffers",
          "port buffers", "logic"]
 
 
 def role(name, master):
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.startswith(("DFF", "SDF")):
         return "flops"
     if master.startswith("ICG") or "u_trunk.u_mux" in name or "u_trunk.u_select" in name:
