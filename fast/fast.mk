@@ -21,7 +21,7 @@ FAST_MAKE = $(MAKE) --no-print-directory LEVEL=$(FAST_NAME) DESIGN_JSON=$(FAST_D
   BENCH_OPTIONS=+period_ns=$(FAST_PERIOD_NS)
 
 .PHONY: fast-source fast-synth fast-floorplan fast-place fast-place-report fast-image fast-layout fast-all \
-  fast-update-views fast-checks fast-signoff fast-equiv ci-fast-function ci-fast-flow ci-fast-early
+  fast-update-views fast-checks fast-signoff fast-equiv ci-fast-function ci-fast-flow ci-fast-spares ci-fast-early
 
 # Patched copy of the design and testbench, and the grade's description
 $(FAST_SRC)/inputs.sha256: $(ECO_PATCH) $(FAST_PATCHES) $(ECO_BASE) fast/design.py FORCE
@@ -79,6 +79,11 @@ ci-fast-function: $(FAST_DESIGN)
 ci-fast-flow: $(FAST_DESIGN)
 	$(FAST_MAKE) place-report check-floorplan
 
+# The spare islands of the grade's placement, and the check's self-test
+ci-fast-spares: $(FAST_DESIGN)
+	$(FAST_MAKE) place
+	$(FAST_MAKE) CHECK_DEF=$(FAST_BUILD)/place/place.def check-spares check-spares-selftest
+
 ci-fast-early: ci-fast-flow
 	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place/place.def --out build/signoff/fast-early
 
@@ -89,9 +94,26 @@ FAST_REPORT ?= build/signoff/fast/report.json
 
 .PHONY: fast-docs fast-signoff-docs
 
-fast-docs: $(FAST_DESIGN)
+fast-docs: $(FAST_DESIGN) $(FAST_MARKED_IMAGE)
 	$(FAST_MAKE) docs
-	cp $(FAST_BUILD)/final/$(DESIGN_NAME)_final.png doc/fast_layout.png
+	cp $(FAST_MARKED_IMAGE) doc/fast_layout.png
+
+# Layout picture with the spare islands framed: the cells that differ
+# between pictures of the DEF with only its spares and with no cells
+FAST_FINAL := $(FAST_BUILD)/final
+FAST_MARKED_IMAGE := $(FAST_FINAL)/$(DESIGN_NAME)_final_spares.png
+
+$(FAST_MARKED_IMAGE): $(FAST_FINAL)/$(DESIGN_NAME)_final.png $(FAST_FINAL)/$(DESIGN_NAME)_final.def \
+    scripts/mark_image.py scripts/layout_image.tcl
+	python3 scripts/mark_image.py strip --def $(FAST_FINAL)/$(DESIGN_NAME)_final.def --prefix spare_ \
+	  --output $(FAST_FINAL)/spares_only.def
+	python3 scripts/mark_image.py strip --def $(FAST_FINAL)/$(DESIGN_NAME)_final.def --output $(FAST_FINAL)/no_cells.def
+	for name in spares_only no_cells; do \
+	  DEF_FILE=$(FAST_FINAL)/$$name.def IMAGE_FILE=$$(realpath $(FAST_FINAL))/$$name.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit scripts/layout_image.tcl > $(FAST_FINAL)/$$name.log 2>&1 || exit 1; \
+	done
+	python3 scripts/mark_image.py mark --base $< --marked $(FAST_FINAL)/spares_only.png \
+	  --empty $(FAST_FINAL)/no_cells.png --output $@
 
 fast-signoff-docs: $(FAST_DESIGN)
 	$(FAST_MAKE) SIGNOFF_REPORT=$(FAST_REPORT) integration-signoff
