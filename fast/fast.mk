@@ -79,10 +79,12 @@ ci-fast-function: $(FAST_DESIGN)
 ci-fast-flow: $(FAST_DESIGN)
 	$(FAST_MAKE) place-report check-floorplan
 
-# The spare islands of the grade's placement, and the check's self-test
+# The spare islands of the grade's placement and the readiness of the
+# example fixes, with their self-tests
 ci-fast-spares: $(FAST_DESIGN)
 	$(FAST_MAKE) place
 	$(FAST_MAKE) CHECK_DEF=$(FAST_BUILD)/place/place.def check-spares check-spares-selftest
+	$(MAKE) --no-print-directory fast-readiness fast-readiness-selftest
 
 ci-fast-early: ci-fast-flow
 	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place/place.def --out build/signoff/fast-early
@@ -117,3 +119,25 @@ $(FAST_MARKED_IMAGE): $(FAST_FINAL)/$(DESIGN_NAME)_final.png $(FAST_FINAL)/$(DES
 
 fast-signoff-docs: $(FAST_DESIGN)
 	$(FAST_MAKE) SIGNOFF_REPORT=$(FAST_REPORT) integration-signoff
+
+# Readiness of the grade for metal-only fixes: each example fix in
+# fast/readiness against the spares within 20 um of the cells it changes,
+# on the placed netlist. The self-test asks 50 AND2 of the islands beside
+# EPOCH_LENGTH, which hold far fewer.
+FAST_READINESS := $(sort $(wildcard fast/readiness/*.txt))
+READINESS = python3 scripts/spare_readiness.py --def $(FAST_BUILD)/place/place.def --lef $(CHECK_LEFS) --radius 20
+
+.PHONY: fast-readiness fast-readiness-selftest
+
+fast-readiness: $(FAST_DESIGN)
+	$(FAST_MAKE) place
+	@mkdir -p $(FAST_BUILD)/checks
+	$(READINESS) $(FAST_READINESS) --rst $(FAST_BUILD)/checks/readiness.rst | tee $(FAST_BUILD)/checks/readiness.txt
+
+fast-readiness-selftest: $(FAST_DESIGN)
+	$(FAST_MAKE) place
+	@mkdir -p $(FAST_BUILD)/checks/selftest
+	printf '%s\n' 'fix fifty AND2 beside EPOCH_LENGTH' 'site register' 'cells u_config.epoch_length_q[*' \
+	  'need and2 50 more than the islands there hold' > $(FAST_BUILD)/checks/selftest/too_many_and2.txt
+	$(call expect_miss,$(READINESS) $(FAST_BUILD)/checks/selftest/too_many_and2.txt,\
+	  $(FAST_BUILD)/checks/selftest/readiness.txt,does not fit)
