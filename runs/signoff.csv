@@ -52,16 +52,16 @@ hre_fast,bench_swap_cycles,4018
 hre_fast,bench_swap_recopies,2.67
 hre_fast,bench_workload_end_ns,22490.9
 hre_fast,bench_workload_start_ns,1994.5
-hre_fast,cell_area_um2,8415.88
+hre_fast,cell_area_um2,8594.87
 hre_fast,core_area_um2,28086
 hre_fast,die_area_um2,28844.9
 hre_fast,die_aspect,1.5
 hre_fast,excepted_endpoints,0
 hre_fast,exceptions,4
-hre_fast,hold_slack_ns,0.007035
+hre_fast,hold_slack_ns,0.008866
 hre_fast,period_ns,0.833
-hre_fast,power_mw,76.3162
-hre_fast,setup_slack_ns,0.016032
+hre_fast,power_mw,76.6569
+hre_fast,setup_slack_ns,0.010254
 hre_fast,synth_cells,50849
-hre_fast,timed_endpoints,42082
-hre_fast,wire_length_um,453069
+hre_fast,timed_endpoints,42268
+hre_fast,wire_length_um,450332
