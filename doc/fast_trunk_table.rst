@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 70cd932, DEF sha256 2472193cbb944b59.
+Generated from the layout of commit 907ecfe, DEF sha256 ffa214018f4a14e8.
 
 Measured on ``build/hre_fast/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      186.8 280.6         292.1         11.5
-sketch clk_core 951   1       4      182.6 282.6         293.1         10.5
-lists  clk_core 5188  1       0      168.7 285.1         298.6         13.4
-swap   clk_core 2661  9       1      152.0 266.1         289.6         23.6
-trunk  clk_core 0     11      0      -     280.3         291.4         11.1
-config clk_cfg  476   2       0      172.2 271.2         296.8         25.6
+remap  clk_core 506   74      4      222.3 296.9         326.6         29.7
+sketch clk_core 961   1       4      163.0 291.2         312.5         21.3
+lists  clk_core 5214  1       0      176.6 297.3         306.1         8.8
+swap   clk_core 2698  9       1      159.7 285.0         307.2         22.2
+trunk  clk_core 0     19      0      -     296.9         312.4         15.6
+config clk_cfg  480   4       0      187.6 297.8         304.4         6.6
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9405  266.1         298.6         32.5
-clk_cfg  478   271.2         296.8         25.6
+clk_core 9492  285.0         326.6         41.7
+clk_cfg  484   297.8         304.4         6.6
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      113.6 171.4         183.5         12.1
-sketch clk_core 951   1       4      116.7 179.9         188.7         8.7
-lists  clk_core 5188  1       0      108.2 177.6         190.2         12.7
-swap   clk_core 2661  9       1      98.4  171.0         186.0         15.0
-trunk  clk_core 0     11      0      -     172.7         183.5         10.9
-config clk_cfg  476   2       0      98.1  163.3         173.9         10.6
+remap  clk_core 506   74      4      131.5 177.0         198.9         21.9
+sketch clk_core 961   1       4      103.2 185.9         196.0         10.0
+lists  clk_core 5214  1       0      110.8 186.4         193.1         6.7
+swap   clk_core 2698  9       1      100.6 181.6         195.8         14.2
+trunk  clk_core 0     19      0      -     176.9         195.9         19.0
+config clk_cfg  480   4       0      110.5 174.2         191.9         17.7
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9405  171.0         190.2         19.2
-clk_cfg  478   163.3         173.9         10.6
+clk_core 9492  176.9         198.9         21.9
+clk_cfg  484   174.2         191.9         17.7
 ======== ===== ============= ============= ====
 
 Limits

@@ -96,10 +96,6 @@ FAST_REPORT ?= build/signoff/fast/report.json
 
 .PHONY: fast-docs fast-signoff-docs
 
-fast-docs: $(FAST_DESIGN) $(FAST_MARKED_IMAGE)
-	$(FAST_MAKE) docs
-	cp $(FAST_MARKED_IMAGE) doc/fast_layout.png
-
 # Layout picture with the spare islands framed: the cells that differ
 # between pictures of the DEF with only its spares and with no cells
 FAST_FINAL := $(FAST_BUILD)/final
@@ -116,6 +112,10 @@ $(FAST_MARKED_IMAGE): $(FAST_FINAL)/$(DESIGN_NAME)_final.png $(FAST_FINAL)/$(DES
 	done
 	python3 scripts/mark_image.py mark --base $< --marked $(FAST_FINAL)/spares_only.png \
 	  --empty $(FAST_FINAL)/no_cells.png --output $@
+
+fast-docs: $(FAST_DESIGN) $(FAST_MARKED_IMAGE)
+	$(FAST_MAKE) docs
+	cp $(FAST_MARKED_IMAGE) doc/fast_layout.png
 
 fast-signoff-docs: $(FAST_DESIGN)
 	$(FAST_MAKE) SIGNOFF_REPORT=$(FAST_REPORT) integration-signoff

@@ -16,3 +16,12 @@ docs: $(DOC_PREFIX)trunk_table.rst integration-layout
 $(DOC_PREFIX)trunk_table.rst: $(CHECK_DIR)/trunk/ss.tsv $(CHECK_DIR)/trunk/ff.tsv scripts/trunk_table.py
 	python3 scripts/trunk_table.py $(TRUNK_ARGUMENTS) --source "$(LAYOUT_SOURCE)" --output $@ \
 	  --arrivals ss=$(CHECK_DIR)/trunk/ss.tsv ff=$(CHECK_DIR)/trunk/ff.tsv
+
+# Spare-cell table, on a level that has spares
+ifeq ($(strip $(SPARES)),1)
+docs: $(DOC_PREFIX)spare_table.rst
+
+$(DOC_PREFIX)spare_table.rst: $(CHECK_DEF) $(CHECK_NETLIST) $(CHECK_DIR)/trunk/ss.tsv scripts/spare_table.py FORCE
+	python3 scripts/spare_table.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) --lef $(CHECK_LEFS) \
+	  --chains $(SCAN_CHAINS) --arrivals $(CHECK_DIR)/trunk/ss.tsv --source "$(LAYOUT_SOURCE)" --output $@
+endif
