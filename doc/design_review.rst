@@ -405,3 +405,78 @@ review. Its layout passed sign-off in run 23 with every bench run of the
        with the macro clocks at 266.1 to 285.5 ps and the clk_core skew
        at 32.5 ps
      - passes
+
+Spare cells (release 2.1)
+-------------------------
+
+The spare-cell plan of release 2.1 and its clock-path slew limit were
+reviewed the same way before the flow was written, with the spares counted
+against the fixes that they are meant for and the flop budgets recomputed
+at the slew limit. Three faults were found (DR-19 to DR-21). Each is
+covered on the 2.1 layout of run 26, and all three pass there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-19
+     - Every spare flop hung on a gated branch. With the swap engine idle
+       (``en_swap_q`` low), a swap port command valid for one cycle at edge
+       n reaches none of them, and a term added to the swap enable opens the
+       gate only from edge n+1, so a sticky bit made from spares never sets.
+       The read response check of 1.1 needed an ungated flop for the same
+       reason. Moving a spare's clock pin to the ungated net in metal would
+       add a sink that the tree was not balanced for.
+     - serious
+     - Tap islands: beside the enable flops of each of the five regional
+       gates, two spare scan flops on the region's ungated clock (clk_core,
+       or clk_cfg for config), in the tree and the scan chains from the
+       start, with an LVT INVx2, AND2x2 and OR2x2 and a tie pair.
+     - spare-cell table of the 2.1 layout (``doc/fast_spare_table.rst``):
+       the ten ungated spare flops on ``clk_free_<region>`` at the five
+       taps, in chains 0, 4, 5 and 7, at 296.9 to 312.4 ps at SS; gated
+       flops 98.92% in our gating check; the spare check traces every tap
+       flop to its ungated net (run 26)
+     - passes
+   * - DR-20
+     - The EPOCH_LENGTH clamp must test the value after the byte-strobe
+       merge and act only in a write cycle. With q = 0x10005, a write of
+       zero with strobes 0100 merges to 0x00005 and must store 0x00800,
+       which changes bits of bytes whose strobes are 0. A clamp acting in
+       every cycle turns a held 5 into 0x00800 with no write, and
+       equivalence fails. In two-input cells the clamp takes 20 for the
+       test and the write qualifier and up to 13 for the outputs. With one
+       AND2 an island, each missing AND2 costs two cells, 38 in all,
+       against the 36 logic cells of the three islands that the config
+       region was sure to get.
+     - serious
+     - Two AND2 and two AO22 in every island, at least six islands within
+       20 um of the EPOCH_LENGTH register, and a readiness check before the
+       base layers are released that maps three example fixes onto the
+       spares of the placed 2.1 netlist, counting cells by kind.
+     - run 26: readiness table (``make fast-readiness``), giving for each
+       example fix the cells needed by kind against the spares within
+       20 um; the clamp (33 cells), the enable term and the sticky bit each
+       fit
+     - passes
+   * - DR-21
+     - A clock-path slew limit of 80 ps at SS repeats sign-off's own bar
+       (60 ps at TT, about 84 ps at SS for the tree's buffers) and is twice
+       the 40 ps that the flop budgets assume. A leaf at 79 ps passes it,
+       yet adds about 11 ps to the clock-to-output of every flop on that
+       leaf, against the grade's setup margin of +16.0 ps.
+     - moderate
+     - 60 ps at SS on every clock in func and shift, with the flop budgets
+       re-derived at that slew in the specification (SDFHx1 clock to output
+       111 ps, about 5 ps more).
+     - run 26: our clock-slew check at SS, TT and FF in both modes on the
+       2.1 layout (worst 50.2 ps at SS after the trunk repeater; 68.9 ps
+       before it), and its self-test failing on a limit that every pin
+       exceeds
+     - passes

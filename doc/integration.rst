@@ -403,6 +403,10 @@ its routing. The timing models at the grade's periods are in
 ``views/hre_fast/``, and the per-region trunk table of its layout is
 ``doc/fast_trunk_table.rst``.
 
+The level ``hre_fast`` now builds release 2.1, the grade with spare cells
+(see Release 2.1 below), and the views, tables and figures of this section
+are those of 2.1. Those of release 2.0 stand in its release commit.
+
 The external delays of every port stay as the specification gives them in
 ps, so the neighbours and the channel controllers keep the budgets they had
 at 1.0 GHz. The time inside the block shrinks instead. Reset and the scan
@@ -436,9 +440,10 @@ the offset within it at every corner:
    :end-before: .. end clock alignment
 
 Power and static drop at 1.2 GHz, with the macro power scaled to 3.6 mW
-and 6.0 mW. The block takes 2.56% of the 3% on VDD against 1.67% for 1.0, so
-the chip's own grid has 0.44% left on VDD and 0.78% on VSS where it feeds
-the grade, while its own current also rises with the clock.
+and 6.0 mW. Release 2.1 takes 1.88% of the 3% on VDD and 2.22% on VSS (2.0:
+2.56% and 2.22%), so the chip's own grid has 1.12% left on VDD and 0.78% on
+VSS where it feeds the grade, while its own current also rises with the
+clock.
 
 .. include:: fast_integration_signoff.rst
    :start-after: .. begin ir drop
@@ -454,9 +459,36 @@ The feed points of the drop run are those of 1.0 on the same straps:
    :start-after: .. begin supply feed
    :end-before: .. end supply feed
 
-The grade's netlist has 9,874 flops, so its scan chains differ from those of
-1.0 and 1.1, and patterns must be made from its own netlist:
+The grade's netlist has 9,874 flops and release 2.1 adds 93 spare flops,
+so its scan chains differ from those of 1.0, 1.1 and 2.0, and patterns must
+be made from the netlist of the release in use:
 
 .. include:: fast_integration_figures.rst
    :start-after: .. begin scan chains
    :end-before: .. end scan chains
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is the grade with 83 islands of spare cells and a tap island
+beside each regional gate in its base layers, so that a later functional
+fix can be made in the metal and via masks alone (specification, Spare
+cells). Nothing changes at the boundary. The pins, pin order, outline and
+abstract are those of 1.0, the port budgets those of the table above, and
+the function that of 1.1, so 2.1 is a drop-in for 1.0, 1.1 and 2.0. The
+parent sees these differences from 2.0:
+
+* The timing models in ``views/hre_fast/`` are those of the 2.1 layout, and
+  the clock insertion above is up to 326.6 ps at SS (2.0: 298.6 ps), after
+  a repeater on the clk_core trunk that holds the clock-path slew to 60 ps.
+* The clk_cfg alignment window above is 9 ps late to 35 ps early (2.0: 24
+  ps late to 23 ps early), so clk_cfg must not reach its pin more than 9 ps
+  after clk_core at SS.
+* The scan chains hold the spare flops, 9,967 flops in all.
+* ``scan_in`` meets hold in mode shift also without a driving cell (+15.5 ps
+  at FF, +24.4 ps at TT in the flat timing of the views check), so the
+  parent needs to leave no margin there.
+
+Whoever makes the next metal fix finds every island and spare flop, with
+its region, place, clock, chain and insertion, in
+``doc/fast_spare_table.rst``.

@@ -875,6 +875,309 @@ of the idle standard-cell power.
    hold buffers              2,504             2,345
    ========================= ================= =================
 
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 is the 1.2 GHz grade with islands of spare cells in its base
+layers, so that a small functional fix found after the base masks are made
+can be done in the metal and via masks alone. Release 2.0 has no spares, and
+any such fix to it would need a full respin. Everything else is as in 2.0:
+the function of 1.1, the clocks, periods, limits, testbench and port
+budgets, and the 1.0 outline, pins, pin order and macro places, so 2.1 is a
+drop-in for 1.0, 1.1 and 2.0. The level ``hre_fast`` builds 2.1, and 2.0 is
+rebuilt from its release commit.
+
+The spare gates drive nothing and the spare flops drive only their scan
+chains, so the netlist stays equal to the 1.1 RTL and the testbench runs
+unchanged. Scan shift runs through the longer chains. The four-state reset
+check runs on the RTL, which has no spares. Equivalence, power and IR
+analysis take the spares as ordinary cells.
+
+Islands
+~~~~~~~
+
+An island is a group of RVT cells placed together and held fixed.
+
+.. table:: Cells of an island
+
+   ========= ===== ==========
+   Cell      Count Width (um)
+   ========= ===== ==========
+   INVx2     2     0.216
+   BUFx4     1     0.378
+   NAND2x1   2     0.324
+   NOR2x1    2     0.324
+   AND2x2    2     0.324
+   OR2x2     1     0.324
+   XOR2x1    1     0.648
+   AOI22x1   1     0.540
+   AO22x1    2     0.486
+   SDFHx1    1     1.350
+   TIELOx1   1     0.162
+   TIEHIx1   1     0.162
+   total     17    6.912
+   ========= ===== ==========
+
+The widths are those of the kit's RVT LEF, and a row is 0.27 um high. The
+cells take 6.912 um of row, so an island holds 1.866 um2 of cells. They are
+laid out as two rows of 3.510 and 3.402 um, in a box of 3.51 x 0.54 um. A
+tie-low and a tie-high cell hold every input, and the outputs stay open. An AO22 serves as a 2:1 select with one of the
+inverters, or as an AND2 with one pair tied low.
+
+The island's flop has its clock pin on the gated branch of the region that
+it sits in (``u_trunk.u_gate_<region>.u_icg``), its D input tied low, and it
+is a scan flop in the chain of its clock. It is connected before the clock
+tree is built, so the tree is balanced with it and a later fix adds no sink.
+A fix that uses it finds it already tested, and the chains stay as they are.
+
+Islands are inserted after global placement and before the clock tree,
+legalized on row sites and fixed, and the other cells are legalized around
+them. The gates and ties get dont_touch, so that timing repair, buffer
+removal and the repair of tie fan-out leave them alone. The flops cannot
+have it, because the tree builder stops at a dont_touch flop. The flow keeps
+them by name instead and checks at the end that every spare of the plan is
+in the final DEF, counted by kind and region.
+
+Places and count
+~~~~~~~~~~~~~~~~
+
+Islands sit on a staggered grid over the standard-cell rows. Grid rows are
+20 um apart with an island every 20 um along them, and every other grid row
+is shifted by 10 um. A cell at a distance dy (0 to 20 um) from one grid row
+lies 20 - dy from the next. The two rows together have an island every 10 um
+in x, so if the nearest island of the first row is u um away in x (0 to 10
+um), the nearest of the second is 10 - u away. The cell is then within
+min(u + dy, 30 - u - dy) um of an island, which is at most 15 um, measured
+from cell centre to island centre (Manhattan). A square grid of the same
+pitch without the shift would give 20 um at the centre of each square.
+
+Every cell must lie within 20 um of an island, so the stagger leaves 5 um
+for moves. A grid place on one of the most crowded gcells of the 2.0 routing
+moves to the nearest free row space, and a move of up to 5 um leaves every
+cell within 20 um of an island. Islands are then added until:
+
+* every standard cell is within 20 um of an island, which covers longer
+  moves and grid places that fall on a macro,
+* each region (remap, sketch, lists, swap, config) holds at least three,
+* six lie within 20 um of the EPOCH_LENGTH register
+  (``u_config.epoch_length_q``), for the reason given below.
+
+The standard-cell rows cover the core (28,086 um2) less the macros with
+their 1 um halo (8,310 um2), which leaves 19,776 um2, or about 49 grid
+places at one per 400 um2. The layout of run 26 has 83 islands: 65 from
+the grid, 15 more for cells out of reach (port buffers and flops along the
+die edges and in the channels between the table ways), 2 for the config
+region and 1 beside the EPOCH_LENGTH register. By region they are remap 6,
+sketch 10, lists 26, swap 37 and config 4, and the farthest standard cell
+lies 18.5 um from an island.
+
+Tap islands
+~~~~~~~~~~~
+
+Beside the enable flops of each regional gate (``u_trunk.en_<region>_q``)
+sits a tap island: two SDFHx1 scan flops on the ungated clock of that region
+(clk_core, or clk_cfg for config), an LVT INVx2, AND2x2 and OR2x2, and a
+tie-low and a tie-high cell. Its cells take 3.888 um of row (1.050 um2), in
+two rows of about 2 um.
+
+A sticky status bit, or a new term in a gate enable, must see an event in a
+cycle in which its region's gate is shut, and only an ungated flop can. For
+example, with the swap engine idle (``en_swap_q`` low), a swap port command
+that is valid for one cycle at edge n reaches no gated flop. A term added to
+the swap enable opens the gate only from edge n+1, because the enable is
+registered a cycle ahead, and by then the command is gone. The read response
+check of release 1.1 needed an ungated flop for the same reason. Moving a
+spare flop's clock pin to the ungated net in a metal fix would add a sink
+that the tree was not balanced for. The tap flops are therefore on the
+ungated net, in the tree and in the scan chains from the start.
+
+An enable term lands in the cone of an enable flop, which has little slack
+to spare (96.0 ps at SS in run 23 on the path from ``req_valid`` into
+``en_sketch_q``). An RVT gate 20 um away would take too much of it, so the
+tap island's gates are LVT and sit beside the enable flops.
+
+Sizing near EPOCH_LENGTH
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first fix we expect on 2.1 is a clamp on EPOCH_LENGTH. A write of 1 to
+2,047 would store 2,048 (0x00800), so that an epoch can no longer outrun the
+halving walk, which needs at least 2,048 (interface specification,
+Sampling, sketch and lists). The islands near the register are sized for
+this fix.
+
+The register takes an AXI4-Lite write merged by its byte strobes, as
+``(q & ~mask) | (data & mask)`` with eight mask bits per strobe. It is 20
+bits wide, so the strobe of byte 2 covers bits 19:16 and that of byte 3 has
+no effect. The merged value is taken only in a cycle with ``write_valid``
+and the EPOCH_LENGTH address, and reset loads 0x01000 whatever the write.
+The clamp must therefore test the merged value and act only in a write
+cycle. For example, with q = 0x10005 a write of zero with strobes 0100
+merges to 0x00005, so the register must store 0x00800. That clears bits 0
+and 2 and sets bit 11, all in bytes whose strobes are 0, and a test of the
+write data alone misses it. With q = 5 and no write the register must
+keep 5. A clamp that acted in every cycle would change it, and equivalence
+with the fixed RTL, which compares the registers from any state, would
+fail.
+
+In the 2.0 netlist the merge, the write enable and the reset of each bit are
+folded together with the flop's own output into one or two cells (an OAI22
+or an AO32), so the merged value exists only at the D pins. In a write cycle
+the D pins carry it, and in reset they carry 0x01000, which the clamp's test
+excludes because bit 12 is set. The clamp can therefore test the D pins,
+take the register's write-enable net as its qualifier, and sit between the
+existing cells and the D pins of bits 0 to 11.
+
+.. table:: The EPOCH_LENGTH clamp in two-input cells
+
+   ==================================== =====
+   Part                                 Cells
+   ==================================== =====
+   bits 19:11 all zero (9 inputs)       8
+   bits 10:0 not all zero (11 inputs)   10
+   both tests, then the write enable    2
+   bits 10:0 forced to 0                11
+   bit 11 forced to 1, with an inverter 2
+   total                                33
+   ==================================== =====
+
+One mapping onto the island's cells builds both tests as NOR2 and NAND2
+trees and forces each of bits 10:0 with an AND2.
+
+.. table:: Clamp cells by kind against the islands
+
+   ================ ===== ========== ===========
+   Kind             Clamp One island Six islands
+   ================ ===== ========== ===========
+   NOR2x1           11    2          12
+   NAND2x1          7     2          12
+   AND2x2           12    2          12
+   OR2x2            2     1          6
+   INVx2            1     2          12
+   AO22x1           0     2          12
+   AOI22x1          0     1          6
+   XOR2x1, BUFx4    0     2          12
+   logic cells      33    14         84
+   ================ ===== ========== ===========
+
+An AO22 can stand in for an AND2 and an AOI22 for a NAND2 or a NOR2, so an
+island has ten cells that take a two-input function. The clamp needs 32 of
+them besides its inverter. Three islands, the least that each region gets,
+hold 30 and cannot take the fix. Four hold 40 and take it only with AOI22
+cells standing in for NOR2. Six hold 60, which leaves room for a placed 2.1
+netlist that folds the bits otherwise than 2.0 or needs a buffer to a far D
+pin. The six must lie within 20 um of the register itself, because the
+register need not sit in its region's area. In the 2.0 layout it sat between
+the two middle table ways (x 66 to 73 um, y 158 to 163 um), below the config
+strip.
+
+Readiness check
+~~~~~~~~~~~~~~~
+
+Before the base layers of 2.1 are released, three example fixes are mapped
+by hand onto the spares within 20 um of the cells that each one changes:
+
+* the EPOCH_LENGTH clamp above,
+* an extra term in a regional gate enable,
+* a sticky status bit with its clear.
+
+The mapping uses the placed 2.1 netlist with its real merge, write-enable
+and reset nets, and counts the cells that each fix needs by kind against
+those available. Where a fix does not fit, islands are added near its cells
+and the check is repeated until all three fit. ``make fast-readiness``
+counts the cells of each fix (``fast/readiness``) against the spares in
+reach. On the layout of run 26 each of the three fits as it stands, so no
+island was added for them. The clamp takes 33 cells from the islands
+beside the register, and the other two take the flops and LVT gates of the
+swap tap island.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+With 83 islands and the five tap islands, the spares of run 26 are 1,446
+cells and 160.15 um2, which is 1.93% of the standard-cell area and 0.57
+points of the core's utilization. A die sized at 53% with them would be
+about 29,370 um2, still inside the band of 28,270 to 29,420 um2, so the 1.0
+outline stays. The ten tap flops raise the ungated flops from 98 to 108,
+and the share of flops behind a regional gate falls from 99.01% to 98.92%
+(limit 85%). Idle power is 3.76% of the workload's (limit 18%).
+
+Clock-path slew
+~~~~~~~~~~~~~~~
+
+The func and shift constraints of 2.1 limit the slew on every clock path to
+60 ps (``set_max_transition -clock_path 60 [all_clocks]``). The limit holds
+at every corner and binds at SS, where the slews are largest. The clock tree
+is built to a 50 ps aim (CTS_MAX_SLEW), which leaves 10 ps for the routed
+wires and the clock pins of the spare flops.
+
+Sign-off's own check of clock-pin slew has a bar of 60 ps at TT. For the
+tree's buffers the kit's SS slew is about 1.4 times the TT one (1.37 to 1.46
+for the SLVT BUFx4 to BUFx16f at 40 ps in and 5.76 fF), so that bar is about
+84 ps at SS, and a limit near it would add nothing. The flop budgets assume
+40 ps. The 1.0 tree measured 32.8 to 35.4 ps at TT in the sign-off runs 05 to
+09, which is about 46 to 50 ps at SS.
+
+The clock-to-output of a flop grows with the slew at its clock pin. The
+kit's SS Liberty of the RVT sequential cells gives times in ps and loads in
+fF, and for SDFHx1 at 2.88 fF it gives the figures below. The 60 ps row is
+interpolated between the table's points at 40 and 80 ps.
+
+.. table:: SDFHx1 (RVT) clock to QN at SS and 2.88 fF
+
+   ========== ========= =========
+   Clock slew Rise (ps) Fall (ps)
+   ========== ========= =========
+   40 ps      103.4     105.6
+   60 ps      108.8     110.9
+   80 ps      114.1     116.3
+   ========== ========= =========
+
+Clock-to-output grows by about 1 ps for every 4 ps of clock slew. A launch
+from a leaf at 60 ps therefore takes about 5 ps more than the 106 ps of the
+budgets, about a third of the grade's setup margin of +16.0 ps at sign-off
+(run 23). A leaf near 80 ps would take about 11 ps, two thirds of it. At 60
+ps the flop budgets become:
+
+.. table:: Flop budgets at 40 and 60 ps of clock slew (ps)
+
+   ============================== ===== =====
+   Path class                     40 ps 60 ps
+   ============================== ===== =====
+   flop to flop, list stages      627   622
+   flop to a macro input          611   606
+   clk_cfg and clk_core crossings 618   613
+   gate enable to its gate        394   389
+   ============================== ===== =====
+
+The SRAM read and the swap port input keep their budgets, because the
+macros' clock-to-output does not depend on slew and the port path starts
+outside the block. The setup of SDFHx1 falls by about 3 ps at the slower
+clock. We do not count on it, since the launch and capture leaves of a path
+need not share a slew.
+
+In the first layout with spares the input of the clk_core spine buffer
+reached 68.9 ps at SS, at the end of a trunk wire of about 128 um whose
+slew hardly changes with the corner (2.0 had the same). A repeater halfway
+down the trunk keeps every clock pin at or below 50.2 ps at SS and 40.8 ps
+at TT, at the cost of about 20 ps more insertion (326.6 ps at SS, limit 350
+ps).
+
+Our clock-slew check reads the slew at every pin of the clock network
+(buffers, gates, muxes and clock pins) at SS, TT and FF in both modes, and
+``make signoff`` fails where one is over the limit. Its self-test runs it
+with a limit of 1 ps and must see it fail. The figures of the 2.1 layout are
+in run 26.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A fix on 2.1 may change only the masks of the signal routing, which are the
+metal layers M2 to M7 and the vias that join them to each other and to the
+cell pins. The base layers (every cell, its place and the fill) and the
+supply layers M8 and M9 stay as released. A fix is routed from the spares'
+tied inputs and open outputs, and one that needs a cell or a place that the
+spares do not offer cannot be made in metal.
+
 Open items
 ----------
 
