@@ -136,7 +136,12 @@ we did not separate them by experiment, so the shares are not measured.
 The swap port class, the plan's limiting one, kept its slack.
 
 The crossing narrows the clk_cfg alignment window to 9 ps late and 35 ps
-early (2.0: 24 and 23), which the integration notes give.
+early (2.0: 24 and 23), which the integration notes give. Its path is a
+chain of 20 cells, mostly OA222, from ``u_config.stripe_base_q[2]`` into
+``u_sketch.update_listable_q``, with 609 ps of data. It launches from the
+config leaf at 303.4 ps and is captured at 256.2 ps on a sketch leaf (early
+derate), and takes 40 ps of inter-clock uncertainty, 9.3 ps left in this
+report at SS (read after run 27 on the same layout).
 
 Threshold voltage and hold
 --------------------------
