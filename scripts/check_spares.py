@@ -51,6 +51,38 @@ def kind_of(slot):
     return slot.split("_")[0]
 
 
+def read_used(path):
+    """Spares of a metal fix with the net of each pin, and the register pins
+    moved onto the fix's nets. Names are as in the netlist, without escapes."""
+    spares = {}
+    sinks = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            where = f"{path}:{number}"
+            if words[0] == "spare" and len(words) >= 4 and "=" not in words[1] + words[2]:
+                pins = {}
+                for word in words[3:]:
+                    pin, _, net = word.partition("=")
+                    if not pin or not net or pin in pins:
+                        raise LayoutError(f"{where}: cannot read the pin '{word}' of {words[1]}")
+                    pins[pin] = net
+                if words[1] in spares:
+                    raise LayoutError(f"{where}: {words[1]} is listed twice")
+                spares[words[1]] = {"role": words[2], "pins": pins}
+            elif words[0] == "sink" and len(words) == 5:
+                if (words[1], words[2]) in sinks:
+                    raise LayoutError(f"{where}: {words[1]}/{words[2]} is listed twice")
+                sinks[(words[1], words[2])] = {"new": words[3], "old": words[4]}
+            else:
+                raise LayoutError(f"{where}: cannot read '{line.strip()}'")
+    if not spares:
+        raise LayoutError(f"{path}: no used spare")
+    return {"spares": spares, "sinks": sinks}
+
+
 def read_layout(path):
     """Components with their places, pins and nets of a DEF; any statement
     of those sections that cannot be read stops the check."""
@@ -199,11 +231,13 @@ def main():
     parser.add_argument("--near-register", type=int, required=True, help="least islands within reach of the register")
     parser.add_argument("--register", required=True, help="name of the register's flops before the bit index")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--used", help="spares that a metal fix uses, with the net of each pin")
     arguments = parser.parse_args()
 
     try:
         lef = read_lef(arguments.lef)
         design = read_layout(arguments.def_file)
+        used = read_used(arguments.used) if arguments.used else None
     except (OSError, LayoutError) as error:
         print(f"ERROR {error}")
         return 2
@@ -225,7 +259,7 @@ def main():
         print(f"ERROR {len(unplaced)} spare cells are not placed, such as {unplaced[0]}")
         return 2
 
-    faults = {"mix": [], "connections": [], "register": [], "reach": []}
+    faults = {"mix": [], "connections": [], "used": [], "register": [], "reach": []}
     notes = []
 
     # Mix of each island
@@ -341,6 +375,10 @@ def main():
                     queue.append(trace.pins_of[name].get("Y"))
         return found
 
+    # Used spares are checked against the fix's mapping further down
+    by_name = {display(name): name for name in components}
+    used_cells = {by_name[name] for name in used["spares"] if name in by_name} if used else set()
+
     clock_tree_built = any(f"clk_free_{region}" in design["nets"] for region in REGIONS)
     checked_pins = 0
     flops = 0
@@ -360,7 +398,7 @@ def main():
                 faults["connections"].append(f"{cell} drives {len(outside)} pins outside its island, such as {outside[0]}")
 
         for slot, cell in sorted(cells.items()):
-            if slot in TIE_PINS or cell not in components:
+            if slot in TIE_PINS or cell not in components or cell in used_cells:
                 continue
             master = components[cell]["master"]
             pins = lef[master]["pins"]
@@ -407,6 +445,72 @@ def main():
                 faults["connections"].append(f"{cell}/CLK comes from {kind} {detail}, not the {region} gate")
     print(f"FIGURE spare_gate_inputs {checked_pins}")
     print(f"FIGURE spare_flops {flops}")
+
+    # Used spares: master of the slot, every pin on its listed net and no
+    # other, the fix's nets reaching exactly the listed pins
+    if used:
+        slot_of = {cell: (island, slot) for island, entry in islands.items() for slot, cell in entry["cells"].items()}
+        net_by_name = {display(net): net for net in design["nets"]}
+        listed = {}
+        for cell, entry in used["spares"].items():
+            for pin, net in entry["pins"].items():
+                listed.setdefault(net, set()).add((cell, pin))
+        for (cell, pin), entry in used["sinks"].items():
+            listed.setdefault(entry["new"], set()).add((cell, pin))
+        for net in sorted(listed):
+            if net not in net_by_name:
+                faults["used"].append(f"net {net} of the used-spare file is not in the layout")
+
+        used_pins = 0
+        fix_nets = set()
+        for cell, entry in sorted(used["spares"].items()):
+            name = by_name.get(cell)
+            if name is None or name not in slot_of:
+                faults["used"].append(f"used spare {cell} is no spare cell of the layout")
+                continue
+            island, slot = slot_of[name]
+            plan = (TAP_SLOTS if islands[island]["tap"] else ISLAND_SLOTS)[slot]
+            master = components[name]["master"]
+            if slot in TIE_PINS:
+                faults["used"].append(f"used spare {cell} is a tie cell")
+            elif (plan is None and not SCAN_FLOP.match(master)) or (plan is not None and master != plan):
+                faults["used"].append(f"used spare {cell} is {master}, not {plan or 'an SDFH flop'}")
+            signal_pins = {pin: view for pin, view in lef[master]["pins"].items()
+                           if view["use"] not in ("POWER", "GROUND")}
+            connected = trace.pins_of.get(name, {})
+            for pin in sorted(set(signal_pins) - set(entry["pins"])):
+                if pin in connected:
+                    faults["used"].append(f"{cell}/{pin} is on {display(connected[pin])}, which the file does not list")
+                else:
+                    faults["used"].append(f"{cell}/{pin} is open, and the file gives no net for it")
+            for pin, net in sorted(entry["pins"].items()):
+                used_pins += 1
+                if pin not in signal_pins:
+                    faults["used"].append(f"{cell} ({master}) has no pin {pin}")
+                elif net not in net_by_name:
+                    continue
+                elif connected.get(pin) != net_by_name[net]:
+                    faults["used"].append(f"{cell}/{pin} is on {display(str(connected.get(pin)))}, not {net}")
+                elif signal_pins[pin]["direction"] == "OUTPUT":
+                    fix_nets.add(net)
+
+        for (cell, pin), entry in sorted(used["sinks"].items()):
+            name = by_name.get(cell)
+            net = trace.pins_of.get(name, {}).get(pin) if name else None
+            if name is None:
+                faults["used"].append(f"register pin {cell}/{pin} of the used-spare file is not in the layout")
+            elif net != net_by_name.get(entry["new"]):
+                faults["used"].append(f"{cell}/{pin} is on {display(str(net))}, not {entry['new']}")
+            if entry["old"] not in net_by_name:
+                faults["used"].append(f"{cell}/{pin} was on {entry['old']}, which is not in the layout")
+
+        for net in sorted(fix_nets):
+            reached = {(display(name), pin) for name, pin in design["nets"][net_by_name[net]]}
+            for name, pin in sorted(reached - listed[net]):
+                faults["used"].append(f"{net} also reaches {name}/{pin}, which the file does not list")
+        print(f"FIGURE spare_cells_used {len(used['spares'])}")
+        print(f"FIGURE spare_used_pins {used_pins}")
+        print(f"FIGURE spare_sink_pins {len(used['sinks'])}")
 
     # Islands near the register
     register = []
@@ -461,12 +565,16 @@ def main():
     results = {
         "mix": f"{len(regular)} islands and {len(taps)} tap islands hold the plan's mix, "
                f"at least {arguments.least_per_region} islands in every region",
-        "connections": f"{checked_pins} gate inputs tied in their islands, outputs open, "
-                       f"{flops} flops with D low, on the scan enable, in a chain and on the clock of the plan",
-        "register": f"{arguments.near_register} or more islands within {arguments.reach:g} um of {arguments.register}",
-        "reach": f"every one of {measured} cells within {arguments.reach:g} um of an island "
-                 f"(farthest {worst[0]:.2f} um)",
+        "connections": f"{checked_pins} {'gate inputs' if used is None else 'inputs of unused gates'} tied in their "
+                       f"islands, outputs open, {flops} flops with D low, on the scan enable, in a chain and on the "
+                       "clock of the plan",
     }
+    if used:
+        results["used"] = (f"{len(used['spares'])} used spares with every pin on the net of the fix, "
+                           f"{len(used['sinks'])} register pins moved onto the fix's nets")
+    results["register"] = f"{arguments.near_register} or more islands within {arguments.reach:g} um of {arguments.register}"
+    results["reach"] = (f"every one of {measured} cells within {arguments.reach:g} um of an island "
+                        f"(farthest {worst[0]:.2f} um)")
     failed = False
     for check, text in results.items():
         for fault in faults[check][:40]:

@@ -89,9 +89,13 @@ checks-selftest: check-slvt-selftest check-gating-selftest check-trunk-selftest 
   check-xcheck-selftest check-scan-selftest check-views-selftest
 
 ifeq ($(strip $(SPARES)),1)
-.PHONY: check-spares check-spares-selftest
+.PHONY: check-spares check-spares-selftest check-spares-tie-selftest
 checks: check-spares
-checks-selftest: check-spares-selftest
+checks-selftest: check-spares-selftest check-spares-tie-selftest
+ifneq ($(strip $(USED_SPARES)),)
+.PHONY: check-spares-used-selftest
+checks-selftest: check-spares-used-selftest
+endif
 endif
 
 FORCE:
@@ -152,7 +156,7 @@ $(CHECK_DIR)/clock_slew/%.pass: $(CHECK_DEF) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(call layout_session,scripts/clock_slew.tcl,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),\
-	  constraints/$(LEVEL)_$(word 1,$(subst _, ,$*)).sdc) > $(@D)/$*.log 2>&1; \
+	  constraints/$(SDC_LEVEL)_$(word 1,$(subst _, ,$*)).sdc) > $(@D)/$*.log 2>&1; \
 	  status=$$?; grep -E "$(RESULT_LINES)" $(@D)/$*.log; exit $$status
 	touch $@
 
@@ -167,12 +171,17 @@ check-clock-slew-selftest: $(CHECK_DEF)
 	  $(CHECK_DIR)/selftest/clock_slew.txt,^FAIL)
 
 # Spare-cell islands: mix, ties, clocks and chains of the spare flops, and
-# their places. CHECK_DEF may also name the placed layout.
+# their places. CHECK_DEF may also name the placed layout. After a metal
+# fix (USED_SPARES set), the spares that it uses are checked against its
+# mapping instead of their ties.
 ifeq ($(strip $(SPARES)),1)
 SPARE_ARGUMENTS = --lef $(CHECK_LEFS) --reach $(SPARE_REACH_UM) --least-per-region $(SPARE_LEAST_ISLANDS) \
   --near-register $(SPARE_NEAR_REGISTER) --register $(SPARE_REGISTER)
+ifneq ($(strip $(USED_SPARES)),)
+SPARE_ARGUMENTS += --used $(USED_SPARES)
+endif
 
-check-spares: $(CHECK_DEF)
+check-spares: $(CHECK_DEF) $(USED_SPARES)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/check_spares.py --def $(CHECK_DEF) $(SPARE_ARGUMENTS) | tee $(CHECK_DIR)/spares.txt
 
@@ -183,6 +192,37 @@ check-spares-selftest: $(CHECK_DEF)
 	  | tee $(CHECK_DIR)/selftest/dropped_spare.txt
 	$(call expect_miss,python3 scripts/check_spares.py --def $(CHECK_DIR)/selftest/dropped_spare.def $(SPARE_ARGUMENTS),\
 	  $(CHECK_DIR)/selftest/spares.txt,^FAIL .*$$(sed -n 's/^drop-spare: removed //p' $(CHECK_DIR)/selftest/dropped_spare.txt))
+
+# A copy of the layout in which one input of an unused spare gate is cut
+# from its island's tie
+check-spares-tie-selftest: $(CHECK_DEF) $(USED_SPARES)
+	@mkdir -p $(CHECK_DIR)/selftest
+	awk 'FILENAME == ARGV[1] { if ($$1 == "spare") used[$$2] = 1; next } \
+	  /^ *- spare_[a-z0-9_]+_(low|high) / { for (i = 3; i < NF; i++) \
+	    if ($$i == "(" && $$(i + 1) !~ /_(flop|tielo|tiehi)/ && !($$(i + 1) in used)) { print $$(i + 1), $$(i + 2); exit } }' \
+	  $(or $(USED_SPARES),/dev/null) $(CHECK_DEF) > $(CHECK_DIR)/selftest/cut_tie.txt
+	read cell pin < $(CHECK_DIR)/selftest/cut_tie.txt && [ -n "$$pin" ] \
+	  && sed "s/ ( $$cell $$pin )//" $(CHECK_DEF) > $(CHECK_DIR)/selftest/cut_tie.def \
+	  && ! cmp -s $(CHECK_DEF) $(CHECK_DIR)/selftest/cut_tie.def || { echo "no tied input of an unused spare found"; exit 1; }
+	$(call expect_miss,python3 scripts/check_spares.py --def $(CHECK_DIR)/selftest/cut_tie.def $(SPARE_ARGUMENTS),\
+	  $(CHECK_DIR)/selftest/cut_tie_spares.txt,^FAIL $$(tr ' ' / < $(CHECK_DIR)/selftest/cut_tie.txt) is on None)
+
+# A copy of the layout in which the first pin of the first used spare is
+# moved onto the net of its second pin
+ifneq ($(strip $(USED_SPARES)),)
+check-spares-used-selftest: $(CHECK_DEF) $(USED_SPARES)
+	@mkdir -p $(CHECK_DIR)/selftest
+	awk '$$1 == "spare" { split($$4, first, "="); split($$5, second, "="); print $$2, first[1], first[2], second[2]; exit }' \
+	  $(USED_SPARES) > $(CHECK_DIR)/selftest/moved_pin.txt
+	read cell pin old new < $(CHECK_DIR)/selftest/moved_pin.txt && [ -n "$$new" ] && [ "$$old" != "$$new" ] \
+	  && grep -q " ( $$cell $$pin )" $(CHECK_DEF) \
+	  && sed -E -e "s/ \( $$cell $$pin \)//" -e "s/^( *- $$new )/\1( $$cell $$pin ) /" $(CHECK_DEF) \
+	    > $(CHECK_DIR)/selftest/moved_pin.def \
+	  && grep -q "^ *- $$new ( $$cell $$pin ) " $(CHECK_DIR)/selftest/moved_pin.def \
+	  || { echo "the first pin of the first used spare was not found in $(CHECK_DEF)"; exit 1; }
+	$(call expect_miss,python3 scripts/check_spares.py --def $(CHECK_DIR)/selftest/moved_pin.def $(SPARE_ARGUMENTS),\
+	  $(CHECK_DIR)/selftest/moved_pin_spares.txt,^FAIL $$(awk '{ print $$1 "/" $$2 " is on " $$4 }' $(CHECK_DIR)/selftest/moved_pin.txt))
+endif
 endif
 
 # Netlist simulation. The kit has simulation models of its RVT cells only;

@@ -2,7 +2,7 @@
 # last sign-off run
 
 INTEGRATION_DIR ?= build/integration
-INTEGRATION_SDC := constraints/$(LEVEL)_func.sdc
+INTEGRATION_SDC := constraints/$(SDC_LEVEL)_func.sdc
 ABSTRACT_LEF ?= build/$(LEVEL)/views/$(DESIGN_NAME).lef
 SIGNOFF_REPORT ?= build/signoff/full/report.json
 IDLE_POWER_LOG ?= $(CHECK_DIR)/power/power.log
@@ -60,7 +60,7 @@ integration-selftest: $(CHECK_DEF) $(CHECK_NETLIST) $(FIGURE_ARRIVALS) $(FIGURE_
 	$(call expect_miss,python3 scripts/pin_map.py --def $(SELFTEST_DIR)/no_pin.def --netlist $(CHECK_NETLIST) \
 	  --source "$(LAYOUT_SOURCE)" --output $(SELFTEST_DIR)/pins.rst,$(SELFTEST_DIR)/pins.txt,^FAIL port req_valid)
 	$(call expect_miss,OUTPUT=$(SELFTEST_DIR)/shift.tsv \
-	  $(call layout_session,scripts/crossing_slack.tcl,func,ss,constraints/$(LEVEL)_shift.sdc),\
+	  $(call layout_session,scripts/crossing_slack.tcl,func,ss,constraints/$(SDC_LEVEL)_shift.sdc),\
 	  $(SELFTEST_DIR)/crossings.txt,^ERROR the constraints define no clock)
 	python3 scripts/integration_faults.py drop-row $(INTEGRATION_DIR)/crossings/ff.tsv clk_core clk_cfg hold \
 	  $(SELFTEST_DIR)/no_hold.tsv

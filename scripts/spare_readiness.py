@@ -86,11 +86,30 @@ def centres(design, lef):
     return found
 
 
-def spare_cells(design, places):
-    """Gates and flops of the islands with their island, kind and centre; ties are left out."""
+def used_spares(path):
+    """Instances named by the spare lines of a used-spare file."""
+    used = set()
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] == "sink":
+                continue
+            if words[0] != "spare" or len(words) < 4:
+                raise FixError(f"{path}:{number}: cannot read '{line.strip()}'")
+            used.add(words[1])
+    if not used:
+        raise FixError(f"{path}: no used spare")
+    return used
+
+
+def spare_cells(design, places, used=frozenset()):
+    """Gates and flops of the islands with their island, kind and centre; ties and used cells are left out."""
     spares = []
+    for name in used:
+        if name not in design["components"]:
+            raise LayoutError(f"used spare {name} is not in the layout")
     for name, entry in design["components"].items():
-        if not name.startswith("spare_"):
+        if not name.startswith("spare_") or name in used:
             continue
         match = ISLAND_NAME.match(name)
         if match:
@@ -223,6 +242,7 @@ def main():
     parser.add_argument("--radius", type=float, required=True, help="Manhattan reach, centre to centre, um")
     parser.add_argument("--cells", nargs="+", help="list the spares near the cells of these patterns")
     parser.add_argument("--rst", help="write the readiness tables of the fixes to this file")
+    parser.add_argument("--used", help="used-spare file of a fix already made: its cells are taken")
     parser.add_argument("fixes", nargs="*", help="fix descriptions")
     arguments = parser.parse_args()
     if not arguments.cells and not arguments.fixes:
@@ -235,10 +255,11 @@ def main():
         if missing:
             raise LayoutError(f"masters in no LEF: {' '.join(missing[:5])}")
         places = centres(design, lef)
-        spares = spare_cells(design, places)
+        used = used_spares(arguments.used) if arguments.used else frozenset()
+        spares = spare_cells(design, places, used)
         fixes = [read_fix(path) for path in arguments.fixes]
         print(f"{len(spares)} spare gates and flops in {len({spare['island'] for spare in spares})} islands "
-              f"of {arguments.def_file}")
+              f"of {arguments.def_file}" + (f", {len(used)} used ones left out" if used else ""))
 
         if arguments.cells:
             cells = site_cells(design, places, arguments.cells)

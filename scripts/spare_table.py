@@ -4,7 +4,7 @@ import argparse
 import sys
 import textwrap
 
-from check_spares import KINDS, REGIONS, cell_boxes, centre, group_islands, island_box, kind_of, read_layout
+from check_spares import KINDS, REGIONS, cell_boxes, centre, group_islands, island_box, kind_of, read_layout, read_used
 from clock_trace import REPEATER, ClockTrace
 from integration_common import rst_table
 from layout_reader import LayoutError, cell_kind, display, read_lef
@@ -40,6 +40,11 @@ def mix(slots):
     return ", ".join(words + (["ties"] if len(ties) == 2 else ties))
 
 
+def counts(free, used):
+    """Free cells, with the used ones in parentheses where there are any."""
+    return f"{free} ({used})" if used else str(free)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -48,6 +53,8 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--arrivals", help="SS clock arrivals of the layout (trunk_arrivals.tcl)")
     parser.add_argument("--source", required=True, help="commit and DEF that the layout came from")
+    parser.add_argument("--used", help="spares that a metal fix uses, with their roles")
+    parser.add_argument("--remake", default="make fast-docs", help="command that writes the table again")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
@@ -57,6 +64,7 @@ def main():
         _, _, instances = read_netlist(arguments.netlist)
         chains = trace_chains(instances, lef, arguments.chains)
         arrivals = read_arrivals(arguments.arrivals)[1] if arguments.arrivals else None
+        used = read_used(arguments.used) if arguments.used else None
     except (OSError, LayoutError, NetlistError, ChainError) as error:
         print(f"ERROR {error}")
         return 2
@@ -77,6 +85,18 @@ def main():
         return 2
     boxes = cell_boxes(design, lef)
     dbu = design["dbu"]
+
+    # Roles of the used spares, by the DEF's names
+    roles = {}
+    if used:
+        slot_of = {display(cell): (island, slot) for island, entry in islands.items()
+                   for slot, cell in entry["cells"].items()}
+        for cell, entry in used["spares"].items():
+            if cell not in slot_of:
+                print(f"ERROR used spare {cell} is no spare cell of {arguments.def_file}")
+                return 2
+            island, slot = slot_of[cell]
+            roles[islands[island]["cells"][slot]] = entry["role"]
     trace = ClockTrace(design, lef)
     place_in_chain = {}
     for chain, (flops, _) in enumerate(chains):
@@ -94,8 +114,41 @@ def main():
             print(f"ERROR {unplaced[0]} is not placed")
             return 2
         x, y = centre(island_box(boxes, cells))
-        island_rows.append([f"``{island}``", entry["region"] + (" tap" if entry["tap"] else ""),
-                            f"{x / dbu:.2f}", f"{y / dbu:.2f}", mix(entry["cells"])])
+        row = [f"``{island}``", entry["region"] + (" tap" if entry["tap"] else ""),
+               f"{x / dbu:.2f}", f"{y / dbu:.2f}", mix(entry["cells"])]
+        if used:
+            row.append(mix(slot for slot, cell in entry["cells"].items() if cell in roles))
+        island_rows.append(row)
+
+    # Free and used cells by kind and region
+    columns = list(REGIONS) + ["tap"]
+    free = {kind: {column: 0 for column in columns} for kind in KINDS}
+    taken = {kind: {column: 0 for column in columns} for kind in KINDS}
+    for entry in islands.values():
+        column = "tap" if entry["tap"] else entry["region"]
+        for slot, cell in entry["cells"].items():
+            if kind_of(slot) in free:
+                (taken if cell in roles else free)[kind_of(slot)][column] += 1
+    kind_rows = []
+    for kind in KINDS:
+        kind_rows.append([kind] + [counts(free[kind][column], taken[kind][column]) for column in columns]
+                         + [counts(sum(free[kind].values()), sum(taken[kind].values()))])
+
+    # Used cells and the register pins moved onto the fix's nets
+    used_rows = []
+    sink_rows = []
+    if used:
+        for island in order:
+            entry = islands[island]
+            for slot, cell in sorted(entry["cells"].items()):
+                if cell not in roles:
+                    continue
+                outputs = [net for pin, net in sorted(used["spares"][display(cell)]["pins"].items())
+                           if lef[design["components"][cell]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT"]
+                used_rows.append([f"``{display(cell)}``", entry["region"] + (" tap" if entry["tap"] else ""),
+                                  kind_of(slot), roles[cell], ", ".join(f"``{net}``" for net in outputs)])
+        for (cell, pin), entry in used["sinks"].items():
+            sink_rows.append([f"``{cell}/{pin}``", f"``{entry['new']}``", f"``{entry['old']}``"])
 
     # Flops
     flop_rows = []
@@ -149,15 +202,26 @@ def main():
     taps = len(islands) - regular
 
     lines = [f".. Generated by scripts/spare_table.py from {arguments.def_file}, {arguments.netlist}",
-             f"   of {arguments.source}. Do not edit: make fast-docs writes it again.", "",
+             f"   of {arguments.source}. Do not edit: {arguments.remake} writes it again.", "",
              "Spare cells", "===========", ""]
-    lines += paragraph(
-        f"The base layers of this layout hold {regular} spare-cell islands and {taps} tap islands, "
-        f"{sum(len(entry['cells']) for entry in islands.values())} cells in all. Every input of a spare gate "
-        "is tied to the tie-low or tie-high cell of its own island (nets ``<island>_low`` and "
-        "``<island>_high``), and every gate output is open. A metal fix cuts the inputs that it needs "
-        "from the tie net and routes the new logic to them on M2 to M7. No cell, place or fill of "
-        "the base changes.")
+    total = sum(len(entry["cells"]) for entry in islands.values())
+    if used:
+        lines += paragraph(
+            f"The base layers of this layout hold {regular} spare-cell islands and {taps} tap islands, "
+            f"{total} cells in all. The metal fix in this layout uses {len(roles)} of them "
+            f"({arguments.used}), so {total - len(roles)} are free for the next fix. Every input of a free "
+            "spare gate is tied to the tie-low or tie-high cell of its own island (nets ``<island>_low`` and "
+            "``<island>_high``), and every free gate output is open. A metal fix cuts the inputs that it "
+            "needs from the tie net and routes the new logic to them on M2 to M7. No cell, place or fill "
+            "of the base changes.")
+    else:
+        lines += paragraph(
+            f"The base layers of this layout hold {regular} spare-cell islands and {taps} tap islands, "
+            f"{total} cells in all. Every input of a spare gate "
+            "is tied to the tie-low or tie-high cell of its own island (nets ``<island>_low`` and "
+            "``<island>_high``), and every gate output is open. A metal fix cuts the inputs that it needs "
+            "from the tie net and routes the new logic to them on M2 to M7. No cell, place or fill of "
+            "the base changes.")
     lines += paragraph(
         "Every spare flop already has its clock, its scan enable and its place in a scan chain, with D "
         "on the tie-low net. A fix that uses one connects D to the new logic and takes QN, which keeps "
@@ -165,11 +229,28 @@ def main():
         "gated clock of its region. Those of a tap island are on the ungated clock beside the regional "
         "gate, for logic that must see an event in a cycle in which the gate is shut.")
     lines += ["Islands", "-------", ""]
-    lines += paragraph(
-        "The place is the centre of the island's cells, in um from the lower left corner of the die. "
-        f"The standard cell farthest from an island is ``{display(str(farthest[1]))}``, "
-        f"{farthest[0]:.1f} um away (Manhattan distance between centres).")
-    lines += rst_table(["Island", "Region", "x", "y", "Cells"], island_rows)
+    text = ("The place is the centre of the island's cells, in um from the lower left corner of the die. "
+            f"The standard cell farthest from an island is ``{display(str(farthest[1]))}``, "
+            f"{farthest[0]:.1f} um away (Manhattan distance between centres).")
+    if used:
+        text += " The last column lists the cells of the island that the fix uses."
+    lines += paragraph(text)
+    lines += rst_table(["Island", "Region", "x", "y", "Cells"] + (["Used"] if used else []), island_rows)
+    if used:
+        lines += ["", "Free and used cells", "-------------------", ""]
+        lines += paragraph(
+            "Each entry gives the free cells of a kind in a region, with the used ones in parentheses "
+            "where there are any. The tap column counts the five tap islands.")
+        lines += rst_table(["Kind"] + columns + ["Total"], kind_rows)
+        lines += ["", "Used cells", "----------", ""]
+        lines += paragraph(
+            "The role names the cell's function in the fix, as the used-spare file gives it, and the "
+            "output is the net that the cell drives.")
+        lines += rst_table(["Cell", "Region", "Kind", "Role", "Output"], used_rows)
+        if sink_rows:
+            lines += [""] + paragraph("These register pins moved from their old nets onto the fix's nets. "
+                                      "The old nets now feed the fix.")
+            lines += rst_table(["Pin", "Net", "Net before the fix"], sink_rows)
     text = ("The clock net is the one at the flop's CLK pin. The position counts from ``scan_in`` of "
             "its chain, starting at 1.")
     header = ["Flop", "Region", "Clock net", "Clock from", "Chain", "Position"]
@@ -182,6 +263,8 @@ def main():
                               f"({100.0 * gated / len(sinks):.2f}%) are behind a regional gate.")
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines))
+    if used:
+        print(f"{len(roles)} spare cells used, {total - len(roles)} free")
     print(f"{regular} islands, {taps} tap islands and {len(flop_rows)} spare flops "
           f"({ungated_taps} ungated in tap islands), written to {arguments.output}")
     return 0
