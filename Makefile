@@ -14,8 +14,17 @@ include flow/config.mk
 # LEVEL=hre_fast).
 LEVEL ?= $(DESIGN_NAME)
 DESIGN_JSON ?= design.json
-ifeq ($(LEVEL),hre_fast)
+ifneq ($(filter $(LEVEL),hre_fast hre_metal),)
 include fast/config.mk
+endif
+
+# hre_metal, release 2.2, is the grade after a fix in metal and vias alone:
+# it keeps the grade's settings and constraints, and its routed database
+# comes from the fix (metal/stages.mk) instead of the tree and the router.
+SDC_LEVEL := $(LEVEL)
+ifeq ($(LEVEL),hre_metal)
+include metal/config.mk
+SDC_LEVEL := hre_fast
 endif
 
 include tools/tools.mk
@@ -32,8 +41,8 @@ PLACE_DIR := $(BUILD)/place
 REPORT_DIR := $(BUILD)/place/reports
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-FUNC_SDC := constraints/$(LEVEL)_func.sdc
-SHIFT_SDC := constraints/$(LEVEL)_shift.sdc
+FUNC_SDC := constraints/$(SDC_LEVEL)_func.sdc
+SHIFT_SDC := constraints/$(SDC_LEVEL)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 
 CTS_DIR := $(BUILD)/cts
@@ -65,7 +74,7 @@ LAYOUT_SETTINGS := DESIGN_NAME TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES AD
 # sign-off reads
 MODES := func shift
 CORNER_NAMES := slow typical fast
-MODE_SDC := $(foreach mode,$(MODES),$(mode) constraints/$(LEVEL)_$(mode).sdc)
+MODE_SDC := $(foreach mode,$(MODES),$(mode) constraints/$(SDC_LEVEL)_$(mode).sdc)
 
 # With BARE_SHIFT_MODE = 1 the repairs also see mode shift without the
 # input driving cells, as a parent that drives scan_in with no cell of its
@@ -85,7 +94,7 @@ export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB VIEW_
   ci-function ci-flow ci-equiv ci-early model cts route eco final gds views update-views report final-image \
   signoff clean class-report FORCE
 
-all: place-report image final gds views report final-image docs eco-all eco-docs fast-all fast-docs
+all: place-report image final gds views report final-image docs eco-all eco-docs fast-all fast-docs metal-all metal-docs
 
 # A stage runs again when the content of its inputs changes, not their
 # dates. Its stamp holds the hashes of its input files and the settings in
@@ -156,7 +165,7 @@ $(REPORT_DIR)/done: $(REPORT_DIR)/inputs.sha256
 	RESULT_DIR=$(PLACE_DIR) REPORT_DIR=$(REPORT_DIR) \
 	  $(PNR) flow/check_place.tcl > $(REPORT_DIR)/check.log 2>&1 || { tail -20 $(REPORT_DIR)/check.log; exit 1; }
 	for mode in func shift; do \
-	  RESULT_DIR=$(PLACE_DIR) REPORT_DIR=$(REPORT_DIR) MODE=$$mode SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+	  RESULT_DIR=$(PLACE_DIR) REPORT_DIR=$(REPORT_DIR) MODE=$$mode SDC_FILE=constraints/$(SDC_LEVEL)_$$mode.sdc \
 	    $(PNR) flow/report_place.tcl > $(REPORT_DIR)/$$mode.log 2>&1 || { tail -20 $(REPORT_DIR)/$$mode.log; exit 1; }; \
 	done
 	@if grep -E '$(PNR_UNMATCHED)' $(REPORT_DIR)/func.log $(REPORT_DIR)/shift.log; then \
@@ -215,6 +224,11 @@ ci-early: $(PLACE_DEF)
 model:
 	$(MAKE) -C model
 
+$(BARE_SDC): $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+ifneq ($(LEVEL),hre_metal)
 # Clock trunk and trees, balance, repair at every corner
 CTS_SETTINGS := $(SCENE_SETTINGS) TRUNK_BUFFER TRUNK_REPEATER FREE_BUFFER CTS_BUFFERS CTS_MAX_SLEW CTS_CLUSTER_SIZE \
   CTS_CLUSTER_DIAMETER MACRO_CLOCK_BUFFER CLOCK_PAD_BUFFER CLOCK_PAD_STEP SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
@@ -242,10 +256,6 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
 
 route: $(ROUTE_DB)
 
-$(BARE_SDC): $(SHIFT_SDC)
-	@mkdir -p $(@D)
-	grep -v "^set_driving_cell" $< > $@
-
 # Timing on extracted wires, and repair on the routed database
 ECO_SETTINGS := $(SCENE_SETTINGS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
@@ -258,6 +268,9 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	@grep -E "^(routed|repaired), " $(ECO_DIR)/eco.log
 
 eco: $(ECO_DB)
+else
+include metal/stages.mk
+endif
 
 # Fill, final database, DEF, netlists, parasitics and the abstract
 FINAL_SETTINGS := $(LAYOUT_SETTINGS) FILL_CELLS TAP_CELL_NAME RCX_RULES
@@ -302,7 +315,7 @@ VIEW_SDC := $(foreach mode,$(MODES),$(VIEW_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 VIEW_SPEF := $(foreach corner,$(CORNER_NAMES),$(VIEW_DIR)/$(DESIGN_NAME)_$(corner).spef)
 VIEW_LAYOUT := $(VIEW_DIR)/$(DESIGN_NAME).v $(VIEW_DIR)/$(DESIGN_NAME).gds
 
-$(VIEW_DIR)/%_model.sdc: constraints/$(LEVEL)_%.sdc
+$(VIEW_DIR)/%_model.sdc: constraints/$(SDC_LEVEL)_%.sdc
 	@mkdir -p $(@D)
 	grep -v "^set_driving_cell" $< > $@
 
@@ -325,7 +338,7 @@ $(VIEW_DIR)/raw/$(DESIGN_NAME).lef: $(FINAL_DB) flow/views.tcl $(LAYOUT_SCRIPTS)
 $(VIEW_DIR)/$(DESIGN_NAME).lef: $(VIEW_DIR)/raw/$(DESIGN_NAME).lef
 	{ echo '# $(VIEW_HEADER)'; sed '1{/$(PNR_HEADER)/d}' $<; } > $@
 
-$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(LEVEL)_%.sdc
+$(VIEW_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(SDC_LEVEL)_%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -354,7 +367,7 @@ update-views: $(VIEW_LIBS) $(VIEW_DIR)/$(DESIGN_NAME).lef
 # Final timing, clocks and cells, one mode and corner a session
 $(FINAL_REPORT_DIR)/done: $(FINAL_DB) $(FINAL_SPEF) flow/report.tcl $(SCENE_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC)
 	@for mode in $(MODES); do for corner in $(CORNER_NAMES); do \
-	  MODE=$$mode CORNERS=$$corner MODE_NAMES="$(MODES)" SDC_FILE=constraints/$(LEVEL)_$$mode.sdc \
+	  MODE=$$mode CORNERS=$$corner MODE_NAMES="$(MODES)" SDC_FILE=constraints/$(SDC_LEVEL)_$$mode.sdc \
 	    SPEF_FILE=$(FINAL_SPEF) REPORT_DIR=$(FINAL_REPORT_DIR) \
 	    $(PNR) flow/report.tcl > $(FINAL_REPORT_DIR)/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(FINAL_REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
@@ -383,17 +396,35 @@ $(FINAL_DIR)/$(DESIGN_NAME)_final.png: $(FINAL_DEF) scripts/layout_image.tcl
 	  openroad -exit scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	@test -s $@
 
-# Sign-off of the final layout, then the project's own checks. Both run
-# whatever the first gives, and the target fails if either does.
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
+# Sign-off of every level, each followed by the project's own checks of its
+# layout. The layouts build side by side, and the sign-off runs go one at a
+# time (1.0, 2.1, 1.1, 2.2), since two do not fit in memory together. Each
+# step writes its verdict, and the target fails if any step failed.
+SIGNOFF_STEPS := build/signoff/steps
+
+signoff:
+	rm -rf $(SIGNOFF_STEPS)
+	$(MAKE) -j 2 $(SIGNOFF_STEPS)/metal.status
+	@cat $(SIGNOFF_STEPS)/hre.status $(SIGNOFF_STEPS)/fast.status $(SIGNOFF_STEPS)/eco.status \
+	  $(SIGNOFF_STEPS)/metal.status
+	@! grep -q FAIL $(SIGNOFF_STEPS)/*.status
+
+$(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	$(MAKE) ir-sources
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=1; \
-	$(MAKE) checks unit gate-run || status=1; \
-	$(MAKE) integration-signoff || status=1; \
-	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) fast-signoff || status=1; \
-	exit $$status
+	status=PASS; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=FAIL; \
+	$(MAKE) checks unit gate-run || status=FAIL; \
+	$(MAKE) integration-signoff || status=FAIL; \
+	mkdir -p $(@D); echo "1.0 $$status" > $@
+
+$(SIGNOFF_STEPS)/fast.status: $(SIGNOFF_STEPS)/hre.status fast-all
+	status=PASS; $(MAKE) fast-signoff || status=FAIL; echo "2.1 $$status" > $@
+
+$(SIGNOFF_STEPS)/eco.status: $(SIGNOFF_STEPS)/fast.status eco-all
+	status=PASS; $(MAKE) eco-signoff || status=FAIL; echo "1.1 $$status" > $@
+
+$(SIGNOFF_STEPS)/metal.status: $(SIGNOFF_STEPS)/eco.status metal-all
+	status=PASS; $(MAKE) metal-signoff || status=FAIL; echo "2.2 $$status" > $@
 
 clean:
 	rm -rf $(BUILD)
@@ -405,4 +436,6 @@ ifeq ($(LEVEL),$(DESIGN_NAME))
 include eco/eco.mk
 # The 1.2 GHz speed grade, built anew beside 1.0 and 1.1
 include fast/fast.mk
+# Release 2.2, a fix in metal and vias alone on the grade's database
+include metal/metal.mk
 endif
