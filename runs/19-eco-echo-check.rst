@@ -68,7 +68,7 @@ counters, and sign-off's equivalence prover left 16 of 9,877 register
 functions undecided (``u_lists.u_cold.insert_count_column``). The
 synthesis netlist of release 1.1 is therefore the 1.0 one with the same
 edits (``eco/flow/apply_delta.py``). Sign-off proves the layout against it
-(equiv, 38 s), eqcheck proves it equal to the patched RTL (``make
+(equiv, 38 s), the equivalence checker proves it equal to the patched RTL (``make
 eco-equiv``, EQUIVALENT, in CI), and sign-off's rtl check compares the
 layout with the patched RTL directly (37 of 30,915 points rest on random
 runs, the same count registers).
