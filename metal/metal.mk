@@ -41,15 +41,32 @@ metal-edit: $(METAL_DESIGN) fast-layout
 METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
 METAL_SYNTH_DIR := $(METAL_BUILD)/synth
 
-# Equivalence with the clamped RTL: of its synthesis netlist (in CI), and
-# of the fixed layout's netlist
-metal-equiv: metal-synth
-	$(call run_equiv,$(METAL_BUILD)/equiv,$(METAL_SYNTH_DIR)/$(DESIGN_NAME)_synth.v,$(METAL_RTL_FILES),$(METAL_SYNTH_DIR)/stages)
+# Synthesis netlist of the release: the grade's, with the clamp added in
+# the cells and names of the used spares. Sign-off's equivalence compares
+# the layout with it. Against the clamped RTL synthesized anew it leaves 16
+# registers of the cold list's count columns undecided, since the two
+# syntheses differ in structure there.
+FAST_SYNTH_NETLIST := $(FAST_BUILD)/synth/$(DESIGN_NAME)_synth.v
+METAL_FIX_SYNTH := $(METAL_BUILD)/fix_synth/$(DESIGN_NAME)_synth.v
+
+$(METAL_FIX_SYNTH): $(FAST_SYNTH_NETLIST) metal/used_spares.txt metal/synth_netlist.py
+	@mkdir -p $(@D)
+	python3 metal/synth_netlist.py --start $(FAST_SYNTH_NETLIST) --used metal/used_spares.txt --output $@
+
+metal-fix-synth: fast-synth
+	$(MAKE) --no-print-directory $(METAL_FIX_SYNTH)
+
+# Equivalence with the clamped RTL: of the release's synthesis netlist and
+# of the clamped RTL synthesized anew (both in CI), and of the edited
+# database's netlist
+metal-equiv: metal-fix-synth metal-synth
+	$(call run_equiv,$(METAL_BUILD)/equiv,$(METAL_FIX_SYNTH),$(METAL_RTL_FILES),$(FAST_BUILD)/synth/stages)
+	$(call run_equiv,$(METAL_BUILD)/equiv_anew,$(METAL_SYNTH_DIR)/$(DESIGN_NAME)_synth.v,$(METAL_RTL_FILES),$(METAL_SYNTH_DIR)/stages)
 
 metal-equiv-edit: metal-synth metal-edit
 	$(call run_equiv,$(METAL_BUILD)/equiv_edit,$(METAL_BUILD)/fix/edit/patched.v,$(METAL_RTL_FILES),$(METAL_SYNTH_DIR)/stages)
 
-.PHONY: metal-equiv metal-equiv-edit
+.PHONY: metal-fix-synth metal-equiv metal-equiv-edit
 
 # The config unit bench of the patched copy, which models the clamp
 METAL_UNIT_DIR := $(METAL_BUILD)/unit
@@ -79,7 +96,7 @@ metal-gate-run: $(METAL_DESIGN)
 metal-layout: $(METAL_DESIGN) fast-layout
 	$(METAL_MAKE) final gds views report final-image
 
-metal-all: metal-synth metal-layout
+metal-all: metal-synth metal-fix-synth metal-layout
 
 metal-update-views: metal-all
 	$(METAL_MAKE) update-views
@@ -129,9 +146,38 @@ metal-readiness-selftest: metal-all
 	  $(METAL_BUILD)/checks/selftest/readiness.txt,does not fit)
 
 # Generated documents of release 2.2: trunk table, pin map, integration
-# figures and spare table, and the layout picture with the fix marked
-metal-docs: metal-all
+# figures and spare table, and pictures of the layout with the fix's cells
+# and wires framed, whole and around the fix
+METAL_FINAL := $(METAL_BUILD)/final
+METAL_PICTURES := $(METAL_BUILD)/pictures
+FIX_AREA := 62 147 77 175
+FIX_RESOLUTION := 0.02
+METAL_PICTURE = DEF_FILE=$(1) IMAGE_FILE=$$(realpath $(METAL_PICTURES))/$(2).png QT_QPA_PLATFORM=offscreen $(3) \
+  openroad -exit scripts/layout_image.tcl > $(METAL_PICTURES)/$(2).log 2>&1 || { tail -5 $(METAL_PICTURES)/$(2).log; exit 1; }
+
+$(METAL_PICTURES)/fix_only.def: $(METAL_FINAL_DEF) metal/used_spares.txt scripts/mark_image.py
+	@mkdir -p $(@D)
+	awk '$$1 == "spare" { print $$2 }' metal/used_spares.txt > $(@D)/fix_cells.txt
+	python3 scripts/mark_image.py strip --def $(METAL_FINAL_DEF) --cells $(@D)/fix_cells.txt \
+	  --nets $(METAL_BUILD)/fix/edit/changed_nets.txt --output $@
+	python3 scripts/mark_image.py strip --def $(METAL_FINAL_DEF) --output $(@D)/no_cells.def
+
+$(METAL_PICTURES)/layout.png $(METAL_PICTURES)/detail.png: $(METAL_PICTURES)/fix_only.def scripts/layout_image.tcl
+	$(call METAL_PICTURE,$(METAL_FINAL_DEF),whole,)
+	$(call METAL_PICTURE,$(METAL_PICTURES)/fix_only.def,whole_fix,)
+	$(call METAL_PICTURE,$(METAL_PICTURES)/no_cells.def,whole_empty,)
+	python3 scripts/mark_image.py mark --base $(METAL_PICTURES)/whole.png --marked $(METAL_PICTURES)/whole_fix.png \
+	  --empty $(METAL_PICTURES)/whole_empty.png --output $(METAL_PICTURES)/layout.png
+	$(call METAL_PICTURE,$(METAL_FINAL_DEF),zoom,IMAGE_AREA="$(FIX_AREA)" IMAGE_RESOLUTION=$(FIX_RESOLUTION))
+	$(call METAL_PICTURE,$(METAL_PICTURES)/fix_only.def,zoom_fix,IMAGE_AREA="$(FIX_AREA)" IMAGE_RESOLUTION=$(FIX_RESOLUTION))
+	$(call METAL_PICTURE,$(METAL_PICTURES)/no_cells.def,zoom_empty,IMAGE_AREA="$(FIX_AREA)" IMAGE_RESOLUTION=$(FIX_RESOLUTION))
+	python3 scripts/mark_image.py overlay --base $(METAL_PICTURES)/zoom.png --marked $(METAL_PICTURES)/zoom_fix.png \
+	  --empty $(METAL_PICTURES)/zoom_empty.png --output $(METAL_PICTURES)/detail.png
+
+metal-docs: metal-all $(METAL_PICTURES)/layout.png
 	$(METAL_MAKE) docs
+	cp $(METAL_PICTURES)/layout.png doc/metal_layout.png
+	cp $(METAL_PICTURES)/detail.png doc/metal_fix_detail.png
 
 # CI: the used spares mapped onto the placed 2.1 netlist, whose D nets and
 # ties are those of the routed one, checked against the used-spare file

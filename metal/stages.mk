@@ -81,3 +81,17 @@ fix-wiring-selftest: $(SPLICED_DEF)
 	python3 metal/wiring_diff.py $(START_DEF) --self-test --allowed $(CHANGED_NETS)
 
 .PHONY: fix-masks fix-masks-selftest fix-wiring-selftest
+
+# Timing into the EPOCH_LENGTH register and through the clamp, in mode func
+# at each corner, on the final layout
+FIX_PATH_RUNS := $(foreach corner,ss tt ff,$(FIX_DIR)/paths/func_$(corner).tsv)
+
+$(FIX_DIR)/paths/func_%.tsv: $(FINAL_DEF) $(FINAL_SPEF) metal/fix_paths.tcl scripts/load_layout.tcl
+	@mkdir -p $(@D)
+	OUTPUT=$@ $(call layout_session,metal/fix_paths.tcl,func,$*,$(FUNC_SDC)) > $(@D)/func_$*.log 2>&1 \
+	  || { tail -5 $(@D)/func_$*.log; rm -f $@; exit 1; }
+	@grep -E "$(RESULT_LINES)" $(@D)/func_$*.log
+
+fix-paths: $(FIX_PATH_RUNS)
+
+.PHONY: fix-paths

@@ -2,9 +2,10 @@
 """Mark chosen cells on a layout picture.
 
 'strip' writes a copy of a DEF that keeps only the components whose names
-start with a prefix (or none), without nets. 'mark' compares the pictures
-of two such copies, drawn alike, and paints a frame around every pixel
-where they differ onto the picture of the whole layout.
+start with a prefix or are listed (or none), and only the wiring of the
+listed nets (or none). 'mark' compares the pictures of two such copies,
+drawn alike, and paints a frame around every pixel where they differ onto
+the picture of the whole layout.
 """
 
 import argparse
@@ -14,12 +15,24 @@ import sys
 import zlib
 
 
+def names(path):
+    if not path:
+        return set()
+    with open(path) as handle:
+        listed = {line.strip() for line in handle if line.strip() and not line.startswith("#")}
+    if not listed:
+        sys.exit(f"ERROR {path} names nothing")
+    return listed
+
+
 def strip(args):
     keep = args.prefix
+    cells = names(args.cells)
+    wired = names(args.nets)
     out = []
     section = None
-    kept = []
-    component = []
+    kept = {"COMPONENTS": [], "NETS": []}
+    entry = []
     with open(args.def_file) as handle:
         for line in handle:
             if section is None:
@@ -30,29 +43,40 @@ def strip(args):
                 out.append(line)
                 continue
             if line.startswith("END " + section):
-                if section == "COMPONENTS":
-                    out.append("COMPONENTS %d ;\n" % len(kept))
-                    out.extend(line for entry in kept for line in entry)
-                    out.append("END COMPONENTS\n")
+                if section in kept:
+                    out.append("%s %d ;\n" % (section, len(kept[section])))
+                    out.extend(line for entry in kept[section] for line in entry)
+                    out.append("END %s\n" % section)
                 section = None
                 continue
-            if section != "COMPONENTS":
+            if section not in kept:
                 continue
             stripped = line.strip()
             if stripped.startswith("- "):
-                component = [line]
+                entry = [line]
                 name = stripped.split()[1]
             else:
-                component.append(line)
+                entry.append(line)
             if stripped.endswith(";"):
-                if keep and name.startswith(keep):
-                    kept.append(component)
-                component = []
+                if section == "COMPONENTS" and ((keep and name.startswith(keep)) or name in cells):
+                    kept[section].append(entry)
+                elif section == "NETS" and name in wired:
+                    # The wiring alone: the pins name cells that are gone
+                    text = "".join(entry)
+                    start = text.find(" + ")
+                    if start < 0:
+                        sys.exit(f"ERROR net {name} has no wiring")
+                    kept[section].append([f"    - {name}{text[start:]}"])
+                entry = []
     if section is not None:
         sys.exit(f"ERROR the DEF ends inside {section}")
+    missing = (cells - {entry[0].split()[1] for entry in kept["COMPONENTS"]}) | \
+        (wired - {entry[0].split()[1] for entry in kept["NETS"]})
+    if missing:
+        sys.exit(f"ERROR not in the DEF: {' '.join(sorted(missing)[:5])}")
     with open(args.output, "w") as handle:
         handle.writelines(out)
-    print(f"{len(kept)} components kept")
+    print(f"{len(kept['COMPONENTS'])} components and {len(kept['NETS'])} wired nets kept")
 
 
 def read_png(path):
@@ -155,12 +179,41 @@ def mark(args):
     print(f"{len(hits)} pixels marked")
 
 
+def overlay(args):
+    """The whole layout dimmed, with the pixels of the marked copy that
+    differ from the empty one drawn over it in their own colours."""
+    width, height, channels, base = read_png(args.base)
+    pictures = [read_png(path) for path in (args.marked, args.empty)]
+    for picture in pictures:
+        if picture[:2] != (width, height):
+            sys.exit("ERROR the pictures differ in size, so they were not drawn alike")
+    marked_rows, empty_rows = pictures[0][3], pictures[1][3]
+    other = pictures[0][2]
+    hits = 0
+    for y in range(height):
+        row, marked, empty = base[y], marked_rows[y], empty_rows[y]
+        for x in range(width):
+            pixel = marked[x * other:x * other + 3]
+            if pixel != empty[x * other:x * other + 3]:
+                row[x * channels:x * channels + 3] = pixel
+                hits += 1
+            else:
+                row[x * channels:x * channels + 3] = bytes(value * args.dim // 100
+                                                           for value in row[x * channels:x * channels + 3])
+    if not hits:
+        sys.exit("ERROR no marked cell shows in the picture")
+    write_png(args.output, width, height, channels, base)
+    print(f"{hits} pixels drawn over the dimmed layout")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("strip")
     command.add_argument("--def", dest="def_file", required=True)
     command.add_argument("--prefix", default="")
+    command.add_argument("--cells", help="file of component names to keep as well")
+    command.add_argument("--nets", help="file of net names whose wiring is kept")
     command.add_argument("--output", required=True)
     command = commands.add_parser("mark")
     command.add_argument("--base", required=True)
@@ -169,8 +222,14 @@ def main():
     command.add_argument("--frame", type=int, default=4)
     command.add_argument("--color", default="ff00ff")
     command.add_argument("--output", required=True)
+    command = commands.add_parser("overlay")
+    command.add_argument("--base", required=True)
+    command.add_argument("--marked", required=True)
+    command.add_argument("--empty", required=True)
+    command.add_argument("--dim", type=int, default=30, help="percent of the base brightness kept")
+    command.add_argument("--output", required=True)
     args = parser.parse_args()
-    strip(args) if args.command == "strip" else mark(args)
+    {"strip": strip, "mark": mark, "overlay": overlay}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -6,11 +6,12 @@ design = "build/hre_metal/design.json"
 # path and needs no synchronizer.
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The synthesis netlist is the clamped RTL synthesized with the grade's
-# settings; the layout is the routed 2.1 database with spare gates joined
-# to the clamp.
+# The synthesis netlist is the grade's with the clamp added in the cells of
+# the used spares (make metal-equiv proves it equal to the clamped RTL, as
+# it does the clamped RTL synthesized anew); the layout is the routed 2.1
+# database with those spares joined to the clamp.
 [files]
-synth = "build/hre_metal/synth/hre_synth.v"
+synth = "build/hre_metal/fix_synth/hre_synth.v"
 def = "build/hre_metal/final/hre_final.def"
 gds = "build/hre_metal/final/hre_final.gds"
 
