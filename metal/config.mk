@@ -5,7 +5,8 @@
 # Generated documents of the level, and the inputs of its layout beside
 # those of 1.0
 DOC_PREFIX = doc/metal_
-LEVEL_LAYOUT_INPUTS += metal/config.mk metal/stages.mk metal/edit.tcl metal/used_spares.txt eco/epoch_clamp.patch
+LEVEL_LAYOUT_INPUTS += metal/config.mk metal/stages.mk metal/edit.tcl metal/route_fix.tcl metal/splice_def.py \
+  metal/def_nets.py metal/final_db.tcl metal/used_spares.txt eco/epoch_clamp.patch
 
 # Spares that the fix uses, with the net of each pin
 export USED_SPARES = metal/used_spares.txt

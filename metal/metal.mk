@@ -175,7 +175,8 @@ $(METAL_PICTURES)/layout.png $(METAL_PICTURES)/detail.png: $(METAL_PICTURES)/fix
 	  --empty $(METAL_PICTURES)/zoom_empty.png --output $(METAL_PICTURES)/detail.png
 
 metal-docs: metal-all $(METAL_PICTURES)/layout.png
-	$(METAL_MAKE) docs
+	$(METAL_MAKE) docs fix-masks
+	cp $(METAL_BUILD)/fix/masks.rst doc/metal_masks.rst
 	cp $(METAL_PICTURES)/layout.png doc/metal_layout.png
 	cp $(METAL_PICTURES)/detail.png doc/metal_fix_detail.png
 
