@@ -480,3 +480,94 @@ covered on the 2.1 layout of run 26, and all three pass there.
        before it), and its self-test failing on a limit that every pin
        exceeds
      - passes
+
+Metal-only fix (release 2.2)
+----------------------------
+
+The plan of the metal-only fix was reviewed the same way before the first
+script, against the records of the 2.1 layout, the readiness mapping and the
+register and test sources, looking for ways in which the clamp would fail in
+operation, at limits and mode changes, or against the rules of a metal-only
+change. Five faults were found (DR-22 to DR-26). Each is covered on the 2.2
+layout of run 29, and all five pass there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-22
+     - Sign-off's frozen check compares no M2 to M7 wire of an unchanged
+       net, and the router moves neighbours and clock trunks whatever their
+       wire type. The islands of the fix lie on the die's centre line,
+       where the clk_core trunk runs on M6 and M7 and sets the spine slew,
+       the insertion and the clk_cfg alignment window. A moved trunk would
+       pass sign-off unseen and add masks.
+     - serious
+     - The changed nets are routed in a session from the patched DEF with
+       every other net held as special wiring, and their wiring is spliced
+       back. Goals for cells added, removed, resized and moved at 0 and
+       nets rerouted at most the fix's own.
+     - run 29: goals ``cells_*`` 0 and ``nets_rerouted`` 64 (at most 64);
+       frozen base layers, clock tree and V7 to M9 unchanged; our wiring
+       comparison finds exactly the 64 changed nets different; our mask
+       comparison finds V1, M2, V2 and M3 changed, every shape within the
+       changed nets; clock-path slew 50.2 ps at SS as in 2.1
+     - passes
+   * - DR-23
+     - The spare check fails every spare gate whose input leaves its tie or
+       whose output drives a pin, so the 33 used cells give about 90
+       failures, and the generated table still offers the used cells to
+       the next fix.
+     - serious
+     - A committed used-spare file (``metal/used_spares.txt``) with each
+       cell's role and the net of each pin; the check verifies used cells
+       against it and the rest as before; the table gives used and free
+       cells by kind and region.
+     - run 29: our spare check passes on the 2.2 DEF (33 used spares on
+       their nets, every other gate tied and open) and fails on a copy with
+       one used spare's pin moved and on one with an unused spare's tie
+       cut; without the file it fails the 2.2 DEF with 98 faults;
+       ``doc/metal_spare_table.rst`` gives 33 used and 1,413 free
+     - passes
+   * - DR-24
+     - Every write is clamped, so a legal value written in parts, low half
+       first, passes through 1 to 2,047: 0x10500 written as strobes 0011
+       (0x0500) then 0100 (0x01) stores 0x10800, where 2.1 stores 0x10500,
+       both answered OKAY.
+     - moderate
+     - The interface specification and the integration notes state that
+       EPOCH_LENGTH is written in one access with strobes 0 to 2 set, or
+       upper bytes first.
+     - bench run axi then epoch_clamp: 0x10500 low half first reads
+       0x10800, high half first reads 0x10500; interface specification,
+       EPOCH_LENGTH writes
+     - passes
+   * - DR-25
+     - The top-level register test and the config unit bench write
+       EPOCH_LENGTH with random data and strobes and expect the plain
+       merge; about one write in 500 merges into 1 to 2,047 and then reads
+       0x00800, so the bench fails or passes by seed.
+     - moderate
+     - The patched testbench copy models the clamp wherever it models
+       EPOCH_LENGTH (register shadow, gate model, config unit bench).
+     - run 29: every bench run of the patched copy on the clamped RTL and
+       on the final netlist; ``make metal-unit`` (config unit bench, seeds
+       1 to 3); the new tests fail on the 2.1 RTL
+     - passes
+   * - DR-26
+     - The spare flow sets dont_touch on every spare gate and tie net, and
+       the flag is in the routed 2.1 database, so the edit's first
+       reconnection of a used gate is refused.
+     - moderate
+     - The edit clears dont_touch on exactly the used gates and their
+       islands' tie nets and logs it.
+     - run 29: the edit's log names the 33 gates and 10 nets released, and
+       the final database holds dont_touch on the 1,320 other spare gates
+       and ties, which the final stage checks
+     - passes

@@ -492,3 +492,49 @@ parent sees these differences from 2.0:
 Whoever makes the next metal fix finds every island and spare flop, with
 its region, place, clock, chain and insertion, in
 ``doc/fast_spare_table.rst``.
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is release 2.1 with one functional fix made in the metal and
+via masks alone: a write to EPOCH_LENGTH whose strobe-merged value is 1 to
+2,047 stores 2,048 (specification, Metal-only fix). It is a drop-in for 2.1
+at the boundary. The pins, pin order, outline, clocks, port budgets and
+scan chains are those of 2.1, and so are the base masks: no cell was
+added, removed, moved or resized. The level ``hre_metal`` builds it from
+the routed 2.1 database.
+
+* Masks: V1, M2, V2 and M3 change, only within the 64 nets of the fix
+  (``doc/metal_masks.rst``, generated). M1, V3 to V6, M4 to M7 and the
+  supply layers V7, M8, V8 and M9 are those of 2.1, so the block's wafers
+  can be held before V1 and finished with the four new masks.
+* Views: ``views/hre_metal/``. The abstract has the shapes of 2.1 and lists
+  the supply pins first. The timing models differ from those of 2.1 by the
+  coupling of the new wires onto about 600 nets near the fix. Clock
+  insertion and the clk_cfg alignment window below are those of the 2.2
+  layout; the insertion rises by 0.3 ps on the remap branch at SS
+  (326.9 ps).
+* Software: EPOCH_LENGTH is written in one access with strobes 0 to 2 set,
+  or upper bytes first (interface specification, EPOCH_LENGTH writes). A
+  length written low half first can be raised to 2,048 on the way:
+  0x10500 so written stores 0x10800.
+
+.. include:: metal_integration_figures.rst
+   :start-after: .. begin clock insertion
+   :end-before: .. end clock insertion
+
+.. include:: metal_integration_figures.rst
+   :start-after: .. begin clock alignment
+   :end-before: .. end clock alignment
+
+.. include:: metal_integration_signoff.rst
+   :start-after: .. begin ir drop
+   :end-before: .. end ir drop
+
+.. include:: metal_integration_signoff.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+The spare table of the 2.2 layout, ``doc/metal_spare_table.rst``, gives
+the cells that the fix uses with their roles and the ones left free by kind
+and region, for the next fix.

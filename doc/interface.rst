@@ -354,7 +354,10 @@ and the list stays sorted. An epoch that ends while a halving walk is
 still running adds another 256 words to it, so every counter is halved once
 per epoch. A walk takes 4,096 cycles, in which at most 1,792 samples are
 taken, so EPOCH_LENGTH must be at least 2,048. Shorter epochs can outrun
-the walk, and halvings beyond a backlog of 511 words are lost.
+the walk, and halvings beyond a backlog of 511 words are lost. Up to
+release 2.1 software must keep to that bound; from release 2.2 the block
+raises a shorter length to 2,048 as it is written (see EPOCH_LENGTH
+writes).
 
 The hot list holds HOT_DEPTH (32) entries ``{key, estimate}`` sorted by
 descending estimate. A new estimate for a key that is already listed
@@ -389,6 +392,8 @@ STATUS is read-only except for the clear of its echo fields (see Read
 response check).
 Any write to STRIPE_LIMIT sets RANGE_VALID, whatever its strobes.
 READ_DATA2 uses the layout of READ_INDEX.
+From release 2.2 a write to EPOCH_LENGTH is clamped (see EPOCH_LENGTH
+writes).
 
 ======= ================= ===== ============ ======================================
 Offset  Name              Type  Reset        Fields
@@ -494,6 +499,35 @@ Space READ_DATA0            READ_DATA1                     READ_DATA2
                             [15:0] estimate
 2     stripe                [31] valid, [17:0] figure      {space, index}
 ===== ===================== ============================== ==================
+
+EPOCH_LENGTH writes
+~~~~~~~~~~~~~~~~~~~
+
+From release 2.2 a write to EPOCH_LENGTH is clamped. The strobes first merge
+the write data into the register as for any other register (bits 31:20 of
+the data are dropped). A merged value of 1 to 2,047 then stores 0x00800
+(2,048 samples); 0, which stands for 2^20 samples, and 2,048 to 0xFFFFF
+store as merged. The response is OKAY either way and a read returns the
+value stored. Reset still loads 0x01000.
+
+============================ ========== ======= ===============
+Write (data, strobes)        Before     Merged  Stored (2.2)
+============================ ========== ======= ===============
+0x00000001, 1111             any        0x00001 0x00800
+0x000007FF, 1111             any        0x007FF 0x00800
+0x00000800, 1111             any        0x00800 0x00800
+0x00000000, 1111             any        0x00000 0x00000
+0xFFF00001, 1111             any        0x00001 0x00800
+0x00000000, 0100             0x10005    0x00005 0x00800
+============================ ========== ======= ===============
+
+Because each write is clamped on its own, a length written in parts can
+pass through 1 to 2,047 on the way. From reset, writing 0x10500 as
+0x00000500 with strobes 0011 and then 0x00010000 with strobes 0100 stores
+0x10800, because the first write merges to 0x00500 and is raised to
+0x00800. Software therefore writes EPOCH_LENGTH in one access with strobes
+0 to 2 set, or upper bytes first: 0x00010000 with strobes 0100 and then
+0x00000500 with strobes 0011 store 0x10500.
 
 Reset and bring-up
 ------------------

@@ -1178,6 +1178,216 @@ supply layers M8 and M9 stay as released. A fix is routed from the spares'
 tied inputs and open outputs, and one that needs a cell or a place that the
 spares do not offer cannot be made in metal.
 
+Metal-only fix (release 2.2)
+----------------------------
+
+Release 2.2 is release 2.1 with one functional fix made in the metal and via
+masks alone: a write to EPOCH_LENGTH whose strobe-merged value is 1 to 2,047
+stores 2,048. The base masks of 2.1 are taken as made. The fix uses spare
+gates of the 2.1 islands and adds, removes, moves or resizes no cell. The
+level ``hre_metal`` builds 2.2 from the routed 2.1 database, and
+``hre_fast`` still builds 2.1 byte for byte.
+
+Reason
+~~~~~~
+
+At the end of an epoch the sketch starts a halving walk of 256 maintenance
+slots, one word each, which takes 4,096 cycles. During a walk the block
+takes at most seven samples in 16 cycles, 1,792 in all. An epoch shorter
+than that can end while a walk is still running. Its walk then adds 256
+words to the backlog, and halvings beyond a backlog of 511 words are lost
+(interface specification, Sampling, sketch and lists). Until 2.1 software had
+to keep EPOCH_LENGTH at 2,048 or more.
+
+With the clamp an epoch holds at least 2,048 samples. At most 1,792 fall
+into the walk that the previous epoch started, and the other 256 come at
+most one in two cycles once the walk has ended, when maintenance slots with
+nothing to probe take samples too. An epoch therefore lasts at least 4,608
+cycles, longer than a walk, and walks never overlap. The short_epoch run of
+the testbench, with EPOCH_LENGTH written to 100 and requests back to back,
+measures epochs of 4,608 to 4,620 cycles. A bound that assumes seven samples
+in 16 cycles throughout would give 4,681 cycles, which the block does not
+keep.
+
+Function
+~~~~~~~~
+
+The clamp acts on the strobe-merged 20-bit value of a write to EPOCH_LENGTH
+(offset 0x00C), in the cycle of the register's write enable:
+
+* a merged value of 1 to 2,047 stores 0x00800,
+* 0, which stands for 2^20, and 2,048 to 0xFFFFF store as merged,
+* bits 31:20 of the write data are dropped before the test, as before,
+* the response stays OKAY, a read returns the stored value, and reset
+  still loads 0x01000.
+
+No other register, port or cycle changes. Because every write is clamped, a
+length written in parts can pass through 1 to 2,047 on the way: 0x10500
+written with strobes 0011 (0x0500) and then 0100 (0x01) stores 0x10800,
+where 2.1 stores 0x10500. Software writes EPOCH_LENGTH in one access with
+strobes 0 to 2 set, or upper bytes first (interface specification,
+EPOCH_LENGTH writes).
+
+Logic
+~~~~~
+
+In the 2.1 netlist the merge, the write enable, the hold and the reset of
+each bit of ``u_config.epoch_length_q`` fold into one cone that ends at the
+flop's D pin, so the merged value exists only on the D nets. The clamp reads
+those nets, d[19:0], and the inverted write enable from ``_062121_``, and
+drives the D pins of bits 11 to 0:
+
+* cond = we and (d[19:11] = 0) and (d[10:0] != 0)
+* D[10:0] = d[10:0] and not cond
+* D[11] = d[11] or cond
+* bits 19 to 12 keep their D nets, since cond holds only when they are 0
+
+In reset the D nets carry 0x01000, whose bit 12 keeps cond false, and
+outside a write they carry the register's own value, which cond ignores
+(DR-20). Equivalence compares the fixed layout's netlist with the clamped
+RTL, register by register.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clamp takes 33 gates of five islands beside the register, as the
+readiness check of 2.1 counted them (``fast/readiness/epoch_clamp.txt``):
+ten NOR2, two AOI22 with one input of each pair on the tie-high, six NAND2,
+three OR2, one inverter, seven AND2 and four AO22 with their B pair left on
+the tie-low. ``metal/used_spares.txt`` lists every used spare with its role
+and the net of each pin, and the register pins moved onto the clamp. It is
+the input of the edit, of our spare check and of the spare table.
+
+.. table:: Used spares by island
+
+   =============== ==== ===== === === ==== ==== ===== ==== ====
+   Island          NOR2 NAND2 OR2 INV AND2 AO22 AOI22 Used Free
+   =============== ==== ===== === === ==== ==== ===== ==== ====
+   spare_config_83 2    1     1   1   2    2    0     9    5
+   spare_config_82 2    1     1   0   2    2    1     9    5
+   spare_config_81 2    2     1   0   2    1    1     9    5
+   spare_config_48 2    1     0   0   0    0    0     3    11
+   spare_swap_49   2    1     0   0   0    0    0     3    11
+   =============== ==== ===== === === ==== ==== ===== ==== ====
+
+Free counts the island's logic gates that are left, of 14; the flop and
+the ties of each island are untouched.
+
+The condition is eight levels deep from a D net: the zero tests of bit
+pairs, their any-bit NAND2, the zero test of bits 7 to 0, the any-bit test
+of bits 10 to 0, the NAND2 of both tests, the NOR2 with the inverted write
+enable, the inverter and the masking AND2.
+
+The edit
+~~~~~~~~
+
+``metal/edit.tcl`` opens the routed 2.1 database as ``make`` builds it. It
+checks that each used spare is the cell its slot names, tied and open, and
+that each register pin is still on its 2.1 D net. 2.1 set dont_touch on every
+spare gate and tie net, and the database refuses to reconnect a pin under
+it, so the script clears the flag on exactly the 33 used gates and the low
+and high tie nets of their five islands, and logs each object it releases
+(DR-26). It then cuts the used inputs from their ties, joins them to the
+nets of the used-spare file, and moves the D pins of bits 11 to 0 onto the
+clamp's outputs. Each changed net must end with one driver and at least
+one load.
+
+The fix changes 64 nets: the 20 D nets, the inverted write enable, the 33
+nets it adds and the ten ties of the five islands. A net that lost a pin
+(the D nets of bits 11 to 0 and the ties) loses its wiring, which would
+otherwise still reach a pin that is now on another net. A net that only
+gained pins (the D nets of bits 19 to 12 and the inverted write enable)
+keeps its wiring, and the router adds the branches. At the end every other
+spare gate and tie is still dont_touch (1,320 cells), and the script fails
+otherwise.
+
+Routing of the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring wires and clock trunks of a routed design to
+make room, whatever their wire type, and the fix sits on the die's centre
+line beside the clk_core trunk. The changed nets are therefore routed in a
+session of their own (``metal/route_fix.tcl``), opened from the patched DEF,
+in which every other net is made a special net whose wiring is held as
+special wiring of the same shapes (DR-22). Special wiring carries no
+non-default rule, so the clock nets' double spacing is kept by obstructions
+of the rule's spacing over their metal near the changed nets while the
+router runs; the script removes them and then checks the spacing itself.
+It fails on any violation of the router's final check, on an open pin of a
+changed net or on changed metal inside a clock net's spacing.
+
+New wire keeps to M2 and M3, the lowest layers that reach. With M2 alone
+the global router has no vertical layer. In a first routing, before the
+inverted write enable kept its wiring, M4 or M5 as the top layer shortened
+the changed wire by no more than 2.5% (385.7 and 381.5 um against 391.3
+um). The inverted
+write enable had an M4 segment in 2.1. The session reaches up to M4 so
+that the router keeps it, and asks every changed net to put new wire on M2
+and M3 only; the branch to its new load runs on M2 and M3 and the M4 segment
+and its two vias stay where they were.
+
+``metal/splice_def.py`` then copies the routing of exactly the changed nets
+into the patched DEF, which leaves every other line as it was. The final
+database is read from that DEF, and the flags that a DEF does not hold
+(dont_touch on 1,374 cells and 166 nets, and the locked places of 5,059
+cells) are taken over from the edited database. No repair follows, since
+none may insert, remove, move or resize a cell, and the fill stays. The
+Makefile's final stage extracts, times and writes the GDS and views as for
+any other level.
+
+Masks
+~~~~~
+
+``scripts/mask_diff.py`` compares the GDS of 2.1 and 2.2 layer by layer.
+On the layout of run 29 four layers differ: V1, M2, V2 and M3. Every
+differing shape lies within the wiring of the 64 changed nets, and M1, V3
+to V6, M4 to M7 and the supply layers V7 to M9 are unchanged. The mask
+order of the fix is therefore the four masks V1, M2, V2 and M3.
+``metal/wiring_diff.py`` compares the two DEFs net by net and finds exactly
+the 64 changed nets different, with no clock or other net among them.
+
+Equivalence
+~~~~~~~~~~~
+
+The clamped RTL synthesized anew with the grade's settings is proven equal
+to the clamped RTL. Sign-off's equivalence check of the layout against it,
+however, leaves 16 registers of the cold list's count columns
+(``u_lists.u_cold.insert_count_column``) undecided, since the two
+syntheses differ in structure there; a larger patience does not change
+that. The synthesis netlist of the release (``files.synth``) is therefore
+the grade's synthesis netlist with the clamp added in the cells and names of
+the used spares (``metal/synth_netlist.py``), in the manner of the 1.1
+ECO. It is proven equal to the clamped RTL, sign-off's equivalence check
+proves the layout equal to it, and sign-off's rtl check compares the layout
+with the clamped RTL directly.
+
+Timing
+~~~~~~
+
+The clamp lies on flop-to-flop paths of clk_cfg (1,667 ps) from the
+AXI4-Lite unit's registered write data, strobes and valid into
+``u_config.epoch_length_q``. On the layout of run 29 the worst setup slack
+into the register is +531.5 ps at SS (2.1: +979.5 ps), on a path through
+the clamp's condition, and the worst hold slack is +57.5 ps at FF (2.1:
++38.5 ps), since the fix only adds delay. The register's output and the
+clk_cfg to clk_core crossing that reads it are untouched.
+
+The new wires add coupling capacitance to about 600 neighbouring nets
+within a few microns of the fix, up to 0.4 fF each. On the clk_core
+trunk's remap branch this adds 0.3 ps of insertion at SS (326.9 ps, 2.1:
+326.6 ps). The clock-path slew stays at 50.2 ps at SS.
+
+Spares left
+~~~~~~~~~~~
+
+The spare check and the spare table read the used-spare file: used cells
+are checked against their mapping and every other spare must still be tied
+and open (DR-23). The table gives used and free cells by kind and region.
+The readiness check, run again with the used cells left out, finds that the
+gate-enable term and the sticky status bit each still fit within 20 um
+(``make metal-readiness``). Its self-test asks for the clamp once more and
+must find it short, since its cells are taken.
+
 Open items
 ----------
 

@@ -65,3 +65,25 @@ hre_fast,setup_slack_ns,0.010254
 hre_fast,synth_cells,50849
 hre_fast,timed_endpoints,42268
 hre_fast,wire_length_um,450332
+hre_metal,bench_idle_end_ns,2931.9
+hre_metal,bench_idle_start_ns,309.8
+hre_metal,bench_remap_gbps,76.5
+hre_metal,bench_remap_latency_max,4
+hre_metal,bench_remap_latency_min,4
+hre_metal,bench_swap_cycles,4018
+hre_metal,bench_swap_recopies,2.67
+hre_metal,bench_workload_end_ns,22490.9
+hre_metal,bench_workload_start_ns,1994.5
+hre_metal,cell_area_um2,8594.87
+hre_metal,core_area_um2,28086
+hre_metal,die_area_um2,28844.9
+hre_metal,die_aspect,1.5
+hre_metal,excepted_endpoints,0
+hre_metal,exceptions,4
+hre_metal,hold_slack_ns,0.008866
+hre_metal,period_ns,0.833
+hre_metal,power_mw,76.6573
+hre_metal,setup_slack_ns,0.010459
+hre_metal,synth_cells,50882
+hre_metal,timed_endpoints,42268
+hre_metal,wire_length_um,450672
