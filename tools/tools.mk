@@ -19,6 +19,9 @@ PNR = $(LAYPNR) -exit
 # Repair on the routed database, sourced by flow/eco.tcl
 export ECO_REPAIR_TCL := tools/hooks/eco_repair.tcl
 
+# Layers of the metal fix's new wire, sourced by metal/route_fix.tcl
+export FIX_NET_LAYERS_TCL := tools/hooks/fix_net_layers.tcl
+
 # Text of the first line of every file that the layout tool writes, which
 # names its build
 PNR_HEADER = generated-by: $(LAYPNR)
