@@ -159,7 +159,9 @@ dict for {name net} $changed {
   }
 }
 set_routing_layers -signal $bottom_layer-$session_top
-set_net_routing -layers $bottom_layer-$top_layer [dict values $changed]
+if {[info exists ::env(FIX_NET_LAYERS_TCL)]} {
+  source $::env(FIX_NET_LAYERS_TCL)
+}
 puts "session layers: $bottom_layer-$session_top, new wire on $bottom_layer-$top_layer"
 
 # Global route

@@ -31,7 +31,7 @@ ROUTE_FIX_DIR := $(FIX_DIR)/route
 ROUTED_DEF := $(ROUTE_FIX_DIR)/routed.def
 SPLICED_DEF := $(ROUTE_FIX_DIR)/spliced.def
 
-$(ROUTE_FIX_DIR)/inputs.sha256: $(PATCHED_DEF) $(CHANGED_NETS) metal/route_fix.tcl FORCE
+$(ROUTE_FIX_DIR)/inputs.sha256: $(PATCHED_DEF) $(CHANGED_NETS) metal/route_fix.tcl $(FIX_NET_LAYERS_TCL) FORCE
 	$(call stamp,TECH_LEF SC_LEF ADDITIONAL_LEFS FIX_MIN_LAYER FIX_MAX_LAYER PNR_VERSION)
 
 $(ROUTED_DEF): $(ROUTE_FIX_DIR)/inputs.sha256
