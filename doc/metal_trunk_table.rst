@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 666a147, DEF sha256 6473beb2bdb30840.
+Generated from the layout of commit c9f4a10, DEF sha256 6473beb2bdb30840.
 
 Measured on ``build/hre_metal/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
