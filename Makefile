@@ -397,9 +397,12 @@ $(FINAL_DIR)/$(DESIGN_NAME)_final.png: $(FINAL_DEF) scripts/layout_image.tcl
 	@test -s $@
 
 # Sign-off of every level, each followed by the project's own checks of its
-# layout. The layouts build side by side, and the sign-off runs go one at a
-# time (1.0, 2.1, 1.1, 2.2), since two do not fit in memory together. Each
-# step writes its verdict, and the target fails if any step failed.
+# layout. The sign-off runs go one at a time (1.0, 2.1, 1.1, 2.2), since two
+# do not fit in memory together, and the layouts build beside them. A level's
+# stages are never evaluated by two make processes at once, since both would
+# rewrite the same stamps: 1.0 with 1.1, and the grade with 2.2, each take
+# turns, and the two pairs share no stage. Each step writes its verdict, and
+# the target fails if any step failed.
 SIGNOFF_STEPS := build/signoff/steps
 
 signoff:
@@ -420,10 +423,18 @@ $(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 $(SIGNOFF_STEPS)/fast.status: $(SIGNOFF_STEPS)/hre.status fast-all
 	status=PASS; $(MAKE) fast-signoff || status=FAIL; echo "2.1 $$status" > $@
 
-$(SIGNOFF_STEPS)/eco.status: $(SIGNOFF_STEPS)/fast.status eco-all
+$(SIGNOFF_STEPS)/eco.layout: $(SIGNOFF_STEPS)/hre.status
+	$(MAKE) eco-all
+	touch $@
+
+$(SIGNOFF_STEPS)/metal.layout: $(SIGNOFF_STEPS)/fast.status
+	$(MAKE) metal-all
+	touch $@
+
+$(SIGNOFF_STEPS)/eco.status: $(SIGNOFF_STEPS)/fast.status $(SIGNOFF_STEPS)/eco.layout
 	status=PASS; $(MAKE) eco-signoff || status=FAIL; echo "1.1 $$status" > $@
 
-$(SIGNOFF_STEPS)/metal.status: $(SIGNOFF_STEPS)/eco.status metal-all
+$(SIGNOFF_STEPS)/metal.status: $(SIGNOFF_STEPS)/eco.status $(SIGNOFF_STEPS)/metal.layout
 	status=PASS; $(MAKE) metal-signoff || status=FAIL; echo "2.2 $$status" > $@
 
 clean:

@@ -51,7 +51,11 @@ fast-place-report: $(FAST_DESIGN)
 fast-layout: $(FAST_DESIGN)
 	$(FAST_MAKE) final gds views report final-image
 
-fast-all: fast-place-report fast-layout
+# One after the other: side by side, the two would write the same stage
+# stamps at once
+fast-all: $(FAST_DESIGN)
+	$(FAST_MAKE) place-report image check-floorplan
+	$(FAST_MAKE) final gds views report final-image
 
 fast-update-views: $(FAST_DESIGN)
 	$(FAST_MAKE) update-views

@@ -96,7 +96,13 @@ metal-gate-run: $(METAL_DESIGN)
 metal-layout: $(METAL_DESIGN) fast-layout
 	$(METAL_MAKE) final gds views report final-image
 
-metal-all: metal-synth metal-fix-synth metal-layout
+# One step after the other: run side by side, the grade's synthesis and
+# layout would write the same stage stamps at once
+metal-all: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory fast-layout
+	$(METAL_MAKE) synth
+	$(MAKE) --no-print-directory $(METAL_FIX_SYNTH)
+	$(METAL_MAKE) final gds views report final-image
 
 metal-update-views: metal-all
 	$(METAL_MAKE) update-views
