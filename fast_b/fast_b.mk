@@ -68,13 +68,16 @@ fast-b-equiv: $(FAST_B_DESIGN)
 	$(FAST_B_MAKE) ci-equiv
 
 # Sign-off of the level's layout, then the own checks; both run whatever
-# the first gives
+# the first gives. The checks after sign-off run one at a time (-j 1), since
+# most start a make process of their own on this level's or the grade's
+# stages, and two of them side by side would rewrite the same stamp (under
+# make signoff, fast-b-cones and its self-test did, and the second stopped).
 fast-b-signoff: fast-b-all
 	$(FAST_B_MAKE) ir-sources
 	status=0; \
 	signoff run $(FAST_B_CONFIG) -j 4 --out build/signoff/fast_b || status=1; \
 	$(FAST_B_MAKE) checks || status=1; \
-	$(MAKE) --no-print-directory fast-b-unit fast-b-gate-run fast-b-hold-buffers fast-b-hold-buffers-selftest \
+	$(MAKE) -j 1 --no-print-directory fast-b-unit fast-b-gate-run fast-b-hold-buffers fast-b-hold-buffers-selftest \
 	  fast-b-readiness fast-b-readiness-selftest fast-b-rail-feed-selftest fast-b-check-floorplan-selftest \
 	  fast-b-cones fast-b-cones-selftest fast-b-integration-selftest || status=1; \
 	$(MAKE) fast-b-signoff-docs || status=1; \
