@@ -36,3 +36,4 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 34-base-b-layout,30914ba,final (hre_fast_b),7.9,0,10.6,2,0,,flow figures; rail-end feed (914 pieces); third swap tap flop; one tree buffer upsized for clock slew; own checks pass; hold buffers 3284 (2.1: 2721)
 35-base-b-signoff-record,62bd257,sign-off (hre_fast_b),12.5,0,10.1,,0,8696.1,--record: SIGNOFF PASS (30 passed); frozen against 1.0; mutants 26/30 and 18/20; IR 1.78/2.22%; 77.29 mW
 36-release-2-3,f7b5ed7,sign-off (hre_fast_b),12.5,0,10.1,,0,8696.1,--release: SIGNOFF PASS (31 passed incl. lock frozen record and goals); mutants 26/30 and 18/20
+37-signoff-clean-6349fc0,6349fc0 (clean checkout) then 231185a for the 2.3 step,sign-off (hre hre_fast hre_eco hre_metal hre_fast_b),12.5,0,10.1,,0,8696.1,make signoff: SIGNOFF PASS with record on all five; DEFs c63489a9 ffa21401 2c9acd97 6473beb2 574c75bb rebuilt byte for byte; own checks pass on the first four; the 2.3 step stopped on a make race after its sign-off and checks (fixed in 231185a; the step then passed whole in 59 min); 239 min; figures of 2.3
