@@ -121,6 +121,8 @@ module hre_lists #(
   );
 
   // Cold list. Every sample, listable or not, takes its stripe off the list.
+  // A new figure goes ahead of equal ones, so that the probes of a newly
+  // named least-loaded channel push out the untouched stripes of an older one.
   logic                                cold_request_ready;
   logic                                cold_remove_ready;
   logic                                cold_request_valid;
@@ -166,8 +168,9 @@ module hre_lists #(
     .DEPTH       (COLD_DEPTH),
     .KEY_W       (COLD_KEY_W),
     .VALUE_W     (COLD_VALUE_W),
-    .ASCENDING   (1'b1),
-    .MULTI_MATCH (1'b0)
+    .ASCENDING    (1'b1),
+    .MULTI_MATCH  (1'b0),
+    .NEWEST_FIRST (1'b1)
   ) u_cold (
     .clk            (clk),
     .rst            (rst),
@@ -203,8 +206,36 @@ module hre_lists #(
   assign read_hot = read_pending & (rd_space == 2'd1);
   assign read_cold = read_pending & (rd_space == 2'd2);
 
-  // Hot pick. The list is sorted, so the first unblocked entry is the best
-  // unblocked one, and a single compare with the threshold decides.
+  // Partner scan. The cold pick runs in every second cycle for one channel
+  // in turn in place of the hot candidate's, and records whether a hot
+  // stripe of that channel would find an eligible cold entry elsewhere.
+  logic       scan_phase;
+  logic [2:0] scan_channel;
+  logic       scan_taken;
+  logic       scan_found;
+  logic [2:0] scan_found_channel;
+  logic [COLD_VALUE_W-1:0] scan_found_value;
+  logic [7:0] partner;
+
+  assign scan_taken = scan_phase & ~read_cold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_phase <= 1'b0;
+      scan_channel <= 3'd0;
+    end else begin
+      scan_phase <= ~scan_phase;
+      if (scan_taken) begin
+        scan_channel <= scan_channel + 3'd1;
+      end
+    end
+  end
+
+  // Hot pick. An entry whose channel has no eligible cold partner is
+  // passed over, so that it cannot hold the start for the others. The list
+  // is sorted, so the first entry left is the best one, and a single compare
+  // with the threshold decides.
+  logic [HOT_DEPTH-1:0]    hot_partner;
   logic [HOT_DEPTH-1:0]    hot_eligible;
   logic [HOT_DEPTH-1:0]    hot_eligible_prefix;
   logic [HOT_DEPTH-1:0]    hot_first;
@@ -217,7 +248,13 @@ module hre_lists #(
   logic [HOT_VALUE_W-1:0]  hot_found_value;
   logic                    cand_hot_valid_next;
 
-  assign hot_eligible = hot_valid & ~hot_blocked;
+  for (genvar j = 0; j < HOT_DEPTH; j++) begin : g_hot_partner
+    always_ff @(posedge clk) begin
+      hot_partner[j] <= partner[hot_key[j*HOT_KEY_W +: 3]];
+    end
+  end
+
+  assign hot_eligible = hot_valid & ~hot_blocked & hot_partner;
 
   hre_lists_first #(
     .WIDTH (HOT_DEPTH)
@@ -242,7 +279,8 @@ module hre_lists #(
     end
   end
 
-  // Cold pick, on another channel than the hot candidate
+  // Cold pick, on another channel than the hot candidate or the scanned one
+  logic [2:0]              cold_other;
   logic [COLD_DEPTH-1:0]   cold_eligible;
   logic [COLD_DEPTH-1:0]   cold_eligible_prefix;
   logic [COLD_DEPTH-1:0]   cold_first;
@@ -255,10 +293,12 @@ module hre_lists #(
   logic [COLD_VALUE_W-1:0] cold_found_value;
   logic                    cand_cold_valid_next;
 
+  assign cold_other = scan_phase ? scan_channel : cand_hot_stripe[2:0];
+
   for (genvar j = 0; j < COLD_DEPTH; j++) begin : g_cold_eligible
     assign cold_eligible[j] = cold_valid_entries[j]
                             & ~cold_blocked[j]
-                            & (cold_key[j*COLD_KEY_W +: 3] != cand_hot_stripe[2:0]);
+                            & (cold_key[j*COLD_KEY_W +: 3] != cold_other);
   end
 
   hre_lists_first #(
@@ -296,7 +336,7 @@ module hre_lists #(
   always_ff @(posedge clk) begin
     if (rst) begin
       cold_found <= 1'b0;
-    end else if (!read_cold) begin
+    end else if (!read_cold && !scan_phase) begin
       cold_found <= cold_eligible_prefix[COLD_DEPTH-1];
     end
   end
@@ -306,9 +346,35 @@ module hre_lists #(
       hot_found_stripe <= hot_pick_key[31:0];
       hot_found_value <= hot_pick_value;
     end
-    if (!read_cold) begin
+    if (!read_cold && !scan_phase) begin
       cold_found_stripe <= cold_pick_key;
       cold_found_value <= cold_pick_value;
+    end
+  end
+
+  // Scan results
+  logic scan_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scan_done <= 1'b0;
+      scan_found <= 1'b0;
+      partner <= '0;
+    end else begin
+      scan_done <= scan_taken;
+      if (scan_taken) begin
+        scan_found <= cold_eligible_prefix[COLD_DEPTH-1];
+      end
+      if (scan_done) begin
+        partner[scan_found_channel] <= scan_found & (scan_found_value <= cfg_cold_threshold);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_taken) begin
+      scan_found_channel <= scan_channel;
+      scan_found_value <= cold_pick_value;
     end
   end
 
@@ -362,16 +428,28 @@ module hre_lists #(
     end
   end
 
-  // Gate enable. A list write or a read moves the candidates over the next
-  // four edges (pick, hot output, cold pick against the new hot channel, cold
-  // output), so busy stays up for three cycles after it.
-  logic [2:0] settle;
+  // Gate enable. After a list write, a read or a new COLD_THRESHOLD the
+  // scan needs 16 cycles to pass every channel, and the partner bits, both
+  // picks and the candidates follow within eight more.
+  localparam logic [4:0] SETTLE_CYCLES = 5'd26;
+
+  logic [COLD_VALUE_W-1:0] threshold_seen;
+  logic                    threshold_change;
+  logic [4:0]              settle;
+
+  assign threshold_change = cfg_cold_threshold != threshold_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      threshold_seen <= '0;
       settle <= '0;
     end else begin
-      settle <= {settle[1:0], hot_writing | cold_writing | read_pending};
+      threshold_seen <= cfg_cold_threshold;
+      if (hot_writing | cold_writing | read_pending | threshold_change) begin
+        settle <= SETTLE_CYCLES;
+      end else if (settle != 5'd0) begin
+        settle <= settle - 5'd1;
+      end
     end
   end
 
@@ -387,8 +465,9 @@ module hre_lists #(
               | cold_requests_busy
               | hot_array_busy
               | cold_array_busy
-              | (|settle)
+              | (settle != 5'd0)
               | read_pending
+              | threshold_change
               | (cand_hot_valid_next ^ cand_hot_valid)
               | (cand_cold_valid_next ^ cand_cold_valid);
 

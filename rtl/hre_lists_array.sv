@@ -11,6 +11,7 @@ module hre_lists_array #(
   parameter int VALUE_W = 16,
   parameter bit ASCENDING = 1'b0,
   parameter bit MULTI_MATCH = 1'b1,
+  parameter bit NEWEST_FIRST = 1'b0,
   parameter int GROUP = 8
 ) (
   input  logic                     clk,
@@ -239,12 +240,12 @@ module hre_lists_array #(
   logic [DEPTH-1:0] match_raw;
 
   for (genvar j = 0; j < DEPTH; j++) begin : g_raw
-    assign responder_raw[j] = entry_valid[j] & (cell_equal[j] | (ASCENDING ? cell_less[j] : cell_more[j]));
+    assign responder_raw[j] = entry_valid[j] & ((cell_equal[j] & ~NEWEST_FIRST) | (ASCENDING ? cell_less[j] : cell_more[j]));
     assign match_raw[j] = entry_valid[j] & (search_update ? cell_key_match[j] : cell_stripe_match[j]);
   end
 
   // The entry that stage 3 writes now is older than the request, so it
-  // answers a tie as a responder.
+  // answers a tie as a responder unless newer entries go first.
   logic [KEY_W-1:0]   flight_key;
   logic [VALUE_W-1:0] flight_value;
   logic               flight_responder;
@@ -257,9 +258,9 @@ module hre_lists_array #(
   assign flight_match = search_update ? (flight_key == search_key) : flight_stripe;
 
   if (ASCENDING) begin : g_flight_below
-    assign flight_responder = flight_value <= search_value;
+    assign flight_responder = (flight_value < search_value) | (~NEWEST_FIRST & (flight_value == search_value));
   end else begin : g_flight_above
-    assign flight_responder = flight_value >= search_value;
+    assign flight_responder = (flight_value > search_value) | (~NEWEST_FIRST & (flight_value == search_value));
   end
 
   // Shift the vectors exactly as stage 3 shifts the entries at this edge

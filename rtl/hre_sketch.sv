@@ -98,10 +98,13 @@ module hre_sketch (
   end
 
   // Sample register
-  // A newer request replaces the held one only on a coin flip. Keeping
-  // always the newest, or always the oldest, would sample only requests of
-  // one cycle parity under back-to-back traffic.
+  // The k-th request since the last sample replaces the held one with a
+  // chance of 1/k, so every request of the window is equally likely to be
+  // sampled. A window spans two cycles, or four around a maintenance slot,
+  // and a plain coin flip there would favour the later cycle parity.
   logic        held_valid_q;
+  logic [1:0]  held_passed_q;
+  logic        replace;
   logic [1:0]  held_host_q;
   logic [31:0] held_stripe_q;
   logic        held_hit_q;
@@ -110,14 +113,29 @@ module hre_sketch (
   logic        capture;
   logic        choose_sample;
 
+  // One in two, one in three (85/256), one in four
+  always_comb begin
+    case (held_passed_q)
+      2'd0: replace = lfsr_q[0];
+      2'd1: replace = lfsr_q[7:0] < 8'd85;
+      default: replace = lfsr_q[9:8] == 2'd0;
+    endcase
+  end
+
   assign sample_arrives = smp_valid & cfg_track_en & ready;
-  assign capture = sample_arrives & (~held_valid_q | choose_sample | lfsr_q[0]);
+  assign capture = sample_arrives & (~held_valid_q | choose_sample | replace);
 
   always_ff @(posedge clk) begin
     if (rst | ~cfg_track_en) begin
       held_valid_q <= 1'b0;
+      held_passed_q <= 2'd0;
     end else begin
       held_valid_q <= capture | (held_valid_q & ~choose_sample);
+      if (choose_sample | ~held_valid_q) begin
+        held_passed_q <= 2'd0;
+      end else if (sample_arrives & (held_passed_q != 2'd2)) begin
+        held_passed_q <= held_passed_q + 2'd1;
+      end
     end
   end
 
