@@ -8,7 +8,7 @@
 ECO_NAME := hre_eco
 ECO_BUILD := build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH := eco/echo_check.patch
+ECO_PATCHES := eco/echo_check.patch eco/echo_sent.patch
 ECO_DESIGN := $(ECO_BUILD)/design.json
 ECO_CONFIG := signoff/$(ECO_NAME).toml
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
@@ -41,13 +41,13 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # Patched copy of the design and testbench, and its design description
 ECO_BASE := design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*/*.sv tb/*/*.f))
 
-$(ECO_SRC)/inputs.sha256: $(ECO_PATCH) $(ECO_BASE) eco/flow/design_paths.py FORCE
+$(ECO_SRC)/inputs.sha256: $(ECO_PATCHES) $(ECO_BASE) eco/flow/design_paths.py FORCE
 	$(call stamp,)
 
 $(ECO_DESIGN): $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json
 	cp -r rtl tb design.json $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$file || exit 1; done
 	python3 eco/flow/design_paths.py $(ECO_SRC) > $@
 
 eco-source: $(ECO_DESIGN)
@@ -202,7 +202,7 @@ ci-eco-function: $(ECO_DESIGN)
 
 # Generated documents of release 1.1. They name the last commit that changed
 # the inputs of the ECO's layout.
-ECO_LAYOUT_INPUTS := $(LAYOUT_INPUTS) $(ECO_PATCH) eco/delta eco/flow/delta_edits.py eco/flow/insert.tcl \
+ECO_LAYOUT_INPUTS := $(LAYOUT_INPUTS) $(ECO_PATCHES) eco/delta eco/flow/delta_edits.py eco/flow/insert.tcl \
   eco/flow/repair.tcl
 ECO_LAYOUT_COMMIT := $(shell git log -1 --format=%h --abbrev=7 -- $(ECO_LAYOUT_INPUTS))$(shell git diff --quiet HEAD -- $(ECO_LAYOUT_INPUTS) || echo -dirty)
 ECO_LAYOUT_SOURCE = commit $(ECO_LAYOUT_COMMIT), DEF sha256 $(shell sha256sum $(ECO_FINAL_DEF) | cut -c1-16)

@@ -24,14 +24,13 @@ FAST_MAKE = $(MAKE) --no-print-directory LEVEL=$(FAST_NAME) DESIGN_JSON=$(FAST_D
   fast-update-views fast-checks fast-signoff fast-equiv ci-fast-function ci-fast-flow ci-fast-spares ci-fast-early
 
 # Patched copy of the design and testbench, and the grade's description
-$(FAST_SRC)/inputs.sha256: $(ECO_PATCH) $(FAST_PATCHES) $(ECO_BASE) fast/design.py FORCE
+$(FAST_SRC)/inputs.sha256: $(ECO_PATCHES) $(FAST_PATCHES) $(ECO_BASE) fast/design.py FORCE
 	$(call stamp,)
 
 $(FAST_DESIGN): $(FAST_SRC)/inputs.sha256
 	rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_SRC)/design.json
 	cp -r rtl tb design.json $(FAST_SRC)/
-	patch -s -p1 -d $(FAST_SRC) < $(ECO_PATCH)
-	for file in $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SRC) < $$file || exit 1; done
+	for file in $(ECO_PATCHES) $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SRC) < $$file || exit 1; done
 	python3 fast/design.py $(FAST_SRC) $(FAST_FUNC_SDC) > $@
 
 fast-source: $(FAST_DESIGN)

@@ -15,7 +15,7 @@ FAST_B_BUILD := build/$(FAST_B_NAME)
 FAST_B_SRC := $(FAST_B_BUILD)/src
 FAST_B_DESIGN := $(FAST_B_BUILD)/design.json
 FAST_B_CONFIG := signoff/$(FAST_B_NAME).toml
-FAST_B_PATCHES := $(ECO_PATCH) $(METAL_PATCH) fast_b/core_settings.patch
+FAST_B_PATCHES := $(ECO_PATCHES) $(METAL_PATCH) fast_b/core_settings.patch
 FAST_B_FUNC_SDC := constraints/$(FAST_B_NAME)_func.sdc
 
 FAST_B_MAKE = $(MAKE) --no-print-directory LEVEL=$(FAST_B_NAME) DESIGN_JSON=$(FAST_B_DESIGN) \

@@ -20,14 +20,13 @@ METAL_MAKE = $(MAKE) --no-print-directory LEVEL=$(METAL_NAME) DESIGN_JSON=$(META
 .PHONY: metal-source metal-synth metal-edit metal-layout metal-all
 
 # Patched copy of the design and testbench, and its description
-$(METAL_SRC)/inputs.sha256: $(ECO_PATCH) $(METAL_PATCH) $(ECO_BASE) fast/design.py FORCE
+$(METAL_SRC)/inputs.sha256: $(ECO_PATCHES) $(METAL_PATCH) $(ECO_BASE) fast/design.py FORCE
 	$(call stamp,)
 
 $(METAL_DESIGN): $(METAL_SRC)/inputs.sha256
 	rm -rf $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/design.json
 	cp -r rtl tb design.json $(METAL_SRC)/
-	patch -s -p1 -d $(METAL_SRC) < $(ECO_PATCH)
-	patch -s -p1 -d $(METAL_SRC) < $(METAL_PATCH)
+	for file in $(ECO_PATCHES) $(METAL_PATCH); do patch -s -p1 -d $(METAL_SRC) < $$file || exit 1; done
 	python3 fast/design.py $(METAL_SRC) $(FAST_FUNC_SDC) > $@
 
 metal-source: $(METAL_DESIGN)

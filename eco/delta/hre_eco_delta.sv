@@ -14,6 +14,8 @@ module hre_eco_delta
   input  logic          rst_n,
   input  logic          swp_in_cmd_valid,
   input  logic [47:0]   swp_in_cmd,
+  input  logic          out_cmd_valid_qn,
+  input  logic [7:0]    out_cmd_head_qn,
 
   // Registers of the swap engine, the trunk and the configuration
   input  logic [31:0]   pending_qn,
@@ -105,6 +107,8 @@ module hre_eco_delta
     .clock_on         (~en_swap_qn),
     .swp_in_cmd_valid (swp_in_cmd_valid),
     .swp_in_cmd       (swp_in_cmd),
+    .swp_out_cmd_valid (~out_cmd_valid_qn),
+    .swp_out_cmd_head (~out_cmd_head_qn),
     .entry_pending    (pending),
     .entry_slot       (slot),
     .entry_line       (line),

@@ -34,6 +34,8 @@ def binding(port, bit):
         "stripe_a_qn": ("qn", f"u_swap.gen_slot[{bit // 32 if bit is not None else 0}].u_slot.stripe_a[{bit % 32 if bit is not None else 0}]"),
         "stripe_b_qn": ("qn", f"u_swap.gen_slot[{bit // 32 if bit is not None else 0}].u_slot.stripe_b[{bit % 32 if bit is not None else 0}]"),
         "in_cmd_valid_qn": ("qn", f"{port_regs}in_cmd_valid"),
+        "out_cmd_valid_qn": ("qn", f"{port_regs}swp_out_cmd_valid"),
+        "out_cmd_head_qn": ("qn", f"{port_regs}swp_out_cmd[{bit + 40 if bit is not None else 0}]"),
         "in_data_valid_qn": ("qn", f"{port_regs}in_data_valid"),
         "in_index_qn": ("qn", f"{port_regs}in_index[{bit}]"),
         "reads_out_qn": ("qn", f"{port_regs}reads_out[{bit}]"),
