@@ -206,10 +206,14 @@ module hre_lists #(
   assign read_hot = read_pending & (rd_space == 2'd1);
   assign read_cold = read_pending & (rd_space == 2'd2);
 
-  // Partner scan. The cold pick runs in every second cycle for one channel
-  // in turn in place of the hot candidate's, and records whether a hot
-  // stripe of that channel would find an eligible cold entry elsewhere.
+  // Partner scan. After a change the cold pick runs in every second cycle
+  // for one channel in turn in place of the hot candidate's, and records
+  // whether a hot stripe of that channel would find an eligible cold entry
+  // elsewhere. The scan state moves only while it runs, so that the gated
+  // unit and a free-running one go through the same cycles.
+  logic       scanning;
   logic       scan_phase;
+  logic       scan_now;
   logic [2:0] scan_channel;
   logic       scan_taken;
   logic       scan_found;
@@ -217,13 +221,14 @@ module hre_lists #(
   logic [COLD_VALUE_W-1:0] scan_found_value;
   logic [7:0] partner;
 
-  assign scan_taken = scan_phase & ~read_cold;
+  assign scan_now = scanning & scan_phase;
+  assign scan_taken = scan_now & ~read_cold;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_phase <= 1'b0;
       scan_channel <= 3'd0;
-    end else begin
+    end else if (scanning) begin
       scan_phase <= ~scan_phase;
       if (scan_taken) begin
         scan_channel <= scan_channel + 3'd1;
@@ -293,7 +298,7 @@ module hre_lists #(
   logic [COLD_VALUE_W-1:0] cold_found_value;
   logic                    cand_cold_valid_next;
 
-  assign cold_other = scan_phase ? scan_channel : cand_hot_stripe[2:0];
+  assign cold_other = scan_now ? scan_channel : cand_hot_stripe[2:0];
 
   for (genvar j = 0; j < COLD_DEPTH; j++) begin : g_cold_eligible
     assign cold_eligible[j] = cold_valid_entries[j]
@@ -336,7 +341,7 @@ module hre_lists #(
   always_ff @(posedge clk) begin
     if (rst) begin
       cold_found <= 1'b0;
-    end else if (!read_cold && !scan_phase) begin
+    end else if (!read_cold && !scan_now) begin
       cold_found <= cold_eligible_prefix[COLD_DEPTH-1];
     end
   end
@@ -346,7 +351,7 @@ module hre_lists #(
       hot_found_stripe <= hot_pick_key[31:0];
       hot_found_value <= hot_pick_value;
     end
-    if (!read_cold && !scan_phase) begin
+    if (!read_cold && !scan_now) begin
       cold_found_stripe <= cold_pick_key;
       cold_found_value <= cold_pick_value;
     end
@@ -428,16 +433,20 @@ module hre_lists #(
     end
   end
 
-  // Gate enable. After a list write, a read or a new COLD_THRESHOLD the
-  // scan needs 16 cycles to pass every channel, and the partner bits, both
-  // picks and the candidates follow within eight more.
+  // Gate enable. After a list write or a new COLD_THRESHOLD the scan runs
+  // for 17 cycles, which passes every channel, and the partner bits, both
+  // picks and the candidates follow within the nine after it. A read holds
+  // the picks for a cycle, and they follow within three.
   localparam logic [4:0] SETTLE_CYCLES = 5'd26;
+  localparam logic [4:0] SCAN_END = 5'd9;
+  localparam logic [4:0] READ_CYCLES = 5'd3;
 
   logic [COLD_VALUE_W-1:0] threshold_seen;
   logic                    threshold_change;
   logic [4:0]              settle;
 
   assign threshold_change = cfg_cold_threshold != threshold_seen;
+  assign scanning = settle > SCAN_END;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -445,8 +454,10 @@ module hre_lists #(
       settle <= '0;
     end else begin
       threshold_seen <= cfg_cold_threshold;
-      if (hot_writing | cold_writing | read_pending | threshold_change) begin
+      if (hot_writing | cold_writing | threshold_change) begin
         settle <= SETTLE_CYCLES;
+      end else if (read_pending & (settle < READ_CYCLES)) begin
+        settle <= READ_CYCLES;
       end else if (settle != 5'd0) begin
         settle <= settle - 5'd1;
       end
