@@ -100,8 +100,7 @@ export SYNTH_NETLIST FLOORPLAN_DB PLACE_DB CTS_DB ROUTE_DB ECO_DB FINAL_DB VIEW_
   ci-function ci-flow ci-equiv ci-early model cts route eco final gds views update-views report final-image \
   signoff clean class-report FORCE
 
-all: place-report image final gds views report final-image docs eco-all eco-docs fast-all fast-docs metal-all metal-docs \
-  fast-b-all fast-b-docs
+all: place-report image final gds views report final-image docs eco-all eco-docs fast-b-all fast-b-docs
 
 # A stage runs again when the content of its inputs changes, not their
 # dates. Its stamp holds the hashes of its input files and the settings in
@@ -405,20 +404,18 @@ $(FINAL_DIR)/$(DESIGN_NAME)_final.png: $(FINAL_DEF) scripts/layout_image.tcl
 	  openroad -exit scripts/layout_image.tcl > $(FINAL_DIR)/image.log 2>&1
 	@test -s $@
 
-# Sign-off of every level, each followed by the project's own checks of its
-# layout. The sign-off runs go one at a time (1.0, 2.1, 1.1, 2.2, 2.3), since two
-# do not fit in memory together, and the layouts build beside them. A level's
-# stages are never evaluated by two make processes at once, since both would
-# rewrite the same stamps: 1.0 with 1.1, and the grade with 2.2, each take
-# turns, and the two pairs and base B share no stage. Each step writes its verdict, and
-# the target fails if any step failed.
+# Sign-off of every level that ships, each followed by the project's own
+# checks of its layout. The sign-off runs go one at a time (1.0, 1.1, 2.3),
+# since two do not fit in memory together, and the layouts build beside
+# them. 1.1 is an ECO on the 1.0 database, so its stages wait for the 1.0
+# step, and base B shares no stage with either. Each step writes its
+# verdict, and the target fails if any step failed.
 SIGNOFF_STEPS := build/signoff/steps
 
 signoff:
 	rm -rf $(SIGNOFF_STEPS)
 	$(MAKE) -j 2 $(SIGNOFF_STEPS)/fast_b.status
-	@cat $(SIGNOFF_STEPS)/hre.status $(SIGNOFF_STEPS)/fast.status $(SIGNOFF_STEPS)/eco.status \
-	  $(SIGNOFF_STEPS)/metal.status $(SIGNOFF_STEPS)/fast_b.status
+	@cat $(SIGNOFF_STEPS)/hre.status $(SIGNOFF_STEPS)/eco.status $(SIGNOFF_STEPS)/fast_b.status
 	@! grep -q FAIL $(SIGNOFF_STEPS)/*.status
 
 $(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
@@ -429,30 +426,19 @@ $(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	$(MAKE) integration-signoff || status=FAIL; \
 	mkdir -p $(@D); echo "1.0 $$status" > $@
 
-$(SIGNOFF_STEPS)/fast.status: $(SIGNOFF_STEPS)/hre.status fast-all
-	status=PASS; $(MAKE) fast-signoff || status=FAIL; echo "2.1 $$status" > $@
-
 $(SIGNOFF_STEPS)/eco.layout: $(SIGNOFF_STEPS)/hre.status
 	$(MAKE) eco-all
 	touch $@
 
-$(SIGNOFF_STEPS)/metal.layout: $(SIGNOFF_STEPS)/fast.status
-	$(MAKE) metal-all
-	touch $@
-
-$(SIGNOFF_STEPS)/eco.status: $(SIGNOFF_STEPS)/fast.status $(SIGNOFF_STEPS)/eco.layout
+$(SIGNOFF_STEPS)/eco.status: $(SIGNOFF_STEPS)/eco.layout
 	status=PASS; $(MAKE) eco-signoff || status=FAIL; echo "1.1 $$status" > $@
 
-$(SIGNOFF_STEPS)/metal.status: $(SIGNOFF_STEPS)/eco.status $(SIGNOFF_STEPS)/metal.layout
-	status=PASS; $(MAKE) metal-signoff || status=FAIL; echo "2.2 $$status" > $@
-
-# Base B shares no stage with the other levels; it builds while 1.1 is
-# signed off
-$(SIGNOFF_STEPS)/fast_b.layout: $(SIGNOFF_STEPS)/eco.layout
+$(SIGNOFF_STEPS)/fast_b.layout:
 	$(MAKE) fast-b-all
+	@mkdir -p $(@D)
 	touch $@
 
-$(SIGNOFF_STEPS)/fast_b.status: $(SIGNOFF_STEPS)/metal.status $(SIGNOFF_STEPS)/fast_b.layout
+$(SIGNOFF_STEPS)/fast_b.status: $(SIGNOFF_STEPS)/eco.status $(SIGNOFF_STEPS)/fast_b.layout
 	status=PASS; $(MAKE) fast-b-signoff || status=FAIL; echo "2.3 $$status" > $@
 
 clean:

@@ -70,8 +70,7 @@ fast-b-equiv: $(FAST_B_DESIGN)
 # Sign-off of the level's layout, then the own checks; both run whatever
 # the first gives. The checks after sign-off run one at a time (-j 1), since
 # most start a make process of their own on this level's or the grade's
-# stages, and two of them side by side would rewrite the same stamp (under
-# make signoff, fast-b-cones and its self-test did, and the second stopped).
+# stages, and two of them side by side would rewrite the same stamp.
 fast-b-signoff: fast-b-all
 	$(FAST_B_MAKE) ir-sources
 	status=0; \
@@ -79,7 +78,7 @@ fast-b-signoff: fast-b-all
 	$(FAST_B_MAKE) checks || status=1; \
 	$(MAKE) -j 1 --no-print-directory fast-b-unit fast-b-gate-run fast-b-hold-buffers fast-b-hold-buffers-selftest \
 	  fast-b-readiness fast-b-readiness-selftest fast-b-rail-feed-selftest fast-b-check-floorplan-selftest \
-	  fast-b-cones fast-b-cones-selftest fast-b-integration-selftest || status=1; \
+	  fast-b-integration-selftest || status=1; \
 	$(MAKE) fast-b-signoff-docs || status=1; \
 	exit $$status
 
@@ -125,7 +124,7 @@ $(FAST_B_MARKED_IMAGE): $(FAST_B_FINAL)/$(DESIGN_NAME)_final.png $(FAST_B_FINAL)
 	python3 scripts/mark_image.py mark --base $< --marked $(FAST_B_FINAL)/spares_only.png \
 	  --empty $(FAST_B_FINAL)/no_cells.png --output $@
 
-fast-b-docs: $(FAST_B_DESIGN) $(FAST_B_MARKED_IMAGE) fast-b-cones
+fast-b-docs: $(FAST_B_DESIGN) $(FAST_B_MARKED_IMAGE)
 	$(FAST_B_MAKE) docs
 	cp $(FAST_B_MARKED_IMAGE) doc/fast_b_layout.png
 
@@ -133,7 +132,9 @@ fast-b-signoff-docs: $(FAST_B_DESIGN)
 	$(FAST_B_MAKE) SIGNOFF_REPORT=$(FAST_B_REPORT) integration-signoff
 
 # Cone list of the crossing on the 2.1 layout under its own constraints,
-# which the core settings patch answers, with the self-test of its scripts
+# which the core settings patch answers, with the self-test of its scripts.
+# It builds the 2.1 layout and is left out of make and make signoff, since
+# 2.1 no longer ships.
 .PHONY: fast-b-cones fast-b-cones-selftest
 
 fast-b-cones: $(FAST_DESIGN)
