@@ -457,4 +457,5 @@ include metal/metal.mk
 include fast_b/fast_b.mk
 include fast_b/unit.mk
 include fast_b/readiness.mk
+include scripts/regress.mk
 endif

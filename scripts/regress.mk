@@ -1,0 +1,61 @@
+# Regression runs of the testbench in tests/, on the RTL of 1.0 and on the
+# patched copies of 1.1 and 2.3
+
+REGRESS_DIR := build/regress
+REGRESS_TOP := hre_regress_tb
+REGRESS_SOURCES := tests/hre_regress_pkg.sv tests/hre_regress_tb.sv
+REGRESS_TESTS := cold_channel sample_parity sample_positions
+REGRESS_ECHO_TESTS := early_response early_match
+
+.PHONY: regress eco-regress fast-b-regress
+
+# File list of a level: cell models, the design and the bench package from
+# its description, then the regression bench in place of the bench's top
+# $(1): design description, $(2): file list
+define regress_files
+	@mkdir -p $(dir $(2))
+	python3 -c 'import glob, json, os, sys; design = json.load(open(sys.argv[1])); \
+	  bench = [name for name in design["bench"]["files"] if os.path.basename(name) != "hre_tb.sv"]; \
+	  models = sorted(glob.glob(os.path.join(os.path.dirname(bench[0]), "models", "*.v"))); \
+	  print("\n".join(models + design["files"] + bench + sys.argv[2:]))' $(1) $(REGRESS_SOURCES) > $(2)
+endef
+
+# A run passes on a zero exit with BENCH PASS as its verdict and no
+# failure in its log
+# $(1): level, $(2): more options of the simulator
+define regress_run
+	@rm -f $@
+	@$(call simulate_root,$<,$(REGRESS_TOP),1,$(2) +test=$*) > $(@D)/$*.log 2>&1; \
+	  status=$$?; verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(@D)/$*.log | tail -1); \
+	  echo "$(1) $*: $${verdict:-no verdict} (exit $$status)"; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $(@D)/$*.log; then \
+	    grep -m8 "BENCH FAIL" $(@D)/$*.log || tail -20 $(@D)/$*.log; exit 1; fi
+	@touch $@
+endef
+
+# Release 1.0
+$(REGRESS_DIR)/hre/files.f: $(DESIGN_JSON) $(REGRESS_SOURCES) FORCE
+	$(call regress_files,$(DESIGN_JSON),$@)
+
+$(REGRESS_DIR)/hre/%.pass: $(REGRESS_DIR)/hre/files.f FORCE
+	$(call regress_run,1.0,)
+
+regress: $(foreach test,$(REGRESS_TESTS),$(REGRESS_DIR)/hre/$(test).pass)
+
+# Release 1.1, with the read response check
+$(REGRESS_DIR)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES) FORCE
+	$(call regress_files,$(ECO_DESIGN),$@)
+
+$(REGRESS_DIR)/hre_eco/%.pass: $(REGRESS_DIR)/hre_eco/files.f FORCE
+	$(call regress_run,1.1,+define+READ_RESPONSE_CHECK)
+
+eco-regress: $(foreach test,$(REGRESS_TESTS) $(REGRESS_ECHO_TESTS),$(REGRESS_DIR)/hre_eco/$(test).pass)
+
+# Release 2.3, on the grade's clock
+$(REGRESS_DIR)/hre_fast_b/files.f: $(FAST_B_DESIGN) $(REGRESS_SOURCES) FORCE
+	$(call regress_files,$(FAST_B_DESIGN),$@)
+
+$(REGRESS_DIR)/hre_fast_b/%.pass: $(REGRESS_DIR)/hre_fast_b/files.f FORCE
+	$(call regress_run,2.3,+define+READ_RESPONSE_CHECK +period_ns=$(FAST_PERIOD_NS))
+
+fast-b-regress: $(foreach test,$(REGRESS_TESTS) $(REGRESS_ECHO_TESTS),$(REGRESS_DIR)/hre_fast_b/$(test).pass)

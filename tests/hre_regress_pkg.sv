@@ -1,0 +1,513 @@
+// Regression runs on top of the testbench's own bench, one per +test=NAME.
+`timescale 1ns/1ps
+
+package hre_regress_pkg;
+
+  import hre_model_pkg::*;
+  import hre_tb_pkg::*;
+
+  class hre_regress extends hre_bench;
+
+    function new(virtual hre_tb_pins bench_pins);
+      super.new(bench_pins);
+    endfunction
+
+    // Swap started: its first read has left the swap port
+    function bit swap_started(logic [31:0] stripe);
+      return model.first_read.exists(stripe) || model.partner.exists(stripe);
+    endfunction
+
+    function int list_figure(list_entry_t entries [$], logic [1:0] host, logic [31:0] stripe);
+      foreach (entries[index]) begin
+        if (entries[index].valid && entries[index].stripe == stripe && entries[index].host == host) begin
+          return entries[index].figure;
+        end
+      end
+      return -1;
+    endfunction
+
+    function string cold_summary(list_entry_t entries [$]);
+      int per_channel [8];
+      int valid_count;
+      int highest;
+      string text;
+      valid_count = 0;
+      highest = 0;
+      foreach (entries[index]) begin
+        if (entries[index].valid) begin
+          per_channel[entries[index].stripe[2:0]]++;
+          valid_count++;
+          if (entries[index].figure > highest) highest = entries[index].figure;
+        end
+      end
+      text = $sformatf("%0d entries, highest figure %0d, by channel", valid_count, highest);
+      foreach (per_channel[channel]) text = {text, $sformatf(" %0d", per_channel[channel])};
+      return text;
+    endfunction
+
+    // Random traffic on mix_percent of the cycles, each request to one of
+    // the keys by weight, queued a few cycles ahead. It stops when
+    // mix_percent is set to 0.
+    sketch_key_t mix_keys [$];
+    int          mix_weights [$];
+    int          mix_percent = 0;
+
+    task feed_mix();
+      int next;
+      next = cycle + 4;
+      while (mix_percent > 0) begin
+        while (next < cycle + 16) begin
+          if ($urandom_range(99, 0) < mix_percent) begin
+            directed_t   entry;
+            sketch_key_t key;
+            int          total;
+            int          draw;
+            total = 0;
+            foreach (mix_weights[index]) total += mix_weights[index];
+            draw = $urandom_range(total - 1, 0);
+            key = mix_keys[0];
+            foreach (mix_keys[index]) begin
+              if (draw >= 0 && draw < mix_weights[index]) key = mix_keys[index];
+              draw -= mix_weights[index];
+            end
+            entry.cycle = next;
+            entry.data = make_request(key[31:0], 8'($urandom), random_opcode(), key[33:32]);
+            directed.push_back(entry);
+          end
+          next++;
+        end
+        @(posedge pins.clk_core);
+      end
+    endtask
+
+    task start_mix(int percent);
+      mix_percent = percent;
+      fork
+        feed_mix();
+      join_none
+    endtask
+
+    task stop_mix();
+      mix_percent = 0;
+      wait_directed();
+    endtask
+
+    task add_mix_key(logic [31:0] stripe, int weight);
+      mix_keys.push_back(sketch_key(2'd0, stripe));
+      mix_weights.push_back(weight);
+    endtask
+
+    // Automatic swaps when the hottest stripe lies on the cold list's
+    // channel
+
+    localparam logic [31:0] COLD_BASE = 32'h0004_0000;
+    localparam logic [31:0] COLD_OUTSIDE = 32'h0006_0000;
+    localparam int COLD_FILL_CYCLES = 6000;
+    localparam int COLD_PAIR_LIMIT = 100000;
+
+    task test_cold_channel();
+      list_entry_t hot [$];
+      list_entry_t cold [$];
+      bit          listed [logic [31:0]];
+      logic [31:0] hot_home;
+      logic [31:0] hot_other;
+      logic [31:0] epochs;
+      int          control_cycle;
+      int          other_cycle;
+      int          home_cycle;
+      watchdog_cycles = 150000;
+      model.other_channel = 1'b1;
+      start_run();
+      write_range(COLD_BASE, COLD_BASE + 32'h1FF);
+      write_register(REG_CONTROL, 32'h1);
+
+      // Traffic outside the range, 16 keys over every channel
+      for (int index = 0; index < 16; index++) add_mix_key(COLD_OUTSIDE + 32'(index), 25);
+      start_mix(90);
+      wait_cycles(COLD_FILL_CYCLES);
+
+      // Before the first epoch ends the probes walk channel 0. The traffic
+      // pauses while the list is read, which takes about 2,000 cycles, so
+      // that H2 still has most of the first epoch.
+      stop_mix();
+      read_list(2, cold);
+      foreach (cold[index]) begin
+        if (!cold[index].valid || cold[index].stripe[2:0] != 3'd0 || !model.in_range(cold[index].stripe) ||
+            cold[index].figure != 0) begin
+          fail($sformatf("setup: cold entry %0d (valid %0d) holds %h with figure %0d, expected an untouched channel 0 stripe of the range",
+                         index, cold[index].valid, cold[index].stripe, cold[index].figure));
+        end
+        if (cold[index].valid) listed[cold[index].stripe] = 1'b1;
+      end
+      $display("cold list after %0d cycles: %s", COLD_FILL_CYCLES, cold_summary(cold));
+
+      // H on channel 0, not listed, and H2 on channel 3
+      hot_home = COLD_BASE;
+      while (listed.exists(hot_home)) hot_home += 8;
+      hot_other = COLD_BASE + 32'h2B;
+      add_mix_key(hot_home, 960);
+      add_mix_key(hot_other, 240);
+      start_mix(90);
+      write_register(REG_CONTROL, 32'h3);
+      control_cycle = cycle;
+      $display("H %h (channel 0) and H2 %h (channel 3) added, automatic swaps on at cycle %0d",
+               hot_home, hot_other, control_cycle);
+
+      // H2 has a partner in the cold list and must not wait for H
+      other_cycle = -1;
+      epochs = 0;
+      while (epochs == 0 && cycle - control_cycle < COLD_PAIR_LIMIT) begin
+        wait_cycles(100);
+        if (swap_started(hot_other)) begin
+          other_cycle = cycle;
+          break;
+        end
+        read_register(REG_EPOCH_COUNT, epochs);
+      end
+      if (other_cycle < 0) begin
+        fail($sformatf("no swap of H2 %h before the first epoch ended, %0d cycles after AUTO_SWAP_EN",
+                       hot_other, cycle - control_cycle));
+      end else begin
+        $display("swap of H2 %h started %0d cycles after AUTO_SWAP_EN, in the first epoch", hot_other,
+                 other_cycle - control_cycle);
+      end
+
+      // H once an epoch has named another channel
+      home_cycle = -1;
+      while (cycle - control_cycle < COLD_PAIR_LIMIT) begin
+        wait_cycles(200);
+        if (swap_started(hot_home)) begin
+          home_cycle = cycle;
+          break;
+        end
+      end
+      read_register(REG_EPOCH_COUNT, epochs);
+      read_list(1, hot);
+      read_list(2, cold);
+      $display("at cycle %0d, %0d epochs ended: H estimate %0d, H2 estimate %0d", cycle, epochs,
+               list_figure(hot, 2'd0, hot_home), list_figure(hot, 2'd0, hot_other));
+      $display("cold list: %s", cold_summary(cold));
+      if (home_cycle < 0) begin
+        fail($sformatf("no swap of H %h in %0d cycles after AUTO_SWAP_EN (%0d epochs)", hot_home,
+                       COLD_PAIR_LIMIT, epochs));
+      end else begin
+        $display("swap of H %h started %0d cycles after AUTO_SWAP_EN", hot_home, home_cycle - control_cycle);
+      end
+
+      // Swaps in flight finish, then the table and the data
+      write_register(REG_CONTROL, 32'h1);
+      stop_mix();
+      stop_traffic();
+      wait_swaps_idle(30000);
+      report_swaps("cold_channel swap");
+      check_table();
+      foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
+    // Sampling against cycle position
+
+    // Back to back requests, the key chosen by the cycle number modulo the
+    // number of keys, from a cycle whose number gives the key first. The
+    // idle cycle that the arbiter must leave comes every 255 cycles, so
+    // that it falls in turn on every position.
+    task send_pattern(sketch_key_t keys [$], int cycles, int first = 0);
+      int start;
+      int late_before;
+      start = cycle + 8;
+      while (start % keys.size() != first) start++;
+      late_before = late_directed;
+      for (int offset = 0; offset < cycles; offset++) begin
+        if (offset % 255 != 254) begin
+          directed_t   entry;
+          sketch_key_t key;
+          entry.cycle = start + offset;
+          key = keys[entry.cycle % keys.size()];
+          entry.data = make_request(key[31:0], 8'($urandom), HOST_READ, key[33:32]);
+          directed.push_back(entry);
+        end
+      end
+      wait_directed();
+      if (late_directed != late_before) begin
+        fail($sformatf("bench: %0d requests left later than planned, so the pattern broke", late_directed - late_before));
+      end
+    endtask
+
+    // Keys of host 0 from start on, no two sharing a counter in any row
+    function void keys_apart(logic [31:0] start, int count, output sketch_key_t keys [$]);
+      keys.delete();
+      for (logic [31:0] stripe = start; stripe < start + 32'h100 && keys.size() < count; stripe++) begin
+        sketch_key_t key;
+        bit          apart;
+        key = sketch_key(2'd0, stripe);
+        apart = 1'b1;
+        foreach (keys[index]) begin
+          if (sketch.share_cell(key, keys[index])) apart = 1'b0;
+        end
+        if (apart) keys.push_back(key);
+      end
+      if (keys.size() < count) fail($sformatf("bench: %0d keys apart from %h, %0d needed", keys.size(), start, count));
+    endfunction
+
+    // Samples of each key, from its hot entry
+    task sample_counts(sketch_key_t keys [$], output int counts [$]);
+      list_entry_t hot [$];
+      read_list(1, hot);
+      counts.delete();
+      foreach (keys[index]) counts.push_back(list_figure(hot, keys[index][33:32], keys[index][31:0]));
+    endtask
+
+    task sampling_setup(logic [31:0] base);
+      write_range(base, base + 32'hFF);
+      write_register(REG_EPOCH_LENGTH, 32'h0);
+      write_register(REG_CONTROL, 32'h1);
+    endtask
+
+    // Key X in even cycles and key Y in odd ones. The first pass starts
+    // with X, and the second, after a reset that ends on the other cycle
+    // parity, with Y. A fair choice spreads X - Y by sqrt(N) for N samples,
+    // 0.44% of N in 120,000 cycles. The bound of 1.5% therefore lies 3.4
+    // deviations out, and a 51.5% share (a difference of 3%) 3.4 beyond it.
+    localparam logic [31:0] PARITY_BASE = 32'h0000_C000;
+    localparam int PARITY_CYCLES = 120000;
+    localparam real PARITY_BOUND = 0.015;
+
+    task test_sample_parity();
+      sketch_key_t keys [$];
+      int          first_release;
+      watchdog_cycles = 2 * PARITY_CYCLES + 20000;
+      start_run();
+      keys_apart(PARITY_BASE, 2, keys);
+      first_release = reset_release;
+      parity_pass(keys, 0);
+
+      // Again with the reset released on the other parity
+      reset_at(((cycle + 9) % 2 == first_release % 2) ? 9 : 8, 1'b1);
+      wait_ready();
+      wait_cycles(4);
+      if (reset_release % 2 == first_release % 2) fail("bench: both resets ended on one cycle parity");
+      parity_pass(keys, 1);
+    endtask
+
+    function string parity_name(int number);
+      if (number % 2 == 0) return "even";
+      return "odd";
+    endfunction
+
+    task parity_pass(sketch_key_t keys [$], int first);
+      int  counts [$];
+      int  total;
+      real difference;
+      sampling_setup(PARITY_BASE);
+      send_pattern(keys, PARITY_CYCLES, first);
+      wait_cycles(300);
+      sample_counts(keys, counts);
+      if (counts[0] < 0 || counts[1] < 0) begin
+        fail($sformatf("keys X %h and Y %h not both in the hot list (%0d, %0d)", keys[0], keys[1], counts[0], counts[1]));
+        return;
+      end
+      total = counts[0] + counts[1];
+      difference = real'(counts[0] - counts[1]) / real'(total);
+      $display("reset released in an %s cycle (%0d), %s first: X %0d samples (even cycles), Y %0d (odd), X share %0.2f%%",
+               parity_name(reset_release), reset_release, first == 0 ? "X" : "Y", counts[0], counts[1],
+               100.0 * real'(counts[0]) / real'(total));
+      if (difference < 0.0) difference = -difference;
+      if (difference > PARITY_BOUND) begin
+        fail($sformatf("sampling favours %s cycles: X %0d, Y %0d, difference %0.2f%% of %0d samples, bound %0.1f%%",
+                       parity_name(counts[0] > counts[1] ? 0 : 1), counts[0], counts[1], 100.0 * difference, total,
+                       100.0 * PARITY_BOUND));
+      end
+      write_register(REG_CONTROL, 32'h0);
+    endtask
+
+    // One key for each position of a 16-cycle period, back to back. Every
+    // position must be sampled, none at less than a third of the best.
+    localparam logic [31:0] POSITION_BASE = 32'h0000_C400;
+    localparam int POSITION_CYCLES = 32000;
+
+    task test_sample_positions();
+      sketch_key_t keys [$];
+      int          counts [$];
+      int          highest;
+      string       shares;
+      watchdog_cycles = POSITION_CYCLES + 20000;
+      start_run();
+      keys_apart(POSITION_BASE, 16, keys);
+      sampling_setup(POSITION_BASE);
+      send_pattern(keys, POSITION_CYCLES);
+      wait_cycles(300);
+      sample_counts(keys, counts);
+      highest = 0;
+      foreach (counts[index]) if (counts[index] > highest) highest = counts[index];
+      shares = "";
+      foreach (counts[index]) begin
+        shares = {shares, $sformatf(" %0d", counts[index])};
+      end
+      $display("samples by cycle position modulo 16 (reset released in cycle %0d):%s", reset_release, shares);
+      foreach (counts[index]) begin
+        if (counts[index] <= 0) begin
+          fail($sformatf("position %0d (key %h) was never sampled", index, keys[index]));
+        end else if (3 * counts[index] < highest) begin
+          fail($sformatf("position %0d (key %h) got %0d samples, under a third of the %0d of the best position",
+                         index, keys[index], counts[index], highest));
+        end
+      end
+    endtask
+
+`ifdef READ_RESPONSE_CHECK
+    // Responses whose id is that of a read about to leave. One swap runs
+    // with every response held and the eight outbound credits spent, so
+    // the next read waits. A credit returned in one cycle lets it leave a
+    // fixed number of cycles later, which the first pass learns along with
+    // its id and line. Later passes repeat the same stimulus after a reset
+    // and send a response in the cycle before the read leaves, or two
+    // cycles before.
+
+    localparam logic [31:0] EARLY_A = 32'h0000_D011;
+    localparam logic [31:0] EARLY_B = 32'h0000_D0A6;
+
+    int            early_latency = -1;
+    logic [5:0]    early_id;
+    line_address_t early_line;
+
+    task early_setup();
+      write_range(32'h0000_D000, 32'h0000_D0FF);
+      credit_stall = 1'b1;
+      hold_stripe(EARLY_A, 1'b1);
+      hold_stripe(EARLY_B, 1'b1);
+      expect_command(COMMAND_SWAP, EARLY_A, EARLY_B, RESULT_STARTED, 0, "swap with every response held");
+      learn_slot(EARLY_A);
+      wait_cycles(300);
+      if (block_credits != 0 || outstanding.size() != 8) begin
+        fail($sformatf("bench: %0d outbound credits held and %0d reads outstanding, expected 0 and 8",
+                       block_credits, outstanding.size()));
+      end
+    endtask
+
+    // One credit in cycle credit_at, and the read that it lets out
+    task early_credit(int credit_at, output int leave, output logic [5:0] id, output line_address_t line);
+      int reads_before;
+      int start;
+      wait_until(credit_at - 1);
+      credit_stall = 1'b0;
+      @(posedge pins.clk_core);
+      credit_stall = 1'b1;
+      reads_before = model.swap_reads;
+      start = cycle;
+      while (model.swap_reads == reads_before && cycle - start < 200) @(posedge pins.clk_core);
+      leave = -1;
+      id = '0;
+      line = '0;
+      foreach (outstanding[read_id]) begin
+        if (outstanding[read_id].sent == last_read_cycle) begin
+          leave = last_read_cycle;
+          id = read_id;
+          line = outstanding[read_id].line;
+        end
+      end
+      if (leave < 0) fail($sformatf("bench: no read left within 200 cycles of the credit in cycle %0d", credit_at));
+    endtask
+
+    task early_learn();
+      int leave;
+      int credit_at;
+      start_run();
+      early_setup();
+      credit_at = cycle + 20;
+      early_credit(credit_at, leave, early_id, early_line);
+      early_latency = leave - credit_at;
+      $display("with one credit in cycle c the waiting read left in c+%0d, id %h, %s", early_latency, early_id,
+               line_text(early_line));
+      early_recover();
+    endtask
+
+    // A response in cycle n, the read of its id leaving in n+lead
+    task early_pass(int lead, bit matching);
+      int            leave;
+      int            credit_at;
+      logic [5:0]    id;
+      line_address_t line;
+      line_address_t forged_line;
+      string         what;
+      reset_at(8, 1'b1);
+      wait_ready();
+      wait_cycles(4);
+      early_setup();
+      credit_at = cycle + 20;
+      forged_line = matching ? early_line : {early_line[39:8], early_line[7:0] ^ 8'h80};
+      forge(OP_RESPONSE, early_id, forged_line, foreign_token(early_line), credit_at + early_latency - lead, 1'b1);
+      early_credit(credit_at, leave, id, line);
+      if (leave != credit_at + early_latency || id != early_id || line != early_line) begin
+        fail($sformatf("bench: the read left in c+%0d with id %h for %s, learned c+%0d with id %h for %s",
+                       leave - credit_at, id, line_text(line), early_latency, early_id, line_text(early_line)));
+      end
+      what = $sformatf("response in cycle n with id %h and a wrong line address, its read leaving in n+%0d",
+                       early_id, lead);
+      if (matching) begin
+        what = $sformatf("response in cycle n with id %h and the read's line address, its read leaving in n+%0d",
+                         early_id, lead);
+      end
+      expect_echo(what);
+      early_recover();
+    endtask
+
+    // Every response let through, the swap completes
+    task early_recover();
+      credit_stall = 1'b0;
+      if (echo_error) begin
+        clear_echo();
+        check_resends(300);
+      end
+      held.delete();
+      wait_swaps_idle(20000);
+      check_recopy_count();
+      check_table();
+      read_stripe(EARLY_A);
+      read_stripe(EARLY_B);
+      wait_directed();
+    endtask
+
+    task test_early_response();
+      watchdog_cycles = 80000;
+      early_learn();
+      early_pass(1, 1'b0);
+      early_pass(2, 1'b0);
+    endtask
+
+    task test_early_match();
+      watchdog_cycles = 60000;
+      early_learn();
+      early_pass(1, 1'b1);
+    endtask
+`endif
+
+    // Run selection
+    task run_regress();
+      int seed;
+      void'($value$plusargs("test=%s", test_name));
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      shadow_reset();
+      $display("run %s, clk_core period %0.4f ns", test_name, pins.period_ns);
+      fork
+        cycle_loop();
+      join_none
+      case (test_name)
+        "cold_channel":     test_cold_channel();
+        "sample_parity":    test_sample_parity();
+        "sample_positions": test_sample_positions();
+`ifdef READ_RESPONSE_CHECK
+        "early_response":   test_early_response();
+        "early_match":      test_early_match();
+`endif
+        default:            fail($sformatf("no run named %s", test_name));
+      endcase
+      finish_run();
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL %0d failures", error_count);
+      end
+    endtask
+
+  endclass
+
+endpackage
