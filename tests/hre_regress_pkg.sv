@@ -328,6 +328,7 @@ package hre_regress_pkg;
       sketch_key_t keys [$];
       int          counts [$];
       int          highest;
+      int          total;
       string       shares;
       watchdog_cycles = POSITION_CYCLES + 20000;
       start_run();
@@ -337,12 +338,17 @@ package hre_regress_pkg;
       wait_cycles(300);
       sample_counts(keys, counts);
       highest = 0;
-      foreach (counts[index]) if (counts[index] > highest) highest = counts[index];
+      total = 0;
+      foreach (counts[index]) begin
+        if (counts[index] > highest) highest = counts[index];
+        total += counts[index];
+      end
       shares = "";
       foreach (counts[index]) begin
-        shares = {shares, $sformatf(" %0d", counts[index])};
+        shares = {shares, $sformatf(" %0d (%0.1f%%)", counts[index], 100.0 * real'(counts[index]) / real'(total))};
       end
-      $display("samples by cycle position modulo 16 (reset released in cycle %0d):%s", reset_release, shares);
+      $display("samples by cycle position modulo 16, %0d in all (reset released in cycle %0d):%s", total,
+               reset_release, shares);
       foreach (counts[index]) begin
         if (counts[index] <= 0) begin
           fail($sformatf("position %0d (key %h) was never sampled", index, keys[index]));
