@@ -59,3 +59,41 @@ $(REGRESS_DIR)/hre_fast_b/%.pass: $(REGRESS_DIR)/hre_fast_b/files.f FORCE
 	$(call regress_run,2.3,+define+READ_RESPONSE_CHECK +period_ns=$(FAST_PERIOD_NS))
 
 fast-b-regress: $(foreach test,$(REGRESS_TESTS) $(REGRESS_ECHO_TESTS),$(REGRESS_DIR)/hre_fast_b/$(test).pass)
+
+# Self-test: every run must fail on the design before its mend. The 1.0
+# runs take a copy of rtl/ with the mends of the lists and the sketch taken
+# back (tests/cases/unmended_rtl.patch), the read response runs a copy of
+# 1.1 without eco/echo_sent.patch.
+REGRESS_SELFTEST := $(REGRESS_DIR)/selftest
+
+.PHONY: regress-selftest
+
+$(REGRESS_SELFTEST)/hre/files.f: $(REGRESS_DIR)/hre/files.f tests/cases/unmended_rtl.patch
+	rm -rf $(REGRESS_SELFTEST)/hre && mkdir -p $(REGRESS_SELFTEST)/hre
+	cp -r rtl $(REGRESS_SELFTEST)/hre/
+	patch -s -p1 -d $(REGRESS_SELFTEST)/hre < tests/cases/unmended_rtl.patch
+	sed 's|^rtl/|$(REGRESS_SELFTEST)/hre/rtl/|' $< > $@
+
+$(REGRESS_SELFTEST)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES)
+	rm -rf $(REGRESS_SELFTEST)/hre_eco && mkdir -p $(REGRESS_SELFTEST)/hre_eco
+	cp -r rtl tb design.json $(REGRESS_SELFTEST)/hre_eco/
+	patch -s -p1 -d $(REGRESS_SELFTEST)/hre_eco < eco/echo_check.patch
+	python3 eco/flow/design_paths.py $(REGRESS_SELFTEST)/hre_eco > $(REGRESS_SELFTEST)/hre_eco/design_paths.json
+	$(call regress_files,$(REGRESS_SELFTEST)/hre_eco/design_paths.json,$@)
+
+regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/hre_eco/files.f
+	@for test in $(REGRESS_TESTS); do \
+	  if $(call simulate_root,$(REGRESS_SELFTEST)/hre/files.f,$(REGRESS_TOP),1,+test=$$test) \
+	      > $(REGRESS_SELFTEST)/hre/$$test.log 2>&1 && ! grep -q "BENCH FAIL" $(REGRESS_SELFTEST)/hre/$$test.log; then \
+	    echo "self-test: $$test passed on the design before its mend"; exit 1; fi; \
+	  grep -m1 "BENCH FAIL" $(REGRESS_SELFTEST)/hre/$$test.log || { tail -20 $(REGRESS_SELFTEST)/hre/$$test.log; \
+	    echo "self-test: $$test failed without judging"; exit 1; }; \
+	done
+	@for test in $(REGRESS_ECHO_TESTS); do \
+	  if $(call simulate_root,$(REGRESS_SELFTEST)/hre_eco/files.f,$(REGRESS_TOP),1,+define+READ_RESPONSE_CHECK +test=$$test) \
+	      > $(REGRESS_SELFTEST)/hre_eco/$$test.log 2>&1 && ! grep -q "BENCH FAIL" $(REGRESS_SELFTEST)/hre_eco/$$test.log; then \
+	    echo "self-test: $$test passed on the design before its mend"; exit 1; fi; \
+	  grep -m1 "BENCH FAIL" $(REGRESS_SELFTEST)/hre_eco/$$test.log || { tail -20 $(REGRESS_SELFTEST)/hre_eco/$$test.log; \
+	    echo "self-test: $$test failed without judging"; exit 1; }; \
+	done
+	@echo "self-test: every regression run failed on the design before its mend, as it must"
