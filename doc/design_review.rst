@@ -648,3 +648,60 @@ the RTL and the records before the plan changed. Four faults were found
      - ``make fast-b-hold-buffers`` (run 34); hold slack of each crossing
        direction at TT and FF in the integration figures of 2.3
      - passes
+
+Faults found after release 2.3
+------------------------------
+
+Four faults were found against the requirements after every level had been
+laid out, each with an input that shows it (DR-31 to DR-34). The first three
+are in the RTL of every level or of every copy with the read response check,
+the fourth in the rule that writes the hand-off constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-31
+     - The range holds 64 stripes of each channel and the cold list fills
+       with 32 untouched channel-0 stripes before the first epoch ends. A
+       channel-0 stripe H then takes 60% of the requests and a stripe H2 of
+       another channel 15%: H heads the hot list, has no cold partner and
+       holds every automatic start, and the cold list keeps the older of
+       equal figures, so it never takes the stripes of the channel that an
+       epoch names. No swap in 100,000 cycles.
+     - serious
+     - The hot pick passes over an entry whose channel has no eligible cold
+       partner (a scan of the cold pick per channel), and a new cold
+       figure goes ahead of equal ones.
+     - regression run ``cold_channel`` on 1.0, 1.1 and 2.3 (``make
+       regress``, ``eco-regress``, ``fast-b-regress``); it fails on the RTL
+       before the mend (``make regress-selftest``)
+     - passes
+   * - DR-32
+     - Key X in even cycles and Y in odd cycles, back to back with one idle
+       cycle in 255: one parity gets 51.4% to 51.6% of the samples, since
+       the held request meets two coin flips around a maintenance slot and
+       the later cycle wins 5/8 of those windows.
+     - minor
+     - The k-th request since the last sample replaces the held one with a
+       chance of 1/k, which keeps every position sampled.
+     - regression runs ``sample_parity`` and ``sample_positions``, on each
+       level, failing before the mend
+     - passes
+   * - DR-33
+     - With every outbound credit spent, a response in cycle n carries the
+       id of the read that leaves the swap port in n+1. The check, made in
+       n+1, sees that read's pending bit and reports cause 2 for a wrong line
+       address, or accepts the response when the address matches.
+     - moderate
+     - The check excludes the read whose command is on the port in the
+       cycle of the check (``eco/echo_sent.patch``, and the 1.1 delta).
+     - regression runs ``early_response`` and ``early_match`` on 1.1 and
+       2.3, failing on a copy without the patch
+     - passes

@@ -157,18 +157,21 @@ Bits       Field of ``swp_out_cmd`` and ``swp_in_cmd``
 ========== ====================================================
 
 Outbound. The block sends a command only while it holds a credit, and it
-holds 8 credits after reset. Each ``swp_out_credit`` pulse returns one. A
-write command is followed by exactly two data beats on ``swp_out_data``
-(bytes 0 to 31, then bytes 32 to 63). Data beats follow write commands in
-command order, and the first beat of a write is never earlier than the
-cycle of its command. The channel controller must accept a command and its
-beats in any cycle.
+holds 8 credits after reset. Each cycle with ``swp_out_credit`` high
+returns one credit. A write command is followed by exactly two data beats
+on ``swp_out_data`` (bytes 0 to 31, then bytes 32 to 63). Data beats follow
+write commands in command order, and the first beat of a write is never
+earlier than the cycle of its command. The beats can come any number of
+cycles after their command, since they wait while read responses fill the
+staging buffer, so the controller holds a write command until both beats
+have arrived. The channel controller must accept a command and its beats in
+any cycle.
 
 Inbound. A read response carries beat 0 in the cycle of
 ``swp_in_cmd_valid`` and beat 1 in the next cycle, both with
 ``swp_in_data_valid`` = 1. The controller sends a response only while it
-holds a credit. It holds 2 credits after reset, and each ``swp_in_credit``
-pulse returns one. Responses may return in any order. ``op`` of a response
+holds a credit. It holds 2 credits after reset. ``swp_in_credit`` is high
+for one cycle per response absorbed, and each such cycle returns one. Responses may return in any order. ``op`` of a response
 is 11 and its line address is the one of the read.
 
 Read response check
@@ -180,10 +183,16 @@ written to the other stripe of a swap. Release 1.0 matched a response by its
 id alone. A response passes when all three hold, checked in this order:
 
 1. its id names an outstanding read: a read command with that id has left
-   the swap port, no response to it has been accepted yet, and the id's slot
-   bit is the slot of that read (cause 3 if not);
+   the swap port by the cycle of beat 0, no response to it has been
+   accepted yet, and the id's slot bit is the slot of that read (cause 3 if
+   not);
 2. ``op`` is 11 (cause 1 if not);
 3. its line address equals the one of the read command (cause 2 if not).
+
+The id is judged in the cycle of beat 0. A read whose command is on
+``swp_out_cmd`` in the cycle after beat 0, or later, has not left by then,
+so a response that carries its id fails with cause 3 whatever its line
+address.
 
 The first check that fails gives the cause. A response that passes is
 accepted as before: both beats are written into the staging row of its id,
@@ -208,7 +217,7 @@ error record                     STATUS.ECHO_ERROR set, ECHO_COUNT incremented (
 ================================ ================================= ======================================
 
 A second response to one read, a response whose id is that of a read not
-yet sent, a response in the first cycle after a reset ends (cycle ``r``
+yet sent by the cycle of its beat 0, a response in the first cycle after a reset ends (cycle ``r``
 below) and a response whose beat 0 the swap clock does not take (the swap
 gate can be closed when no slot is active and nothing is outstanding) all
 name no outstanding read. The last two are caught by an ungated flop, which is
@@ -320,17 +329,26 @@ and invalidates both entries at its end.
 
 Start of an automatic swap. When CONTROL.AUTO_SWAP_EN and
 STATUS.RANGE_VALID are 1 and a slot is free, the block takes the first
-eligible hot entry (estimate at or above HOT_THRESHOLD, not marked blocked)
-and the first eligible cold entry (figure at or below COLD_THRESHOLD, on
-another channel than the hot stripe, not marked blocked). Both stripes lie
-inside the installed range. It reads both table sets. A stripe that
-already has a table entry leaves its list. A set with no free way, after
-the ways that active slots have reserved, marks its entry blocked, and the
-start tries again with the next eligible entry. Blocked marks clear when a
-restore frees a way. Otherwise the start reserves one way in each set (two
-when both stripes share a set), removes every host's entry of the hot
-stripe from the hot list and the cold stripe from the cold list, and the
-slot becomes active.
+eligible hot entry and the first eligible cold entry on another channel
+than the hot stripe. A cold entry is eligible when its figure is at or
+below COLD_THRESHOLD and it is not marked blocked. A hot entry is eligible
+when its estimate is at or above HOT_THRESHOLD, it is not marked blocked,
+and the cold list holds an eligible entry on another channel than its own.
+A hot stripe whose channel holds every eligible cold entry is therefore
+passed over and can't hold the start for the hot entries behind it. The
+block finds these channels anew within 26 cycles of each list change or
+COLD_THRESHOLD write. Both stripes lie inside the installed range. The
+block reads both table sets. A stripe that already has a table entry leaves
+its list. A set with no free way, after the ways that active swaps have
+reserved, marks its entry blocked, and the start tries again with the next
+eligible entry. Blocked marks clear when a restore frees a way. Otherwise
+the start reserves one way in each set (two when both stripes share a set)
+and the slot becomes active. A restore reserves no way, since its stripes
+keep their entries.
+
+Every start, software swaps and restores included, takes both stripes off
+both lists (every host's entry of a stripe in the hot list). A start takes
+slot 0 when it is free, otherwise slot 1.
 
 Two swap slots run side by side. A stripe is never in two slots, nor in a
 slot and the table at once (a restore slot excepted, whose stripes keep
@@ -340,7 +358,17 @@ Sampling, sketch and lists
 --------------------------
 
 While CONTROL.TRACK_EN is 1, the block samples requests that leave S3. It
-takes at most one sample in two cycles. The sample's key is ``{host,
+takes at most one sample in two cycles. Each sample is drawn with equal
+chance from the requests that left since the one before, which are those
+of two cycles, or of four around a maintenance slot that halves or probes
+(one slot of two cycles in eight). The cycle parity of a request therefore
+does not bias the samples. Under back-to-back traffic a request in such a
+maintenance slot or in the slot before it is sampled with a chance of 1/4,
+and any other request with 1/2. An arbiter whose pattern repeats every 16
+cycles therefore sees four positions sampled half as often as the other
+twelve, and keys that always take those positions are estimated at half
+their share. A request that leaves the east port four or more cycles after
+the one before it is always sampled. The sample's key is ``{host,
 stripe}``. Samples of stripes that are swapped or in an active slot update
 the sketch but never enter a list.
 
@@ -350,7 +378,8 @@ minimum of the four are incremented (saturating at 65,535), and the estimate
 is that minimum plus one. Every EPOCH_LENGTH samples an epoch ends: every
 hot and cold list figure is halved at once, and the sketch halves its
 counters one word per maintenance slot over the following 256 maintenance
-slots. An estimate read from a word not yet halved enters the list as read,
+slots. A length written at or below the samples that the running epoch has
+already taken ends the epoch at its next sample. An estimate read from a word not yet halved enters the list as read,
 and the list stays sorted. An epoch that ends while a halving walk is
 still running adds another 256 words to it, so every counter is halved once
 per epoch. A walk takes 4,096 cycles, in which at most 1,792 samples are
@@ -368,17 +397,24 @@ if the list is full. An estimate below every entry of a full list is
 dropped. Among equal estimates the older entry comes first.
 
 The cold list holds 32 entries ``{stripe, figure}`` sorted by ascending
-figure. A cold figure is the sum of the four hosts' counts of a stripe,
+figure. A new figure enters ahead of the entries with an equal figure, and
+the last entry falls out if the list is full. A figure above every entry of
+a full list is dropped. A cold figure is the sum of the four hosts' counts of a stripe,
 from four sketch probes. A probe reads the minimum of the four counters of
 its key and increments nothing, so a stripe that nobody has touched has the
 figure 0. The block probes stripes of
 the least-loaded channel of the last epoch, walking the installed range, in
 maintenance slots and, while sampling is live, in idle sample slots up to
-PROBE_BUDGET probes an epoch. A sampled stripe that sits in the cold list
-leaves it.
+PROBE_BUDGET probes an epoch. Until the first epoch ends the probes walk
+channel 0, and of channels with equal counts the lowest is taken. Since a
+new figure enters ahead of equal ones, the untouched stripes of a newly
+named channel replace those of the channel named before. A sampled stripe
+that sits in the cold list leaves it. A later probe can list it again, with
+the figure that its samples left.
 
 Sampling is live while a request has left the east port in the last 256
-cycles. When it is not live, the block takes no samples, makes no probes and
+cycles. LIVE is 0 while TRACK_EN is 0, and only requests that leave while
+TRACK_EN is 1 count towards it. When it is not live, the block takes no samples, makes no probes and
 updates no list, and the sketch and list clocks stop.
 
 Registers
@@ -430,6 +466,9 @@ Offset  Name              Type  Reset        Fields
 0x078   SLOT1_STATE       RO    0            [0] active, [1] restore, [24:16] lines moved
 ======= ================= ===== ============ ======================================
 
+After its release a slot's A, B, restore bit and lines moved (256) keep
+their values until the next start; only the active bit falls.
+
 STATUS fields:
 
 ===== ============== =====================================================
@@ -438,7 +477,7 @@ Bit   Name           Meaning
 0     READY          bring-up sweep finished, requests are accepted
 1     SLOT0_ACTIVE   swap slot 0 is active
 2     SLOT1_ACTIVE   swap slot 1 is active
-3     LIVE           sampling is live
+3     LIVE           sampling is live (0 while TRACK_EN is 0)
 4     RANGE_VALID    STRIPE_LIMIT has been written since reset
 5     COMMAND_BUSY   a software command is pending
 6     READ_BUSY      an indirect read is pending
@@ -478,7 +517,8 @@ gives the reason: the range (1), a stripe in a slot or A = B (2), a free
 slot (3), then after the table reads an existing entry (2) or, for a
 restore, a missing one (5), then a free way (4). A restore then checks its
 partner stripe the same way: out of range (1), in a slot (2), or an entry
-missing or not pointing back (5).
+missing or not pointing back (5). A restore uses SWAP_A only, and SWAP_B
+is not checked.
 
 A write to SWAP_COMMAND while COMMAND_BUSY is 1, with an op other than 01
 or 10, or with ``wstrb[0]`` = 0 is ignored and answered with SLVERR. SWAP_A
@@ -501,6 +541,9 @@ Space READ_DATA0            READ_DATA1                     READ_DATA2
                             [15:0] estimate
 2     stripe                [31] valid, [17:0] figure      {space, index}
 ===== ===================== ============================== ==================
+
+An index beyond a list reads 0 in READ_DATA0 and READ_DATA1 (valid 0),
+answered OKAY, and READ_DATA2 names it.
 
 EPOCH_LENGTH writes
 ~~~~~~~~~~~~~~~~~~~
@@ -572,9 +615,10 @@ After ``rst_n`` rises the block sweeps its memories for 256 cycles, writing
 every table set invalid and every sketch word zero. Let cycle ``r`` be the
 first cycle with ``rst_n`` high. A request driven in cycle ``r+256`` or later
 is accepted. The arbiter must keep ``req_valid`` low before that. A request
-driven earlier is dropped without an east-port output. The AXI port answers from the first
-``clk_cfg`` edge after the reset has ended, and STATUS.READY rises when
-requests are accepted.
+driven earlier is dropped without an east-port output. The AXI port takes
+its first transfer at the earliest at the third ``clk_cfg`` edge after
+cycle ``r`` (edge ``r+6`` or ``r+7`` of ``clk_core``, by the phase of
+``clk_cfg``), and STATUS.READY rises when requests are accepted.
 
 While ``rst_n`` is low no port accepts a transfer. ``rmp_valid``,
 ``swp_out_cmd_valid``, ``swp_out_data_valid``, ``swp_in_credit``,

@@ -96,7 +96,15 @@ that the previous slot is still writing, so the min-of-four, the increment and
 forwarding from the sample in flight form a loop of two cycles. Forwarding
 compares word addresses row by row, and the minimum is registered to split the
 loop. Samples are chosen so that the cycle parity of a request does not bias
-them.
+them. One request is held for the next sample slot, and the k-th request since
+the last sample replaces it with a chance of 1/k (1/2, then 85/256 for 1/3,
+then 1/4), drawn from a 16-bit LFSR. Every request of a window is then equally
+likely to be sampled, whether the window spans the usual two cycles or the four
+around a maintenance slot that halves or probes. The price is a dependence on
+position within the 16-cycle slot pattern: under back-to-back traffic a request
+in such a maintenance slot or in the slot before it is sampled with a chance of
+1/4, and every other one with 1/2, so an arbiter with a 16-cycle period gives
+four of its positions half the samples of the other twelve.
 
 One slot in eight is a maintenance slot. After an epoch ends (every
 EPOCH_LENGTH samples), each maintenance slot halves one word of all four rows,
@@ -111,7 +119,9 @@ A probe reads the minimum of the four counters of one {host, stripe} key and
 increments nothing. Four probes (hosts 0 to 3) give the cold figure of a
 stripe, their sum (18 bits). The probe walk steps through the stripes of the
 installed range that belong to the least-loaded channel of the last epoch,
-found from eight per-channel counts of requests leaving the east port.
+found from eight per-channel counts of requests leaving the east port. Until
+the first epoch ends the walk takes channel 0, and of equal counts the lowest
+channel wins.
 
 Each sample carries the table-hit and slot-match bits from the remap. A stripe
 that is swapped, mid-swap or outside the installed range updates the sketch
@@ -180,8 +190,13 @@ order, so slots found before it stay right. Estimates read from sketch words
 not yet halved enter as read.
 
 The cold list works the same way with the order reversed and the stripe as the
-key. A probe result replaces the figure of a stripe already listed, and a
-sample of a stripe in the cold list removes that entry. Either list drops an
+key, but its responders are the entries whose figure is below the new one, so a
+new figure goes ahead of equal ones and a full list drops its last entry. The
+probes of a newly named least-loaded channel thus push out the untouched stripes
+of the channel named before, which no sample would ever remove. Keeping the
+older entry first, as the hot list does, would let 32 untouched stripes of one
+channel hold the list for good. A probe result replaces the figure of a stripe
+already listed, and a sample of a stripe in the cold list removes that entry. Either list drops an
 insert whose stripe is in an active slot.
 
 HOT_DEPTH is 32. The hot list is the largest flop array in the block (52 flops
@@ -208,22 +223,35 @@ both stripes of every swap are checked against it.
 A swap starts when a slot is free, CONTROL.AUTO_SWAP_EN and RANGE_VALID are
 set, and the resolvers find an eligible pair in the lists:
 
-* the first hot entry that is valid, not blocked and at or above
-  HOT_THRESHOLD,
+* the first hot entry that is valid, not blocked, at or above HOT_THRESHOLD
+  and on a channel for which the cold list holds an eligible entry on another
+  channel,
 * the first cold entry that is valid, not blocked, at or below COLD_THRESHOLD
   and on another channel than the hot stripe.
 
+A hot stripe whose channel holds every eligible cold entry is passed over, so
+it can't hold the start for the entries behind it. The lists find the channels
+that have a partner with the cold pick itself. After a list write or a new
+COLD_THRESHOLD the pick runs in every second cycle for one channel in turn, in
+place of the hot candidate's, for 17 cycles, and records for each channel
+whether the first eligible cold entry of another channel is at or below the
+threshold. Each hot entry reads its channel's bit a cycle later, which keeps
+the hot pick's path as short as before, and the candidates settle within 26
+cycles. A compare of every cold figure with the threshold would do the same in
+one cycle, at the cost of 32 comparators.
+
 The engine reads both table sets in idle west cycles. A stripe found in the
-table leaves its list. Each active slot has reserved one way in each of its
-two sets, and every free-way check subtracts those reservations. A set with no
+table leaves its list. Each active swap slot has reserved one way in each of
+its two sets, and every free-way check subtracts those reservations. A restore
+reserves no way, since its stripes keep their entries. A set with no
 free way marks its entry blocked (hot or cold), because a swap that cannot
 write its entries must not start. A free way in the hot stripe's set is
 therefore part of hot eligibility. The start is then tried again with the next
 eligible entry, so one hot stripe in a full set does not stop the others. The
 blocked marks clear when a restore frees a way. Otherwise the slot reserves
-one way in each set, every host's entry of the hot stripe leaves the hot list,
-the cold stripe leaves the cold list, and the slot becomes active with its
-line bits at 0.
+one way in each set, both stripes leave both lists (every host's entry of a
+stripe in the hot list), and the slot becomes active with its line bits at 0.
+A start takes slot 0 when it is free, otherwise slot 1.
 
 A software swap takes the same checks and the same reservations, but needs
 neither list nor AUTO_SWAP_EN. When both of its stripes fall in one set it
