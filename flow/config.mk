@@ -53,8 +53,10 @@ export MACRO_HALO = 1.0
 export MACRO_PIN_KEEPOUT = 3.0
 export TAPCELL_DISTANCE = 20
 # Pins from the abstract of an earlier release (a drop-in); empty to place
-# them by interface
-export PIN_ABSTRACT =
+# them by interface. The pins were placed by interface for release 1.0, and
+# every later build takes them from its committed abstract, since the chip
+# floorplan is built on them and the pin placer follows the netlist.
+export PIN_ABSTRACT = views/hre.lef
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 

@@ -225,7 +225,8 @@ source $flow_dir/pdn.tcl
 # West: request in, level with the remap band. East: remapped request out
 # level with the band, and the swap port below it. North: AXI4-Lite in the
 # west half, the clocks at the centre, reset and scan in the east half.
-# A drop-in takes its pins from the abstract of the release it replaces.
+# A drop-in takes its pins from the abstract of the release it replaces,
+# and the rules below placed them for release 1.0.
 if {$::env(PIN_ABSTRACT) ne ""} {
   source $flow_dir/pins_from_abstract.tcl
 } else {
