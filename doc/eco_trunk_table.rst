@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 34f972c, DEF sha256 2c9acd97a3e5a76c.
+Generated from the layout of commit 436420c, DEF sha256 cdeed95f3c97045a.
 
 Measured on ``build/hre_eco/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      183.8 278.0         288.8         10.8
-sketch clk_core 951   1       4      155.2 263.6         282.6         18.9
-lists  clk_core 5188  1       0      163.5 280.1         298.8         18.6
-swap   clk_core 2661  9       1      149.9 266.5         299.6         33.1
-trunk  clk_core 0     11      0      -     280.4         283.7         3.3
-config clk_cfg  476   2       0      173.8 280.1         289.1         9.0
+remap  clk_core 500   74      4      185.4 279.6         298.6         19.0
+sketch clk_core 953   1       4      157.8 265.9         286.5         20.6
+lists  clk_core 5275  1       0      169.8 281.8         300.2         18.4
+swap   clk_core 2661  9       1      154.9 274.6         303.7         29.1
+trunk  clk_core 0     11      0      -     282.2         293.1         11.0
+config clk_cfg  476   2       0      173.3 285.5         295.8         10.3
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9405  263.6         299.6         35.9
-clk_cfg  478   280.1         289.1         9.0
+clk_core 9494  265.9         303.7         37.9
+clk_cfg  478   285.5         295.8         10.3
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      109.2 167.8         177.9         10.1
-sketch clk_core 951   1       4      99.3  173.4         183.6         10.2
-lists  clk_core 5188  1       0      103.1 173.3         192.4         19.1
-swap   clk_core 2661  9       1      95.9  171.6         190.2         18.6
-trunk  clk_core 0     11      0      -     170.0         180.6         10.6
-config clk_cfg  476   2       0      98.2  170.4         174.2         3.8
+remap  clk_core 500   74      4      113.2 173.8         190.9         17.1
+sketch clk_core 953   1       4      102.8 174.3         184.8         10.5
+lists  clk_core 5275  1       0      108.4 175.7         190.6         15.0
+swap   clk_core 2661  9       1      100.6 178.4         194.2         15.8
+trunk  clk_core 0     11      0      -     175.9         183.8         7.9
+config clk_cfg  476   2       0      98.2  172.3         176.1         3.8
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9405  167.8         192.4         24.6
-clk_cfg  478   170.4         174.2         3.8
+clk_core 9494  173.8         194.2         20.3
+clk_cfg  478   172.3         176.1         3.8
 ======== ===== ============= ============= ====
 
 Limits

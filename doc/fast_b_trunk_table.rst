@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 30914ba, DEF sha256 574c75bb3eda62f1.
+Generated from the layout of commit 436420c, DEF sha256 0edd1797ce983638.
 
 Measured on ``build/hre_fast_b/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,20 +13,20 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 506   74      4      201.3 290.0         307.4         17.4
-sketch clk_core 964   1       4      167.3 273.3         292.9         19.7
-lists  clk_core 5215  1       0      180.0 298.9         306.4         7.5
-swap   clk_core 2693  9       1      163.5 287.0         304.7         17.7
-trunk  clk_core 0     20      0      -     293.0         301.6         8.7
-config clk_core 0     158     0      -     298.6         307.7         9.1
-config clk_cfg  340   4       0      185.1 301.4         305.4         4.0
+remap  clk_core 506   74      4      225.7 312.1         331.1         19.0
+sketch clk_core 969   1       4      195.8 298.5         309.8         11.3
+lists  clk_core 5302  1       0      180.6 293.1         307.6         14.4
+swap   clk_core 2690  9       1      164.9 291.3         316.2         24.9
+trunk  clk_core 0     20      0      -     293.2         318.9         25.7
+config clk_core 0     158     0      -     292.9         318.8         25.9
+config clk_cfg  340   4       0      197.6 290.5         300.2         9.7
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9650  273.3         307.7         34.4
-clk_cfg  344   301.4         305.4         4.0
+clk_core 9739  291.3         331.1         39.8
+clk_cfg  344   290.5         300.2         9.7
 ======== ===== ============= ============= ====
 
 FF corner
@@ -35,20 +35,20 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 506   74      4      120.1 177.6         191.7         14.1
-sketch clk_core 964   1       4      107.0 175.6         185.6         10.0
-lists  clk_core 5215  1       0      113.8 185.9         194.9         9.1
-swap   clk_core 2693  9       1      104.3 184.4         199.9         15.5
-trunk  clk_core 0     20      0      -     180.8         191.8         11.0
-config clk_core 0     158     0      -     180.8         195.3         14.6
-config clk_cfg  340   4       0      109.0 175.8         189.0         13.1
+remap  clk_core 506   74      4      134.3 189.0         205.9         16.9
+sketch clk_core 969   1       4      123.9 190.7         199.9         9.2
+lists  clk_core 5302  1       0      113.4 180.4         194.1         13.7
+swap   clk_core 2690  9       1      105.3 187.6         200.6         13.0
+trunk  clk_core 0     20      0      -     180.4         197.7         17.3
+config clk_core 0     158     0      -     180.2         199.7         19.5
+config clk_cfg  340   4       0      113.5 172.4         179.4         6.9
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9650  175.6         199.9         24.4
-clk_cfg  344   175.8         189.0         13.1
+clk_core 9739  180.2         205.9         25.8
+clk_cfg  344   172.4         179.4         6.9
 ======== ===== ============= ============= ====
 
 Limits

@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 34f972c, DEF sha256 c63489a9e3148086.
+Generated from the layout of commit 436420c, DEF sha256 cfb968c200788ab9.
 
 Measured on ``build/hre/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      183.7 277.5         288.4         10.9
-sketch clk_core 951   1       4      155.2 263.6         282.6         18.9
-lists  clk_core 5188  1       0      163.5 280.1         298.7         18.6
-swap   clk_core 2581  2       1      149.9 266.4         291.5         25.1
-trunk  clk_core 0     11      0      -     280.1         283.7         3.6
-config clk_cfg  475   2       0      173.8 278.1         289.1         11.0
+remap  clk_core 500   74      4      184.9 279.0         298.0         19.0
+sketch clk_core 953   1       4      157.3 265.4         286.0         20.6
+lists  clk_core 5275  1       0      169.3 281.2         299.7         18.4
+swap   clk_core 2581  2       1      154.4 273.9         295.2         21.3
+trunk  clk_core 0     11      0      -     281.6         292.5         10.8
+config clk_cfg  475   2       0      173.3 285.2         295.8         10.6
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9318  263.6         298.7         35.1
-clk_cfg  477   278.1         289.1         11.0
+clk_core 9407  265.4         299.7         34.3
+clk_cfg  477   285.2         295.8         10.6
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      109.1 167.6         177.7         10.1
-sketch clk_core 951   1       4      99.3  173.4         183.6         10.2
-lists  clk_core 5188  1       0      103.1 173.3         192.4         19.1
-swap   clk_core 2581  2       1      95.9  171.4         188.2         16.8
-trunk  clk_core 0     11      0      -     169.9         180.6         10.7
-config clk_cfg  475   2       0      98.2  169.9         174.0         4.1
+remap  clk_core 500   74      4      112.8 173.4         190.5         17.0
+sketch clk_core 953   1       4      102.4 173.9         184.4         10.5
+lists  clk_core 5275  1       0      108.0 175.2         190.2         15.0
+swap   clk_core 2581  2       1      100.2 177.9         189.5         11.6
+trunk  clk_core 0     11      0      -     175.5         183.4         7.9
+config clk_cfg  475   2       0      98.2  172.3         176.0         3.7
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9318  167.6         192.4         24.8
-clk_cfg  477   169.9         174.0         4.1
+clk_core 9407  173.4         190.5         17.0
+clk_cfg  477   172.3         176.0         3.7
 ======== ===== ============= ============= ====
 
 Limits
