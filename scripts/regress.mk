@@ -4,7 +4,8 @@
 REGRESS_DIR := build/regress
 REGRESS_TOP := hre_regress_tb
 REGRESS_SOURCES := tests/hre_regress_pkg.sv tests/hre_regress_tb.sv
-REGRESS_TESTS := cold_channel sample_parity sample_positions
+REGRESS_MEND_TESTS := cold_channel sample_parity sample_positions cold_order sample_window
+REGRESS_TESTS := $(REGRESS_MEND_TESTS) block_mark
 REGRESS_ECHO_TESTS := early_response early_match
 
 .PHONY: regress eco-regress fast-b-regress
@@ -63,7 +64,8 @@ fast-b-regress: $(foreach test,$(REGRESS_TESTS) $(REGRESS_ECHO_TESTS),$(REGRESS_
 # Self-test: every run must fail on the design before its mend. The 1.0
 # runs take a copy of rtl/ with the mends of the lists and the sketch taken
 # back (tests/cases/unmended_rtl.patch), the read response runs a copy of
-# 1.1 without eco/echo_sent.patch.
+# 1.1 without eco/echo_sent.patch. The block mark run has no such design
+# and is held to its mutant below.
 REGRESS_SELFTEST := $(REGRESS_DIR)/selftest
 
 .PHONY: regress-selftest
@@ -82,7 +84,7 @@ $(REGRESS_SELFTEST)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES)
 	$(call regress_files,$(REGRESS_SELFTEST)/hre_eco/design_paths.json,$@)
 
 regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/hre_eco/files.f
-	@for test in $(REGRESS_TESTS); do \
+	@for test in $(REGRESS_MEND_TESTS); do \
 	  if $(call simulate_root,$(REGRESS_SELFTEST)/hre/files.f,$(REGRESS_TOP),1,+test=$$test) \
 	      > $(REGRESS_SELFTEST)/hre/$$test.log 2>&1 && ! grep -q "BENCH FAIL" $(REGRESS_SELFTEST)/hre/$$test.log; then \
 	    echo "self-test: $$test passed on the design before its mend"; exit 1; fi; \
@@ -97,3 +99,39 @@ regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/hre_eco/fi
 	    echo "self-test: $$test failed without judging"; exit 1; }; \
 	done
 	@echo "self-test: every regression run failed on the design before its mend, as it must"
+
+# Mutants that the sign-off drew on 2.3 and its bench let through, each
+# planted by one sed edit in a copy of rtl/ and named after the run that
+# must catch it. The files edited are the same in every release. Cold cell
+# 10 counts an equal figure as less, a hot update takes the block mark of
+# the insert in flight when the stripes differ, and the sample register
+# counts idle cycles as requests.
+REGRESS_MUTANT_DIR := $(REGRESS_DIR)/mutants
+REGRESS_MUTANTS := cold_order block_mark sample_window
+
+mutant_file_cold_order := hre_lists_array.sv
+mutant_edit_cold_order := s/(ASCENDING ? cell_less\[j\]/(ASCENDING ? (cell_less[j] | (j == 10 \&\& cell_equal[j]))/
+mutant_file_block_mark := hre_lists_array.sv
+mutant_edit_block_mark := s/shifted(stripe_raw, flight_stripe,/shifted(stripe_raw, ~flight_stripe,/
+mutant_file_sample_window := hre_sketch.sv
+mutant_edit_sample_window := s/if (sample_arrives \& (held_passed_q/if (1'b1 \& (held_passed_q/
+
+.PHONY: regress-mutants-selftest
+
+# An edit that no longer applies to exactly one line stops the self-test
+$(REGRESS_MUTANT_DIR)/%/files.f: $(REGRESS_DIR)/hre/files.f FORCE
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	sed -i "$(mutant_edit_$*)" $(@D)/rtl/$(mutant_file_$*)
+	test "$$(diff rtl/$(mutant_file_$*) $(@D)/rtl/$(mutant_file_$*) | grep -c '^>')" = 1
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
+regress-mutants-selftest: $(foreach mutant,$(REGRESS_MUTANTS),$(REGRESS_MUTANT_DIR)/$(mutant)/files.f)
+	@for test in $(REGRESS_MUTANTS); do \
+	  log=$(REGRESS_MUTANT_DIR)/$$test/$$test.log; \
+	  if $(call simulate_root,$(REGRESS_MUTANT_DIR)/$$test/files.f,$(REGRESS_TOP),1,+test=$$test) > $$log 2>&1 \
+	      && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "self-test: $$test passed with its mutant planted"; exit 1; fi; \
+	  grep -m1 "BENCH FAIL" $$log || { tail -20 $$log; echo "self-test: $$test failed without judging"; exit 1; }; \
+	done
+	@echo "self-test: every mutant run failed, as it must"

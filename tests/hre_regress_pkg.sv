@@ -235,7 +235,7 @@ package hre_regress_pkg;
     // Keys of host 0 from start on, no two sharing a counter in any row
     function void keys_apart(logic [31:0] start, int count, output sketch_key_t keys [$]);
       keys.delete();
-      for (logic [31:0] stripe = start; stripe < start + 32'h100 && keys.size() < count; stripe++) begin
+      for (logic [31:0] stripe = start; stripe < start + 32'h1000 && keys.size() < count; stripe++) begin
         sketch_key_t key;
         bit          apart;
         key = sketch_key(2'd0, stripe);
@@ -357,6 +357,292 @@ package hre_regress_pkg;
                          index, keys[index], counts[index], highest));
         end
       end
+    endtask
+
+    // Head of a list, count entries from entry 0
+    task read_head(input int space, input int count, output list_entry_t entries [$]);
+      entries.delete();
+      for (int index = 0; index < count; index++) begin
+        logic [31:0] data0;
+        logic [31:0] data1;
+        list_entry_t entry;
+        read_indirect(space, index, data0, data1);
+        entry.valid = data1[31];
+        entry.stripe = data0;
+        entry.host = (space == 1) ? data1[17:16] : 2'b00;
+        entry.figure = (space == 1) ? int'(data1[15:0]) : int'(data1[17:0]);
+        entries.push_back(entry);
+      end
+    endtask
+
+    // Cold list order among equal figures. Probes of an untouched range
+    // give every stripe the figure 0, and each one enters ahead of the
+    // equal ones, so the frozen list is the probe walk in reverse: every
+    // entry is the walk's next stripe after the entry behind it.
+    localparam logic [31:0] ORDER_BASE = 32'h0007_0000;
+    localparam logic [31:0] ORDER_LIMIT = 32'h0007_01FF;
+    localparam logic [31:0] ORDER_OUTSIDE = 32'h0007_8000;
+    localparam int ORDER_CYCLES = 3000;
+
+    function logic [31:0] walk_next(logic [31:0] stripe);
+      if (stripe + 8 > ORDER_LIMIT) return ORDER_BASE;
+      return stripe + 8;
+    endfunction
+
+    task test_cold_order();
+      list_entry_t cold [$];
+      int          chained;
+      watchdog_cycles = 20000;
+      start_run();
+      write_range(ORDER_BASE, ORDER_LIMIT);
+      write_register(REG_EPOCH_LENGTH, 32'h0);
+      write_register(REG_PROBE_BUDGET, 32'h3FF);
+      write_register(REG_CONTROL, 32'h1);
+
+      // Sparse traffic outside the range leaves most sample slots to probes
+      for (int index = 0; index < 8; index++) add_mix_key(ORDER_OUTSIDE + 32'(index), 1);
+      start_mix(25);
+      wait_cycles(ORDER_CYCLES);
+      stop_mix();
+      wait_cycles(300);
+
+      read_list(2, cold);
+      foreach (cold[index]) begin
+        if (!cold[index].valid || cold[index].stripe[2:0] != 3'd0 || !model.in_range(cold[index].stripe) ||
+            cold[index].figure != 0) begin
+          fail($sformatf("cold entry %0d (valid %0d) holds %h with figure %0d, expected an untouched channel 0 stripe of the range",
+                         index, cold[index].valid, cold[index].stripe, cold[index].figure));
+        end
+      end
+      chained = 1;
+      for (int index = 1; index < COLD_DEPTH; index++) begin
+        if (cold[index - 1].stripe != walk_next(cold[index].stripe)) begin
+          fail($sformatf("cold entry %0d holds %h and entry %0d holds %h, but the walk probes %h after %h",
+                         index - 1, cold[index - 1].stripe, index, cold[index].stripe,
+                         walk_next(cold[index].stripe), cold[index].stripe));
+        end else begin
+          chained++;
+        end
+      end
+      $display("cold list after %0d cycles, head %h, tail %h: %0d of %0d entries in reverse walk order",
+               ORDER_CYCLES, cold[0].stripe, cold[COLD_DEPTH - 1].stripe, chained, COLD_DEPTH);
+    endtask
+
+    // Block marks against an insert in flight. Set 21 is full, so the start
+    // marks X blocked. Y follows X two cycles behind, so the compare of Y
+    // meets the insert of X, and Y must still be swapped.
+    localparam logic [31:0] MARK_BASE = 32'h0008_0000;
+    localparam logic [31:0] MARK_X = 32'h0008_0421;
+    localparam logic [31:0] MARK_Y = 32'h0008_0047;
+    localparam logic [31:0] MARK_OUTSIDE = 32'h0008_8000;
+    localparam int MARK_THRESHOLD = 8;
+    localparam int MARK_PAIRS = 40;
+    localparam int MARK_PAIR_SPACING = 18;
+
+    task test_block_mark();
+      list_entry_t hot [$];
+      list_entry_t cold [$];
+      sketch_key_t keys [$];
+      int          start;
+      int          started;
+      watchdog_cycles = 30000;
+      start_run();
+      write_range(MARK_BASE, MARK_BASE + 32'h4FF);
+
+      // Four ways of set 21 taken by two swaps within the set
+      expect_command(COMMAND_SWAP, MARK_BASE + 32'h021, MARK_BASE + 32'h121, RESULT_STARTED, 0, "set 21, ways for two");
+      expect_command(COMMAND_SWAP, MARK_BASE + 32'h221, MARK_BASE + 32'h321, RESULT_STARTED, 0, "set 21, ways for two more");
+      wait_swaps_idle(10000);
+      check_table();
+
+      // Cold entries on channel 0, then X hot enough to be tried
+      model.other_channel = 1'b1;
+      write_register(REG_EPOCH_LENGTH, 32'h0);
+      write_register(REG_PROBE_BUDGET, 32'h3FF);
+      write_register(REG_HOT_THRESHOLD, 32'(MARK_THRESHOLD));
+      write_register(REG_CONTROL, 32'h3);
+      add_mix_key(MARK_OUTSIDE, 1);
+      start_mix(25);
+      wait_cycles(600);
+      stop_mix();
+      for (int index = 0; index < 2 * MARK_THRESHOLD; index++) keys.push_back(sketch_key(2'd0, MARK_X));
+      send_keys(keys, 8);
+      wait_cycles(200);
+      read_head(1, 1, hot);
+      read_head(2, 1, cold);
+      if (!hot[0].valid || hot[0].stripe != MARK_X || hot[0].figure < MARK_THRESHOLD) begin
+        fail($sformatf("setup: hot entry 0 is %h with estimate %0d, expected X %h at %0d or more",
+                       hot[0].stripe, hot[0].figure, MARK_X, MARK_THRESHOLD));
+      end
+      if (!cold[0].valid || cold[0].stripe[2:0] != 3'd0 || cold[0].figure != 0) begin
+        fail($sformatf("setup: cold entry 0 is %h (valid %0d) with figure %0d, expected a channel 0 stripe at 0",
+                       cold[0].stripe, cold[0].valid, cold[0].figure));
+      end
+      if (swap_started(MARK_X) || model.in_transit(MARK_X)) fail($sformatf("X %h was swapped into its full set", MARK_X));
+      $display("X %h at estimate %0d left unswapped in its full set, cold head %h", MARK_X, hot[0].figure, cold[0].stripe);
+
+      // X then Y two cycles later, the pairs spread over the slot pattern
+      started = -1;
+      start = cycle + 8;
+      for (int pair = 0; pair < MARK_PAIRS; pair++) begin
+        directed_t entry;
+        entry.cycle = start + pair * MARK_PAIR_SPACING;
+        entry.data = make_request(MARK_X, 8'($urandom), HOST_READ, 2'd0);
+        directed.push_back(entry);
+        entry.cycle += 2;
+        entry.data = make_request(MARK_Y, 8'($urandom), HOST_READ, 2'd0);
+        directed.push_back(entry);
+      end
+      while (directed.size() > 0 || cycle < start + MARK_PAIRS * MARK_PAIR_SPACING + 400) begin
+        if (started < 0 && swap_started(MARK_Y)) started = cycle;
+        @(posedge pins.clk_core);
+      end
+      if (started < 0) begin
+        fail($sformatf("no automatic swap of Y %h after %0d requests two cycles behind X %h, blocked in its full set",
+                       MARK_Y, MARK_PAIRS, MARK_X));
+      end else begin
+        $display("swap of Y %h started %0d cycles after its first request", MARK_Y, started - start - 2);
+      end
+      if (swap_started(MARK_X) || model.in_transit(MARK_X)) fail($sformatf("X %h was swapped into its full set", MARK_X));
+
+      write_register(REG_CONTROL, 32'h0);
+      wait_swaps_idle(10000);
+      check_table();
+    endtask
+
+    // One request every 64 cycles keeps sampling live while we read a list.
+    // After an idle stretch the slot pattern was seen at another phase.
+    bit live_running = 1'b0;
+
+    task feed_live(sketch_key_t key);
+      while (live_running) begin
+        directed_t entry;
+        entry.cycle = cycle + 4;
+        entry.data = make_request(key[31:0], 8'($urandom), HOST_READ, key[33:32]);
+        directed.push_back(entry);
+        wait_cycles(64);
+      end
+    endtask
+
+    task start_live(sketch_key_t key);
+      live_running = 1'b1;
+      fork
+        feed_live(key);
+      join_none
+    endtask
+
+    task stop_live();
+      live_running = 1'b0;
+      wait_cycles(64);
+      while (directed.size() > 0) @(posedge pins.clk_core);
+    endtask
+
+    // Equal shares within a maintenance window. Back to back traffic shows
+    // the four positions of the window, w to w+3, as the four that are
+    // sampled least. The pattern then leaves w+1 idle and sends A, B and C
+    // in w, w+2 and w+3, and F elsewhere. One sample is drawn from the
+    // three of each window, so each key must get a third of them. With
+    // about 750 windows a fair share spreads by 1.7%, so the bound of 8%
+    // lies 4.6 deviations out. Counting the idle cycle as a request gives
+    // A a half, about 9% beyond the bound.
+    localparam logic [31:0] WINDOW_BASE = 32'h0000_C800;
+    localparam logic [31:0] WINDOW_LIMIT = 32'h0000_D7FF;
+    localparam int WINDOW_FIND_CYCLES = 6000;
+    localparam int WINDOW_CYCLES = 12000;
+    localparam real WINDOW_BOUND = 0.08;
+
+    task test_sample_window();
+      sketch_key_t keys [$];
+      sketch_key_t positions [$];
+      list_entry_t hot [$];
+      int          counts [16];
+      int          shares [3];
+      int          window;
+      int          lowest;
+      int          windows;
+      int          total;
+      int          start;
+      string       text;
+      watchdog_cycles = 30000;
+      start_run();
+      keys_apart(WINDOW_BASE, 20, keys);
+      write_range(WINDOW_BASE, WINDOW_LIMIT);
+      write_register(REG_EPOCH_LENGTH, 32'h0);
+      write_register(REG_CONTROL, 32'h1);
+
+      // The window from back to back traffic
+      for (int index = 0; index < 16; index++) positions.push_back(keys[index]);
+      send_pattern(positions, WINDOW_FIND_CYCLES);
+      start_live(sketch_key(2'd0, stripe_apart(WINDOW_LIMIT + 1, 0, keys)));
+      wait_cycles(20);
+      read_head(1, 16, hot);
+      foreach (counts[index]) counts[index] = list_figure(hot, keys[index][33:32], keys[index][31:0]);
+      window = 0;
+      lowest = 1 << 30;
+      for (int first = 0; first < 16; first++) begin
+        int sum;
+        sum = 0;
+        for (int offset = 0; offset < 4; offset++) sum += counts[(first + offset) % 16];
+        if (sum < lowest) begin
+          lowest = sum;
+          window = first;
+        end
+      end
+      text = "";
+      foreach (counts[index]) text = {text, $sformatf(" %0d", counts[index])};
+      $display("samples by position modulo 16:%s, window at %0d to %0d", text, window, (window + 3) % 16);
+      foreach (counts[index]) begin
+        int offset;
+        offset = (index - window + 16) % 16;
+        if (counts[index] < 0 || (offset < 4 && 3 * counts[index] > 2 * counts[(window + 8) % 16])) begin
+          fail($sformatf("setup: position %0d has %0d samples, not a clear window against %0d",
+                         index, counts[index], counts[(window + 8) % 16]));
+        end
+      end
+
+      // A, B and C around the idle cycle, F elsewhere
+      stop_live();
+      start = cycle + 8;
+      windows = 0;
+      for (int offset = 0; offset < WINDOW_CYCLES; offset++) begin
+        directed_t entry;
+        int        position;
+        entry.cycle = start + offset;
+        position = (entry.cycle - window + 16) % 16;
+        if (position == 1) continue;
+        if (position == 0) windows++;
+        case (position)
+          0:       entry.data = make_request(keys[16][31:0], 8'($urandom), HOST_READ, keys[16][33:32]);
+          2:       entry.data = make_request(keys[17][31:0], 8'($urandom), HOST_READ, keys[17][33:32]);
+          3:       entry.data = make_request(keys[18][31:0], 8'($urandom), HOST_READ, keys[18][33:32]);
+          default: entry.data = make_request(keys[19][31:0], 8'($urandom), HOST_READ, keys[19][33:32]);
+        endcase
+        directed.push_back(entry);
+      end
+      wait_directed();
+      wait_cycles(300);
+      read_head(1, 20, hot);
+      total = 0;
+      for (int index = 0; index < 3; index++) begin
+        shares[index] = list_figure(hot, keys[16 + index][33:32], keys[16 + index][31:0]);
+        total += shares[index];
+      end
+      $display("%0d windows with w+1 idle: A %0d, B %0d, C %0d samples (%0.1f%%, %0.1f%%, %0.1f%%)", windows,
+               shares[0], shares[1], shares[2], 100.0 * shares[0] / total, 100.0 * shares[1] / total,
+               100.0 * shares[2] / total);
+      if (total < 0.95 * windows || total > 1.05 * windows) begin
+        fail($sformatf("%0d samples of A, B and C in %0d windows, expected one a window", total, windows));
+      end
+      for (int index = 0; index < 3; index++) begin
+        real share;
+        share = real'(shares[index]) / real'(total);
+        if (share < 1.0 / 3.0 - WINDOW_BOUND || share > 1.0 / 3.0 + WINDOW_BOUND) begin
+          fail($sformatf("key %s of the window got %0.1f%% of its samples, a third +/- %0.0f%% expected",
+                         index == 0 ? "A (w)" : index == 1 ? "B (w+2)" : "C (w+3)", 100.0 * share,
+                         100.0 * WINDOW_BOUND));
+        end
+      end
+      write_register(REG_CONTROL, 32'h0);
     endtask
 
 `ifdef READ_RESPONSE_CHECK
@@ -500,6 +786,9 @@ package hre_regress_pkg;
         "cold_channel":     test_cold_channel();
         "sample_parity":    test_sample_parity();
         "sample_positions": test_sample_positions();
+        "cold_order":       test_cold_order();
+        "block_mark":       test_block_mark();
+        "sample_window":    test_sample_window();
 `ifdef READ_RESPONSE_CHECK
         "early_response":   test_early_response();
         "early_match":      test_early_match();
