@@ -308,10 +308,33 @@ SPEF                             one file of extracted parasitics, which serves
                                  every corner because the kit has one set of
                                  extraction rules
 SDC                              constraints for each mode (func, shift),
-                                 without the driving cells
+                                 those of sign-off without the driving
+                                 cells, with every port budget against a
+                                 register clock pin named in full
 trunk table                      tap latency, insertion delay and skew per
                                  region, from the routed database
 ================================ ==============================================
+
+The sign-off constraints take the mean clock arrival of the port budgets
+from a procedure of the sign-off installation, which picks on the routed
+database the register whose clock pin lies nearest the mean. A chip timer
+has neither, so ``flow/handoff_sdc.tcl`` loads the final database at SS, TT
+and FF, lets the same procedure pick the register nearest the mean at all
+three corners, and writes its clock pin into every ``set_input_delay`` and
+``set_output_delay`` as ``-reference_pin``. The driving cells are left out
+and the other constraints are copied word for word. A comment above the port
+budgets names each clock's pin and the largest offset of its arrival, midway
+between early and late, from the mean.
+
+Sign-off times each corner in a session of its own and may pick a different
+register at each. The early and late arrivals of two such registers can
+differ by a few picoseconds, so the parent's port timing can differ from
+sign-off's by that much. The pin names change with every layout, and the SDC
+must be read with the netlist of the same build. ``make check-handoff-sdc``
+reads both SDC files on that netlist and fails on a driving cell, a
+``source``, a variable or any other command that is not plain SDC, a delay
+that is not a number, and a port budget that is missing or differs from the
+one sign-off reads.
 
 The timing models and every figure that rests on the SRAM views are
 estimates, because the SRAMs have typical-only views with a 10% derate.

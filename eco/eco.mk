@@ -133,8 +133,9 @@ $(ECO_FINAL_DIR)/$(DESIGN_NAME)_final.png: $(ECO_FINAL_DEF) scripts/layout_image
 eco-layout: $(ECO_FINAL_DB) $(ECO_FINAL_GDS) $(foreach corner,$(CORNER_NAMES),$(ECO_FINAL_DIR)/$(DESIGN_NAME)_final_$(corner).spef) \
   $(ECO_FINAL_DIR)/$(DESIGN_NAME)_final.png
 
-# Views, one session a corner as for 1.0. The pins and outline are the
-# 1.0 ones, so the abstract must come out equal to it.
+# Views, one session a corner as for 1.0, and the hand-off constraints.
+# The pins and outline are the 1.0 ones, so the abstract must come out
+# equal to it.
 ECO_VIEW_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(CORNER_NAMES),$(ECO_VIEW_DIR)/$(DESIGN_NAME)_$(mode)_$(corner).lib))
 
 $(ECO_VIEW_DIR)/%_model.sdc: constraints/$(DESIGN_NAME)_%.sdc
@@ -158,7 +159,13 @@ $(ECO_VIEW_DIR)/raw/$(DESIGN_NAME).lef: $(ECO_FINAL_DB) flow/views.tcl $(LAYOUT_
 $(ECO_VIEW_DIR)/$(DESIGN_NAME).lef: $(ECO_VIEW_DIR)/raw/$(DESIGN_NAME).lef
 	{ echo '# $(VIEW_HEADER)'; sed '1{/$(PNR_HEADER)/d}' $<; } > $@
 
-eco-views: $(ECO_VIEW_LIBS) $(ECO_VIEW_DIR)/$(DESIGN_NAME).lef
+ECO_VIEW_SDC := $(foreach mode,$(MODES),$(ECO_VIEW_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+
+$(ECO_VIEW_SDC): $(ECO_VIEW_DIR)/$(DESIGN_NAME)_%.sdc: constraints/$(DESIGN_NAME)_%.sdc $(ECO_FINAL_DB) $(ECO_FINAL_SPEF) \
+    $(HANDOFF_SDC_SCRIPTS)
+	$(call handoff_sdc,$*,$<,$(ECO_FINAL_DB),$(ECO_FINAL_SPEF),$@)
+
+eco-views: $(ECO_VIEW_LIBS) $(ECO_VIEW_DIR)/$(DESIGN_NAME).lef $(ECO_VIEW_SDC)
 
 eco-update-views: eco-views
 	@mkdir -p views/$(ECO_NAME)
