@@ -199,7 +199,7 @@ eco-signoff: eco-all $(ECO_SYNTH_NETLIST)
 	$(MAKE) $(ECO_CHECKS) ir-sources
 	status=0; \
 	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco || status=1; \
-	$(MAKE) $(ECO_CHECKS) checks || status=1; \
+	$(MAKE) $(ECO_CHECKS) checks check-handoff-sdc-selftest || status=1; \
 	$(MAKE) eco-gate-run || status=1; \
 	exit $$status
 

@@ -79,14 +79,15 @@ endef
 .PHONY: checks checks-selftest check-slvt check-slvt-selftest check-gating check-gating-selftest \
   check-trunk check-trunk-selftest check-clock-slew check-clock-slew-selftest check-idle-power \
   check-idle-power-selftest ir-sources check-ir-sources check-ir-sources-selftest check-xcheck \
-  check-xcheck-selftest check-scan check-scan-selftest check-views check-views-selftest
+  check-xcheck-selftest check-scan check-scan-selftest check-views check-views-selftest \
+  check-handoff-sdc check-handoff-sdc-selftest
 
 checks: check-slvt check-gating check-trunk check-clock-slew check-idle-power check-ir-sources \
-  check-xcheck check-scan check-views
+  check-xcheck check-scan check-views check-handoff-sdc
 
 checks-selftest: check-slvt-selftest check-gating-selftest check-trunk-selftest \
   check-clock-slew-selftest check-idle-power-selftest check-ir-sources-selftest \
-  check-xcheck-selftest check-scan-selftest check-views-selftest
+  check-xcheck-selftest check-scan-selftest check-views-selftest check-handoff-sdc-selftest
 
 ifeq ($(strip $(SPARES)),1)
 .PHONY: check-spares check-spares-selftest check-spares-tie-selftest
@@ -444,6 +445,41 @@ check-views-selftest: $(VIEWS_CHECK_DIR)/flat_func_slow.tsv $(VIEWS_BUILT)/$(DES
 	  $(STA) -no_splash -exit -threads $(CHECK_THREADS) scripts/check_views.tcl \
 	  && $(VIEW_COMPARE) --results $(VIEWS_SELFTEST_DIR) --modes func --corners slow,\
 	  $(VIEWS_SELFTEST_DIR)/result.txt,^FAIL func slow reset_in setup)
+
+# Hand-off constraints of each mode against the sign-off ones, as the
+# parent's timer reads them on the hand-off netlist
+HANDOFF_SDC_DIR := $(CHECK_DIR)/handoff_sdc
+HANDOFF_SDC_BUILT := $(foreach mode,$(VIEW_MODES),$(VIEWS_BUILT)/$(DESIGN_NAME)_$(mode).sdc)
+
+# $(1): mode, $(2): hand-off constraints
+handoff_sdc_check = HANDOFF_SDC=$(2) SIGNOFF_SDC=constraints/$(SDC_LEVEL)_$(strip $(1)).sdc NETLIST=$(CHECK_NETLIST) \
+  TOP=$(DESIGN_NAME) LIB_FILES="$(LIBS_ss)" $(STA) -no_splash -exit scripts/check_handoff_sdc.tcl
+
+check-handoff-sdc: $(HANDOFF_SDC_BUILT) $(CHECK_NETLIST) scripts/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_SDC_DIR)
+	@status=0; for mode in $(VIEW_MODES); do \
+	  $(call handoff_sdc_check,$$mode,$(VIEWS_BUILT)/$(DESIGN_NAME)_$$mode.sdc) > $(HANDOFF_SDC_DIR)/$$mode.log 2>&1 \
+	    && grep -q "^PASS" $(HANDOFF_SDC_DIR)/$$mode.log || status=1; \
+	  grep -E "$(RESULT_LINES)" $(HANDOFF_SDC_DIR)/$$mode.log; \
+	done; exit $$status
+
+# The check must fail on the sign-off constraints copied unchanged, on a
+# port delay with a unit in it, and on the built constraints without the
+# west request port's delays
+HANDOFF_SDC_SELFTEST_DIR := $(HANDOFF_SDC_DIR)/selftest
+HANDOFF_SDC_FUNC := $(VIEWS_BUILT)/$(DESIGN_NAME)_func.sdc
+
+check-handoff-sdc-selftest: $(HANDOFF_SDC_FUNC) $(CHECK_NETLIST) scripts/check_handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_SDC_SELFTEST_DIR)
+	$(call expect_miss,$(call handoff_sdc_check,func,tests/cases/handoff_sdc_copied_func.sdc),\
+	  $(HANDOFF_SDC_SELFTEST_DIR)/copied.txt,^FAIL .* set_driving_cell: )
+	grep -E "^FAIL .* (source: |at_mean_arrival is not)" $(HANDOFF_SDC_SELFTEST_DIR)/copied.txt
+	sed -E '/get_ports req_\*/s/-max ([0-9.]+)/-max \1ps/' $(HANDOFF_SDC_FUNC) > $(HANDOFF_SDC_SELFTEST_DIR)/unit.sdc
+	$(call expect_miss,$(call handoff_sdc_check,func,$(HANDOFF_SDC_SELFTEST_DIR)/unit.sdc),\
+	  $(HANDOFF_SDC_SELFTEST_DIR)/unit.txt,^FAIL .* the delay '[0-9.]+ps', which is not a number)
+	grep -v "get_ports req_\*" $(HANDOFF_SDC_FUNC) > $(HANDOFF_SDC_SELFTEST_DIR)/no_request_delays.sdc
+	$(call expect_miss,$(call handoff_sdc_check,func,$(HANDOFF_SDC_SELFTEST_DIR)/no_request_delays.sdc),\
+	  $(HANDOFF_SDC_SELFTEST_DIR)/no_request_delays.txt,^FAIL req_valid has no max input delay against clk_core)
 
 # Cones of the clk_cfg to clk_core crossing on this layout at SS: the
 # endpoints below CONES_LIMIT_PS and every clk_cfg register that clk_core
