@@ -438,7 +438,8 @@ $(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	$(MAKE) ir-sources
 	status=PASS; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=FAIL; \
-	$(MAKE) checks check-handoff-sdc-selftest unit gate-run || status=FAIL; \
+	$(MAKE) checks check-handoff-sdc-selftest unit gate-run regress regress-selftest regress-mutants-selftest \
+	  || status=FAIL; \
 	$(MAKE) integration-signoff || status=FAIL; \
 	mkdir -p $(@D); echo "1.0 $$status" > $@
 

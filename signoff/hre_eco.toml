@@ -23,6 +23,14 @@ sdc = ["constraints/hre_func.sdc"]
 name = "shift"
 sdc = ["constraints/hre_shift.sdc"]
 
+# Regression runs of tests/ that the locked bench lacks: the cold list's order
+# among equal figures, the block mark of a new hot entry beside an insert in
+# flight, and the share of each request in a sample window
+[[extra_bench]]
+top = "hre_regress_tb"
+files = ["build/hre_eco/src/tb/hre_model.sv", "build/hre_eco/src/tb/hre_tb_pkg.sv", "tests/hre_regress_pkg.sv", "tests/hre_regress_tb.sv"]
+plusargs = ["+test=cold_order", "+test=block_mark", "+test=sample_window"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
