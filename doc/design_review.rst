@@ -705,3 +705,18 @@ the fourth in the rule that writes the hand-off constraints.
      - regression runs ``early_response`` and ``early_match`` on 1.1 and
        2.3, failing on a copy without the patch
      - passes
+   * - DR-34
+     - The hand-off SDC of every mode was the sign-off SDC copied: it set a
+       BUFx2 driving cell on every input, sourced a Tcl file of the sign-off
+       tool's installation and gave each port delay only as a call of a
+       procedure of that file, so the chip team's timer could not read it,
+       and one that supplied the procedure timed the inputs behind a driver
+       that the integration notes say is absent.
+     - moderate
+     - The hand-off SDC of each mode is written from the final database: no
+       driving cell, no sourced file, and each port budget as a plain value
+       against a named register clock pin at the mean clock arrival.
+     - ``make check-handoff-sdc`` in the own checks of 1.0, 1.1 and 2.3, and
+       its self-test on the SDC as it was once copied
+       (``tests/cases/handoff_sdc_copied_func.sdc``)
+     - passes
