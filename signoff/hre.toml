@@ -20,8 +20,9 @@ name = "shift"
 sdc = ["constraints/hre_shift.sdc"]
 
 # Regression runs of tests/ that the locked bench lacks: the cold list's order
-# among equal figures, the block mark of a new hot entry beside an insert in
-# flight, and the share of each request in a sample window
+# among equal figures, the block mark of a new hot entry behind blocked
+# entries of other stripes and beside an insert in flight, and the share of
+# each request in a sample window
 [[extra_bench]]
 top = "hre_regress_tb"
 files = ["tb/hre_model.sv", "tb/hre_tb_pkg.sv", "tests/hre_regress_pkg.sv", "tests/hre_regress_tb.sv"]

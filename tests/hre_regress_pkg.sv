@@ -428,26 +428,51 @@ package hre_regress_pkg;
                ORDER_CYCLES, cold[0].stripe, cold[COLD_DEPTH - 1].stripe, chained, COLD_DEPTH);
     endtask
 
-    // Block marks against an insert in flight. Set 21 is full, so the start
-    // marks X blocked. Y follows X two cycles behind, so the compare of Y
-    // meets the insert of X, and Y must still be swapped.
+    // Block marks of new hot entries. Set 21 is full, so the start tries
+    // each X stripe and marks every entry of it blocked. The sixteen X keys
+    // (four stripes, hosts 0 to 3) fill entries 0 to 15 and Y enters behind
+    // them, so every entry ahead of Y is a blocked entry of another stripe.
+    // Each request of Y follows one of an X key by two cycles, so its
+    // compare also meets the insert of X. Y must still be swapped.
     localparam logic [31:0] MARK_BASE = 32'h0008_0000;
-    localparam logic [31:0] MARK_X = 32'h0008_0421;
     localparam logic [31:0] MARK_Y = 32'h0008_0047;
     localparam logic [31:0] MARK_OUTSIDE = 32'h0008_8000;
+    localparam int MARK_STRIPES = 4;
+    localparam int MARK_HOSTS = 4;
     localparam int MARK_THRESHOLD = 8;
-    localparam int MARK_PAIRS = 40;
+    localparam int MARK_PAIRS = 12;
     localparam int MARK_PAIR_SPACING = 18;
+
+    function logic [31:0] mark_x(int index);
+      return MARK_BASE + 32'h421 + 32'(index) * 32'h100;
+    endfunction
+
+    function bit is_mark_x(logic [31:0] stripe);
+      for (int index = 0; index < MARK_STRIPES; index++) begin
+        if (stripe == mark_x(index)) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function void check_mark_x_unswapped();
+      for (int index = 0; index < MARK_STRIPES; index++) begin
+        if (swap_started(mark_x(index)) || model.in_transit(mark_x(index))) begin
+          fail($sformatf("X %h was swapped into its full set", mark_x(index)));
+        end
+      end
+    endfunction
 
     task test_block_mark();
       list_entry_t hot [$];
       list_entry_t cold [$];
+      sketch_key_t x_keys [$];
       sketch_key_t keys [$];
+      int          lowest;
       int          start;
       int          started;
       watchdog_cycles = 30000;
       start_run();
-      write_range(MARK_BASE, MARK_BASE + 32'h4FF);
+      write_range(MARK_BASE, MARK_BASE + 32'h7FF);
 
       // Four ways of set 21 taken by two swaps within the set
       expect_command(COMMAND_SWAP, MARK_BASE + 32'h021, MARK_BASE + 32'h121, RESULT_STARTED, 0, "set 21, ways for two");
@@ -455,7 +480,7 @@ package hre_regress_pkg;
       wait_swaps_idle(10000);
       check_table();
 
-      // Cold entries on channel 0, then X hot enough to be tried
+      // Cold entries on channel 0, then every X key hot enough to be tried
       model.other_channel = 1'b1;
       write_register(REG_EPOCH_LENGTH, 32'h0);
       write_register(REG_PROBE_BUDGET, 32'h3FF);
@@ -465,29 +490,57 @@ package hre_regress_pkg;
       start_mix(25);
       wait_cycles(600);
       stop_mix();
-      for (int index = 0; index < 2 * MARK_THRESHOLD; index++) keys.push_back(sketch_key(2'd0, MARK_X));
+      for (int index = 0; index < MARK_STRIPES; index++) begin
+        for (int host = 0; host < MARK_HOSTS; host++) x_keys.push_back(sketch_key(2'(host), mark_x(index)));
+      end
+      for (int round = 0; round < 2 * MARK_THRESHOLD; round++) begin
+        foreach (x_keys[index]) keys.push_back(x_keys[index]);
+      end
       send_keys(keys, 8);
       wait_cycles(200);
-      read_head(1, 1, hot);
+
+      // Entries 0 to 15 hold the X keys, none swapped, and nothing follows
+      read_head(1, x_keys.size() + 1, hot);
       read_head(2, 1, cold);
-      if (!hot[0].valid || hot[0].stripe != MARK_X || hot[0].figure < MARK_THRESHOLD) begin
-        fail($sformatf("setup: hot entry 0 is %h with estimate %0d, expected X %h at %0d or more",
-                       hot[0].stripe, hot[0].figure, MARK_X, MARK_THRESHOLD));
+      lowest = 1 << 30;
+      foreach (x_keys[index]) begin
+        if (!hot[index].valid || !is_mark_x(hot[index].stripe) || hot[index].figure < 2 * MARK_THRESHOLD) begin
+          fail($sformatf("setup: hot entry %0d (valid %0d) is %h for host %0d with estimate %0d, expected an X stripe at %0d or more",
+                         index, hot[index].valid, hot[index].stripe, hot[index].host, hot[index].figure,
+                         2 * MARK_THRESHOLD));
+        end
+        if (list_figure(hot, x_keys[index][33:32], x_keys[index][31:0]) < 0) begin
+          fail($sformatf("setup: X %h of host %0d is not in the hot list", x_keys[index][31:0], x_keys[index][33:32]));
+        end
+        if (hot[index].figure < lowest) lowest = hot[index].figure;
+      end
+      if (lowest <= MARK_PAIRS) begin
+        fail($sformatf("setup: the lowest X estimate is %0d, so Y could pass it with %0d requests", lowest, MARK_PAIRS));
+      end
+      if (hot[x_keys.size()].valid) begin
+        fail($sformatf("setup: hot entry %0d holds %h behind the X keys", x_keys.size(), hot[x_keys.size()].stripe));
       end
       if (!cold[0].valid || cold[0].stripe[2:0] != 3'd0 || cold[0].figure != 0) begin
         fail($sformatf("setup: cold entry 0 is %h (valid %0d) with figure %0d, expected a channel 0 stripe at 0",
                        cold[0].stripe, cold[0].valid, cold[0].figure));
       end
-      if (swap_started(MARK_X) || model.in_transit(MARK_X)) fail($sformatf("X %h was swapped into its full set", MARK_X));
-      $display("X %h at estimate %0d left unswapped in its full set, cold head %h", MARK_X, hot[0].figure, cold[0].stripe);
+      check_mark_x_unswapped();
+      $display("%0d X keys in hot entries 0 to %0d at estimates of %0d or more, left unswapped in their full set, cold head %h",
+               x_keys.size(), x_keys.size() - 1, lowest, cold[0].stripe);
 
-      // X then Y two cycles later, the pairs spread over the slot pattern
+      // An X key then Y two cycles later, the pairs spread over the slot
+      // pattern. Y gets fewer requests than the lowest X estimate and stays
+      // in entry 16 until it is swapped. Past an X entry it would meet its
+      // own entry further up, where a wrong stripe bit clears its mark
+      // instead of setting it.
       started = -1;
       start = cycle + 8;
       for (int pair = 0; pair < MARK_PAIRS; pair++) begin
-        directed_t entry;
+        directed_t   entry;
+        sketch_key_t key;
+        key = x_keys[pair % x_keys.size()];
         entry.cycle = start + pair * MARK_PAIR_SPACING;
-        entry.data = make_request(MARK_X, 8'($urandom), HOST_READ, 2'd0);
+        entry.data = make_request(key[31:0], 8'($urandom), HOST_READ, key[33:32]);
         directed.push_back(entry);
         entry.cycle += 2;
         entry.data = make_request(MARK_Y, 8'($urandom), HOST_READ, 2'd0);
@@ -498,12 +551,12 @@ package hre_regress_pkg;
         @(posedge pins.clk_core);
       end
       if (started < 0) begin
-        fail($sformatf("no automatic swap of Y %h after %0d requests two cycles behind X %h, blocked in its full set",
-                       MARK_Y, MARK_PAIRS, MARK_X));
+        fail($sformatf("no automatic swap of Y %h after %0d requests, each two cycles behind an X key, behind %0d blocked X entries",
+                       MARK_Y, MARK_PAIRS, x_keys.size()));
       end else begin
         $display("swap of Y %h started %0d cycles after its first request", MARK_Y, started - start - 2);
       end
-      if (swap_started(MARK_X) || model.in_transit(MARK_X)) fail($sformatf("X %h was swapped into its full set", MARK_X));
+      check_mark_x_unswapped();
 
       write_register(REG_CONTROL, 32'h0);
       wait_swaps_idle(10000);
