@@ -103,18 +103,26 @@ regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/hre_eco/fi
 # Mutants that the sign-off drew on 2.3 and its bench let through, each
 # planted by one sed edit in a copy of rtl/ and named after the run that
 # must catch it. The files edited are the same in every release. Cold cell
-# 10 counts an equal figure as less, a hot update takes the block mark of
-# the insert in flight when the stripes differ, and the sample register
-# counts idle cycles as requests.
+# 10 counts an equal figure as less, a new hot entry takes the block mark of
+# hot entry 12 whatever its stripe, and the sample register counts idle
+# cycles as requests. block_mark_flight is the fault that the block mark run
+# was first written for: a new hot entry takes the block mark of the insert
+# in flight when the stripes differ.
 REGRESS_MUTANT_DIR := $(REGRESS_DIR)/mutants
-REGRESS_MUTANTS := cold_order block_mark sample_window
+REGRESS_MUTANTS := cold_order block_mark block_mark_flight sample_window
 
 mutant_file_cold_order := hre_lists_array.sv
 mutant_edit_cold_order := s/(ASCENDING ? cell_less\[j\]/(ASCENDING ? (cell_less[j] | (j == 10 \&\& cell_equal[j]))/
 mutant_file_block_mark := hre_lists_array.sv
-mutant_edit_block_mark := s/shifted(stripe_raw, flight_stripe,/shifted(stripe_raw, ~flight_stripe,/
+mutant_edit_block_mark := s/count_stripes <= shifted(\(.*\));/count_stripes <= shifted(\1) ^ (DEPTH'(1) << 12);/
+mutant_file_block_mark_flight := hre_lists_array.sv
+mutant_edit_block_mark_flight := s/shifted(stripe_raw, flight_stripe,/shifted(stripe_raw, ~flight_stripe,/
+mutant_test_block_mark_flight := block_mark
 mutant_file_sample_window := hre_sketch.sv
 mutant_edit_sample_window := s/if (sample_arrives \& (held_passed_q/if (1'b1 \& (held_passed_q/
+
+# Each mutant with its run, as MUTANT:RUN
+REGRESS_MUTANT_RUNS := $(foreach mutant,$(REGRESS_MUTANTS),$(mutant):$(or $(mutant_test_$(mutant)),$(mutant)))
 
 .PHONY: regress-mutants-selftest
 
@@ -127,11 +135,14 @@ $(REGRESS_MUTANT_DIR)/%/files.f: $(REGRESS_DIR)/hre/files.f FORCE
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
 regress-mutants-selftest: $(foreach mutant,$(REGRESS_MUTANTS),$(REGRESS_MUTANT_DIR)/$(mutant)/files.f)
-	@for test in $(REGRESS_MUTANTS); do \
-	  log=$(REGRESS_MUTANT_DIR)/$$test/$$test.log; \
-	  if $(call simulate_root,$(REGRESS_MUTANT_DIR)/$$test/files.f,$(REGRESS_TOP),1,+test=$$test) > $$log 2>&1 \
+	@for pair in $(REGRESS_MUTANT_RUNS); do \
+	  mutant=$${pair%%:*}; test=$${pair#*:}; \
+	  log=$(REGRESS_MUTANT_DIR)/$$mutant/$$test.log; \
+	  if $(call simulate_root,$(REGRESS_MUTANT_DIR)/$$mutant/files.f,$(REGRESS_TOP),1,+test=$$test) > $$log 2>&1 \
 	      && ! grep -q "BENCH FAIL" $$log; then \
-	    echo "self-test: $$test passed with its mutant planted"; exit 1; fi; \
-	  grep -m1 "BENCH FAIL" $$log || { tail -20 $$log; echo "self-test: $$test failed without judging"; exit 1; }; \
+	    echo "self-test: $$test passed with the mutant $$mutant planted"; exit 1; fi; \
+	  verdict=$$(grep -m1 "BENCH FAIL" $$log) || { tail -20 $$log; \
+	    echo "self-test: $$test failed without judging on the mutant $$mutant"; exit 1; }; \
+	  echo "$$mutant: $$verdict"; \
 	done
 	@echo "self-test: every mutant run failed, as it must"
