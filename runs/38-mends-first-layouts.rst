@@ -91,4 +91,4 @@ Level             DEF sha256   Setup SS (ps)  Hold FF (ps) Cells added      Area
 Figures from the flow's final reports (func mode; shift has the same hold
 figure). The die of 2.3 at 53% of its netlist is 29,296 um2, inside the
 band of 28,270 to 29,420 um2 (2.3 before: 29,205 um2). Sign-off runs of
-these layouts follow in runs 39 to 41.
+these layouts follow in runs 39 and 40.

@@ -4,23 +4,23 @@ hre,bench_idle_start_ns,371.5
 hre,bench_remap_gbps,63.75
 hre,bench_remap_latency_max,4
 hre,bench_remap_latency_min,4
-hre,bench_swap_cycles,4018
-hre,bench_swap_recopies,2.67
+hre,bench_swap_cycles,3852
+hre,bench_swap_recopies,2.5
 hre,bench_workload_end_ns,26967.5
 hre,bench_workload_start_ns,2391.5
-hre,cell_area_um2,8226.65
+hre,cell_area_um2,8297.19
 hre,core_area_um2,28086
 hre,die_area_um2,28844.9
 hre,die_aspect,1.5
 hre,excepted_endpoints,0
 hre,exceptions,4
-hre,hold_slack_ns,0.007371
+hre,hold_slack_ns,0.006977
 hre,period_ns,1
-hre,power_mw,63.5227
-hre,setup_slack_ns,0.03342
-hre,synth_cells,49210
-hre,timed_endpoints,41730
-hre,wire_length_um,427005
+hre,power_mw,63.7285
+hre,setup_slack_ns,0.061087
+hre,synth_cells,49452
+hre,timed_endpoints,42086
+hre,wire_length_um,436108
 hre_eco,bench_idle_end_ns,3515.5
 hre_eco,bench_idle_start_ns,371.5
 hre_eco,bench_remap_gbps,63.75
@@ -70,23 +70,23 @@ hre_fast_b,bench_idle_start_ns,309.8
 hre_fast_b,bench_remap_gbps,76.5
 hre_fast_b,bench_remap_latency_max,4
 hre_fast_b,bench_remap_latency_min,4
-hre_fast_b,bench_swap_cycles,4018
-hre_fast_b,bench_swap_recopies,2.67
+hre_fast_b,bench_swap_cycles,3852
+hre_fast_b,bench_swap_recopies,2.5
 hre_fast_b,bench_workload_end_ns,22490.9
 hre_fast_b,bench_workload_start_ns,1994.5
-hre_fast_b,cell_area_um2,8696.08
+hre_fast_b,cell_area_um2,8773.02
 hre_fast_b,core_area_um2,28086
 hre_fast_b,die_area_um2,28844.9
 hre_fast_b,die_aspect,1.5
 hre_fast_b,excepted_endpoints,0
 hre_fast_b,exceptions,4
-hre_fast_b,hold_slack_ns,0.010142
+hre_fast_b,hold_slack_ns,0.008369
 hre_fast_b,period_ns,0.833
-hre_fast_b,power_mw,77.2869
-hre_fast_b,setup_slack_ns,0.012472
-hre_fast_b,synth_cells,51534
-hre_fast_b,timed_endpoints,42342
-hre_fast_b,wire_length_um,449203
+hre_fast_b,power_mw,77.4363
+hre_fast_b,setup_slack_ns,0.009162
+hre_fast_b,synth_cells,51340
+hre_fast_b,timed_endpoints,42698
+hre_fast_b,wire_length_um,450188
 hre_metal,bench_idle_end_ns,2931.9
 hre_metal,bench_idle_start_ns,309.8
 hre_metal,bench_remap_gbps,76.5
