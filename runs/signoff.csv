@@ -26,8 +26,8 @@ hre_eco,bench_idle_start_ns,371.5
 hre_eco,bench_remap_gbps,63.75
 hre_eco,bench_remap_latency_max,4
 hre_eco,bench_remap_latency_min,4
-hre_eco,bench_swap_cycles,4018
-hre_eco,bench_swap_recopies,2.67
+hre_eco,bench_swap_cycles,3852
+hre_eco,bench_swap_recopies,2.5
 hre_eco,bench_workload_end_ns,26967.5
 hre_eco,bench_workload_start_ns,2391.5
 hre_eco,cell_area_um2,8431.26
