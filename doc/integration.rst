@@ -372,6 +372,28 @@ because 1% of scan_clk is 100 ps and would let the driving-cell fault pass
 in shift mode, where scan_in has less than 7 ps of hold slack before the
 chip's own driver is added.
 
+Mended levels
+-------------
+
+The levels that ship (``hre`` and the ECO ``hre_eco`` at 1.0 GHz,
+``hre_fast_b`` at 1.2 GHz) carry the mends of four faults (design review
+rows DR-31 to DR-34). The chip team sees these changes:
+
+* An automatic swap no longer waits for good on a hot stripe whose channel
+  holds every eligible cold entry; such a stripe is passed over, and the
+  cold list takes the stripes of a newly named least-loaded channel.
+* Sampling no longer favours one cycle parity. An arbiter whose pattern
+  repeats every 16 cycles still sees four positions sampled half as often
+  as the others (interface specification, Sampling, sketch and lists).
+* A read response whose id is that of a read leaving the swap port in the
+  cycle after its beat 0 is dropped with cause 3. A channel controller
+  never sends such a response, since the read has not reached it.
+* The hand-off SDC reads on its own (Hand-off views).
+
+Pins, pin order, outline, port budgets and the register map are those of
+1.0, 1.1 and 2.3. Releases 2.1 and 2.2 carry the four faults and no longer
+ship; the layout of ``hre_fast_b`` drops in where they sit.
+
 Release 1.1
 -----------
 

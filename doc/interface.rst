@@ -412,8 +412,10 @@ named channel replace those of the channel named before. A sampled stripe
 that sits in the cold list leaves it. A later probe can list it again, with
 the figure that its samples left.
 
-Sampling is live while a request has left the east port in the last 256
-cycles. LIVE is 0 while TRACK_EN is 0, and only requests that leave while
+The 16-cycle slot pattern holds its place while the sketch clock is
+stopped, so once sampling has stopped and starts again its phase against an
+arbiter's period can differ from before. Sampling is live while a request
+has left the east port in the last 256 cycles. LIVE is 0 while TRACK_EN is 0, and only requests that leave while
 TRACK_EN is 1 count towards it. When it is not live, the block takes no samples, makes no probes and
 updates no list, and the sketch and list clocks stop.
 
