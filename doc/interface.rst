@@ -336,8 +336,9 @@ when its estimate is at or above HOT_THRESHOLD, it is not marked blocked,
 and the cold list holds an eligible entry on another channel than its own.
 A hot stripe whose channel holds every eligible cold entry is therefore
 passed over and can't hold the start for the hot entries behind it. The
-block finds these channels anew within 26 cycles of each list change or
-COLD_THRESHOLD write. Both stripes lie inside the installed range. The
+block rescans these channels one at a time after list changes, every
+channel in about 32 cycles under traffic, and once the lists fall quiet a
+channel keeps the finding of its last scan. Both stripes lie inside the installed range. The
 block reads both table sets. A stripe that already has a table entry leaves
 its list. A set with no free way, after the ways that active swaps have
 reserved, marks its entry blocked, and the start tries again with the next

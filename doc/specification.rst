@@ -231,14 +231,20 @@ set, and the resolvers find an eligible pair in the lists:
 
 A hot stripe whose channel holds every eligible cold entry is passed over, so
 it can't hold the start for the entries behind it. The lists find the channels
-that have a partner with the cold pick itself. After a list write or a new
-COLD_THRESHOLD the pick runs in every second cycle for one channel in turn, in
-place of the hot candidate's, for 17 cycles, and records for each channel
-whether the first eligible cold entry of another channel is at or below the
-threshold. Each hot entry reads its channel's bit a cycle later, which keeps
-the hot pick's path as short as before, and the candidates settle within 26
-cycles. A compare of every cold figure with the threshold would do the same in
-one cycle, at the cost of 32 comparators.
+that have a partner with the cold pick itself. In the cycle after every second
+list write or new COLD_THRESHOLD the pick runs for one channel in turn, in place
+of the hot candidate's, and records whether the first eligible cold entry of
+another channel is at or below the threshold. Each hot entry reads its
+channel's bit a cycle later, which keeps the hot pick's path as short as
+before. Under traffic the scan passes every channel in about 32 cycles. A bit
+keeps the finding of its last scan, so once the lists fall quiet a channel
+scanned before the last write can lag the list until the lists change again.
+A compare of every cold figure with the threshold would avoid the lag, at the
+cost of 32 comparators and more area than the grade's band leaves.
+
+A take or a block mark waits in its list's queue for a pipeline slot without
+a sample. While one waits the candidates read as invalid, so that no start is
+tried on a pair whose stripes are about to leave or be marked.
 
 The engine reads both table sets in idle west cycles. A stripe found in the
 table leaves its list. Each active swap slot has reserved one way in each of

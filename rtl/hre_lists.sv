@@ -58,6 +58,7 @@ module hre_lists #(
   logic [HOT_KEY_W-1:0]                hot_request_key;
   logic [HOT_VALUE_W-1:0]              hot_request_value;
   logic                                hot_requests_busy;
+  logic                                hot_marks_pending;
   logic [HOT_DEPTH-1:0]                hot_valid;
   logic [HOT_DEPTH-1:0]                hot_blocked;
   logic [HOT_DEPTH*HOT_KEY_W-1:0]      hot_key;
@@ -88,6 +89,7 @@ module hre_lists #(
     .request_block  (hot_request_block),
     .request_key    (hot_request_key),
     .request_value  (hot_request_value),
+    .marks_pending  (hot_marks_pending),
     .busy           (hot_requests_busy)
   );
 
@@ -131,6 +133,7 @@ module hre_lists #(
   logic [COLD_KEY_W-1:0]               cold_request_key;
   logic [COLD_VALUE_W-1:0]             cold_request_value;
   logic                                cold_requests_busy;
+  logic                                cold_marks_pending;
   logic [COLD_DEPTH-1:0]               cold_valid_entries;
   logic [COLD_DEPTH-1:0]               cold_blocked;
   logic [COLD_DEPTH*COLD_KEY_W-1:0]    cold_key;
@@ -161,6 +164,7 @@ module hre_lists #(
     .request_block  (cold_request_block),
     .request_key    (cold_request_key),
     .request_value  (cold_request_value),
+    .marks_pending  (cold_marks_pending),
     .busy           (cold_requests_busy)
   );
 
@@ -206,11 +210,12 @@ module hre_lists #(
   assign read_hot = read_pending & (rd_space == 2'd1);
   assign read_cold = read_pending & (rd_space == 2'd2);
 
-  // Partner scan. After a change the cold pick runs in every second cycle
-  // for one channel in turn in place of the hot candidate's, and records
-  // whether a hot stripe of that channel would find an eligible cold entry
-  // elsewhere. The scan state moves only while it runs, so that the gated
-  // unit and a free-running one go through the same cycles.
+  // Partner scan. In the cycle after every second list write or new
+  // COLD_THRESHOLD the cold pick runs for one channel in turn in place of
+  // the hot candidate's, and records whether a hot stripe of that channel
+  // would find an eligible cold entry elsewhere. Under traffic this passes
+  // every channel in about 32 cycles. The scan state moves only then, so
+  // that the gated unit and a free-running one go through the same cycles.
   logic       scanning;
   logic       scan_phase;
   logic       scan_now;
@@ -359,6 +364,11 @@ module hre_lists #(
 
   // Scan results
   logic scan_done;
+  logic scan_partner;
+  logic partner_change;
+
+  assign scan_partner = scan_found & (scan_found_value <= cfg_cold_threshold);
+  assign partner_change = scan_done & (partner[scan_found_channel] != scan_partner);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -371,7 +381,7 @@ module hre_lists #(
         scan_found <= cold_eligible_prefix[COLD_DEPTH-1];
       end
       if (scan_done) begin
-        partner[scan_found_channel] <= scan_found & (scan_found_value <= cfg_cold_threshold);
+        partner[scan_found_channel] <= scan_partner;
       end
     end
   end
@@ -383,8 +393,15 @@ module hre_lists #(
     end
   end
 
-  assign cand_hot_valid_next = hot_found & (hot_found_value >= cfg_hot_threshold);
-  assign cand_cold_valid_next = cold_found & (cold_found_value <= cfg_cold_threshold);
+  // While a take or a block mark waits for a free pipeline slot the
+  // candidates may still name its stripe, so no start may see them. Under
+  // traffic a mark waits for a slot without a sample, and a start tried again
+  // on the old pair would push the same marks again and overflow the queue.
+  logic marks_pending;
+
+  assign marks_pending = hot_marks_pending | cold_marks_pending;
+  assign cand_hot_valid_next = hot_found & (hot_found_value >= cfg_hot_threshold) & ~marks_pending;
+  assign cand_cold_valid_next = cold_found & (cold_found_value <= cfg_cold_threshold) & ~marks_pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -433,33 +450,34 @@ module hre_lists #(
     end
   end
 
-  // Gate enable. After a list write or a new COLD_THRESHOLD the scan runs
-  // for 17 cycles, which passes every channel, and the partner bits, both
-  // picks and the candidates follow within the nine after it. A read holds
-  // the picks for a cycle, and they follow within three.
-  localparam logic [4:0] SETTLE_CYCLES = 5'd26;
-  localparam logic [4:0] SCAN_END = 5'd9;
-  localparam logic [4:0] READ_CYCLES = 5'd3;
+  // Gate enable. A list write, a new COLD_THRESHOLD or a changed partner
+  // bit moves the candidates over the next five edges (hot partner bits,
+  // pick, hot output, cold pick against the new hot channel, cold output),
+  // so busy stays up for four cycles after it. A read holds the picks for a
+  // cycle, and they follow within three.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+  localparam logic [2:0] READ_CYCLES = 3'd3;
 
   logic [COLD_VALUE_W-1:0] threshold_seen;
   logic                    threshold_change;
-  logic [4:0]              settle;
+  logic [2:0]              settle;
 
   assign threshold_change = cfg_cold_threshold != threshold_seen;
-  assign scanning = settle > SCAN_END;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       threshold_seen <= '0;
+      scanning <= 1'b0;
       settle <= '0;
     end else begin
       threshold_seen <= cfg_cold_threshold;
-      if (hot_writing | cold_writing | threshold_change) begin
+      scanning <= hot_writing | cold_writing | threshold_change;
+      if (hot_writing | cold_writing | threshold_change | partner_change) begin
         settle <= SETTLE_CYCLES;
       end else if (read_pending & (settle < READ_CYCLES)) begin
         settle <= READ_CYCLES;
-      end else if (settle != 5'd0) begin
-        settle <= settle - 5'd1;
+      end else if (settle != 3'd0) begin
+        settle <= settle - 3'd1;
       end
     end
   end
@@ -476,9 +494,10 @@ module hre_lists #(
               | cold_requests_busy
               | hot_array_busy
               | cold_array_busy
-              | (settle != 5'd0)
+              | (settle != 3'd0)
               | read_pending
               | threshold_change
+              | partner_change
               | (cand_hot_valid_next ^ cand_hot_valid)
               | (cand_cold_valid_next ^ cand_cold_valid);
 

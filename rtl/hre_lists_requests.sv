@@ -26,6 +26,7 @@ module hre_lists_requests #(
   output logic [KEY_W-1:0]   request_key,
   output logic [VALUE_W-1:0] request_value,
 
+  output logic               marks_pending,
   output logic               busy
 );
 
@@ -152,6 +153,7 @@ module hre_lists_requests #(
     end
   end
 
+  assign marks_pending = block_filled | take_filled;
   assign busy = halve | block_filled | take_filled | remove_filled | update_filled;
 
 endmodule
