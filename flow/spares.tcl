@@ -430,25 +430,28 @@ while 1 {
   update_distances
 }
 
-# Regions with too few
+# Regions with too few. A cell where no island fits is not tried again, so
+# that the next farthest cell of the region gets its turn.
 foreach region $regions {
   set count [llength [lsearch -all -index 2 $islands $region]]
-  set tries 0
+  set tried {}
   while {$count < $::env(SPARE_LEAST_PER_REGION)} {
     set far ""
     foreach cell $cells distance $distances {
       lassign $cell x y name
-      if {($far eq "" || $distance > [lindex $far 0]) && [region_at $x $y] eq $region} {
+      if {($far eq "" || $distance > [lindex $far 0]) && [region_at $x $y] eq $region && $name ni $tried} {
         set far [list $distance $x $y $name]
       }
     }
-    if {$far eq "" || [incr tries] > 10} {
+    if {$far eq "" || [llength $tried] >= 50} {
       error "no room for $::env(SPARE_LEAST_PER_REGION) islands in the $region region"
     }
     lassign $far distance x y name
     if {[add_island $x $y $region "$region region"]} {
       incr count
       update_distances
+    } else {
+      lappend tried $name
     }
   }
 }
