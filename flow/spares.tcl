@@ -220,8 +220,8 @@ foreach inst [$block getInsts] {
       incr moved_out
     }
   }
-  lappend cells [list $x $y [$inst getName]]
   set module [own_module $inst]
+  lappend cells [list $x $y [$inst getName] $module]
   if {$module in $regions} {
     dict incr bins "[expr {$x / $bin}] [expr {$y / $bin}] $module"
   }
@@ -430,16 +430,17 @@ while 1 {
   update_distances
 }
 
-# Regions with too few. A cell where no island fits is not tried again, so
-# that the next farthest cell of the region gets its turn.
+# Regions with too few: an island at the region's own cell farthest from
+# every island. A cell where no island fits is not tried again, so that the
+# next farthest one gets its turn.
 foreach region $regions {
   set count [llength [lsearch -all -index 2 $islands $region]]
   set tried {}
   while {$count < $::env(SPARE_LEAST_PER_REGION)} {
     set far ""
     foreach cell $cells distance $distances {
-      lassign $cell x y name
-      if {($far eq "" || $distance > [lindex $far 0]) && [region_at $x $y] eq $region && $name ni $tried} {
+      lassign $cell x y name module
+      if {($far eq "" || $distance > [lindex $far 0]) && $module eq $region && $name ni $tried} {
         set far [list $distance $x $y $name]
       }
     }
