@@ -32,3 +32,8 @@ export SPARE_SWAP_TAP_FLOPS = 3
 # slew aim gets a larger driver (in the first layout with the rail feed one
 # remap net reached 61.5 ps at SS after routing, over the 60 ps limit)
 export CTS_UPSIZE_BUFFER = BUFx16f_ASAP7_75t_SL
+
+# Repair the scan enable tree's slews after global routing: on the mended
+# netlist sign-off found ten pins of one scan enable net at 495 ps at SS,
+# which the modes' constant scan_en hid from the repair
+export SCAN_ENABLE_REPAIR = 1

@@ -67,6 +67,8 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export TOP_SUPPLY_LAYER = M9
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Design-rule repair after global routing with scan_en released (route.tcl)
+export SCAN_ENABLE_REPAIR = 0
 
 # Scan
 export SCAN_CHAINS_CORE = 7

@@ -20,8 +20,35 @@ estimate_parasitics -global_routing
 report_scenes "global route"
 puts [report_clock_groups [clock_arrivals]]
 
-# Repair on the global routes
+# Repair on the global routes. The modes hold scan_en constant, so the timer
+# takes no slew on its tree, and the repair can leave a weak driver there.
+# With SCAN_ENABLE_REPAIR = 1 the design rules are repaired with scan_en
+# released in every mode, and its value is set again after.
+proc scan_enable_value {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {set_case_analysis ([01]) \[get_ports scan_en\]} $text -> value]} {
+    error "no case analysis of scan_en in $file"
+  }
+  return $value
+}
+
+if {$::env(SCAN_ENABLE_REPAIR)} {
+  foreach {mode file} $::env(MODE_SDC) {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+  }
+  set_mode [lindex $::env(MODE_SDC) 0]
+}
 repair_design
+if {$::env(SCAN_ENABLE_REPAIR)} {
+  foreach {mode file} $::env(MODE_SDC) {
+    set_mode $mode
+    set_case_analysis [scan_enable_value $file] [get_ports scan_en]
+  }
+  set_mode [lindex $::env(MODE_SDC) 0]
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
