@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 436420c, DEF sha256 cdeed95f3c97045a.
+Generated from the layout of commit 02796d2, DEF sha256 8dafde208b298e3b.
 
 Measured on ``build/hre_eco/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      185.4 279.6         298.6         19.0
-sketch clk_core 953   1       4      157.8 265.9         286.5         20.6
-lists  clk_core 5275  1       0      169.8 281.8         300.2         18.4
-swap   clk_core 2661  9       1      154.9 274.6         303.7         29.1
-trunk  clk_core 0     11      0      -     282.2         293.1         11.0
-config clk_cfg  476   2       0      173.3 285.5         295.8         10.3
+remap  clk_core 500   74      4      180.1 282.3         303.3         21.0
+sketch clk_core 953   1       4      183.8 281.4         302.0         20.6
+lists  clk_core 5274  1       0      167.0 289.6         298.2         8.7
+swap   clk_core 2661  9       1      153.0 274.1         296.8         22.6
+trunk  clk_core 0     11      0      -     282.3         284.7         2.4
+config clk_cfg  476   2       0      172.3 274.6         290.1         15.5
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9494  265.9         303.7         37.9
-clk_cfg  478   285.5         295.8         10.3
+clk_core 9493  274.1         303.3         29.2
+clk_cfg  478   274.6         290.1         15.5
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      113.2 173.8         190.9         17.1
-sketch clk_core 953   1       4      102.8 174.3         184.8         10.5
-lists  clk_core 5275  1       0      108.4 175.7         190.6         15.0
-swap   clk_core 2661  9       1      100.6 178.4         194.2         15.8
-trunk  clk_core 0     11      0      -     175.9         183.8         7.9
-config clk_cfg  476   2       0      98.2  172.3         176.1         3.8
+remap  clk_core 500   74      4      108.5 173.3         187.1         13.8
+sketch clk_core 953   1       4      116.8 178.9         194.9         16.0
+lists  clk_core 5274  1       0      105.7 179.2         189.2         10.0
+swap   clk_core 2661  9       1      97.9  176.0         191.2         15.2
+trunk  clk_core 0     11      0      -     179.3         180.0         0.7
+config clk_cfg  476   2       0      98.1  166.1         173.7         7.6
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9494  173.8         194.2         20.3
-clk_cfg  478   172.3         176.1         3.8
+clk_core 9493  173.3         194.9         21.6
+clk_cfg  478   166.1         173.7         7.6
 ======== ===== ============= ============= ====
 
 Limits

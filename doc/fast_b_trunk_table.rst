@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 436420c, DEF sha256 0edd1797ce983638.
+Generated from the layout of commit 1575f6e, DEF sha256 8fe8d31ebcf6a104.
 
 Measured on ``build/hre_fast_b/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,20 +13,20 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 506   74      4      225.7 312.1         331.1         19.0
-sketch clk_core 969   1       4      195.8 298.5         309.8         11.3
-lists  clk_core 5302  1       0      180.6 293.1         307.6         14.4
-swap   clk_core 2690  9       1      164.9 291.3         316.2         24.9
-trunk  clk_core 0     20      0      -     293.2         318.9         25.7
-config clk_core 0     158     0      -     292.9         318.8         25.9
-config clk_cfg  340   4       0      197.6 290.5         300.2         9.7
+remap  clk_core 506   74      4      199.8 293.7         313.8         20.0
+sketch clk_core 968   1       4      197.4 300.1         318.3         18.1
+lists  clk_core 5300  1       0      178.6 302.6         311.5         8.9
+swap   clk_core 2689  9       1      165.3 297.6         311.6         14.0
+trunk  clk_core 0     20      0      -     310.1         318.3         8.3
+config clk_core 0     158     0      -     310.0         315.0         4.9
+config clk_cfg  340   4       0      188.0 295.5         301.5         6.0
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9739  291.3         331.1         39.8
-clk_cfg  344   290.5         300.2         9.7
+clk_core 9735  293.7         318.3         24.6
+clk_cfg  344   295.5         301.5         6.0
 ======== ===== ============= ============= ====
 
 FF corner
@@ -35,20 +35,20 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 506   74      4      134.3 189.0         205.9         16.9
-sketch clk_core 969   1       4      123.9 190.7         199.9         9.2
-lists  clk_core 5302  1       0      113.4 180.4         194.1         13.7
-swap   clk_core 2690  9       1      105.3 187.6         200.6         13.0
-trunk  clk_core 0     20      0      -     180.4         197.7         17.3
-config clk_core 0     158     0      -     180.2         199.7         19.5
-config clk_cfg  340   4       0      113.5 172.4         179.4         6.9
+remap  clk_core 506   74      4      119.5 179.9         194.3         14.4
+sketch clk_core 968   1       4      125.0 192.7         202.2         9.4
+lists  clk_core 5300  1       0      112.8 190.4         195.9         5.5
+swap   clk_core 2689  9       1      106.0 191.3         199.1         7.8
+trunk  clk_core 0     20      0      -     189.5         199.2         9.8
+config clk_core 0     158     0      -     189.4         199.1         9.7
+config clk_cfg  340   4       0      110.6 174.5         188.9         14.5
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9739  180.2         205.9         25.8
-clk_cfg  344   172.4         179.4         6.9
+clk_core 9735  179.9         202.2         22.3
+clk_cfg  344   174.5         188.9         14.5
 ======== ===== ============= ============= ====
 
 Limits

@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 436420c, DEF sha256 cfb968c200788ab9.
+Generated from the layout of commit 02796d2, DEF sha256 a143a7f17a11ca03.
 
 Measured on ``build/hre/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      184.9 279.0         298.0         19.0
-sketch clk_core 953   1       4      157.3 265.4         286.0         20.6
-lists  clk_core 5275  1       0      169.3 281.2         299.7         18.4
-swap   clk_core 2581  2       1      154.4 273.9         295.2         21.3
-trunk  clk_core 0     11      0      -     281.6         292.5         10.8
-config clk_cfg  475   2       0      173.3 285.2         295.8         10.6
+remap  clk_core 500   74      4      180.1 281.8         303.1         21.3
+sketch clk_core 953   1       4      183.8 281.3         302.0         20.6
+lists  clk_core 5274  1       0      167.0 289.5         298.2         8.7
+swap   clk_core 2581  2       1      153.0 273.9         291.6         17.6
+trunk  clk_core 0     11      0      -     282.3         284.6         2.3
+config clk_cfg  475   2       0      172.2 274.5         290.1         15.6
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9407  265.4         299.7         34.3
-clk_cfg  477   285.2         295.8         10.6
+clk_core 9406  273.9         303.1         29.2
+clk_cfg  477   274.5         290.1         15.6
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      112.8 173.4         190.5         17.0
-sketch clk_core 953   1       4      102.4 173.9         184.4         10.5
-lists  clk_core 5275  1       0      108.0 175.2         190.2         15.0
-swap   clk_core 2581  2       1      100.2 177.9         189.5         11.6
-trunk  clk_core 0     11      0      -     175.5         183.4         7.9
-config clk_cfg  475   2       0      98.2  172.3         176.0         3.7
+remap  clk_core 500   74      4      108.4 173.0         187.0         14.0
+sketch clk_core 953   1       4      116.8 178.8         194.9         16.0
+lists  clk_core 5274  1       0      105.7 179.2         189.2         10.0
+swap   clk_core 2581  2       1      97.9  175.9         188.1         12.2
+trunk  clk_core 0     11      0      -     179.3         180.0         0.7
+config clk_cfg  475   2       0      98.1  166.0         171.3         5.3
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9407  173.4         190.5         17.0
-clk_cfg  477   172.3         176.0         3.7
+clk_core 9406  173.0         194.9         21.8
+clk_cfg  477   166.0         171.3         5.3
 ======== ===== ============= ============= ====
 
 Limits

@@ -29,17 +29,17 @@ threshold compare of every cold entry, and synthesis of 1.0 put the clock
 out of reach (FLOW-042) and grew the block by 2.3%. Variants, synthesized
 from the same tree:
 
-=============================================== ======== ============ ==============
-Variant                                         Cells    Area (um2)   Clock estimate
-=============================================== ======== ============ ==============
-before the mends (``b0b7c34``)                  49,219   13,970.9     missed by 33 ps
-sample register and cold order only             49,338   13,982.5     missed by 34 ps
-channel mask, no threshold, partner unregistered 51,126  14,143.7     out of reach
-channel mask, threshold, partner unregistered   52,542   14,293.4     out of reach
-channel mask, no threshold, partner registered  51,496   14,192.5     missed by 32 ps
-channel mask, threshold, partner registered     52,126   14,254.8     out of reach
-partner scan with the cold pick (committed)     49,461   14,046.0     missed by 32 ps
-=============================================== ======== ============ ==============
+================================================ ====== ========== ===============
+Variant                                          Cells  Area (um2) Clock estimate
+================================================ ====== ========== ===============
+before the mends (``b0b7c34``)                   49,219 13,970.9   missed by 33 ps
+sample register and cold order only              49,338 13,982.5   missed by 34 ps
+channel mask, no threshold, partner unregistered 51,126 14,143.7   out of reach
+channel mask, threshold, partner unregistered    52,542 14,293.4   out of reach
+channel mask, no threshold, partner registered   51,496 14,192.5   missed by 32 ps
+channel mask, threshold, partner registered      52,126 14,254.8   out of reach
+partner scan with the cold pick (committed)      49,461 14,046.0   missed by 32 ps
+================================================ ====== ========== ===============
 
 The committed form runs the cold pick for one channel in turn in every
 second cycle after a list change and records per channel whether a partner
