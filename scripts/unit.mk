@@ -4,11 +4,10 @@ UNIT_DIR := build/unit
 UNITS := config lists remap sketch swap
 UNIT_SEEDS ?= 1 2 3
 UNIT_RUNS = $(foreach unit,$(UNITS),$(foreach seed,$(UNIT_SEEDS),$(UNIT_DIR)/$(unit)_$(seed).pass))
-MENDED_RUNS = $(foreach seed,$(UNIT_SEEDS),$(UNIT_DIR)/mended/lists_$(seed).pass)
 
 .PHONY: unit unit-selftest
 
-unit: $(UNIT_RUNS) $(MENDED_RUNS)
+unit: $(UNIT_RUNS)
 
 # A unit listed in signoff/pending (key unit-NAME) still runs and shows its
 # errors, and the target then fails only if one of its runs passes, since
@@ -27,25 +26,6 @@ $(UNIT_DIR)/%.pass: FORCE
 	    if [ $$passed = yes ]; then echo "$* passes but is listed in signoff/pending as unit-$$unit"; exit 1; fi; \
 	    grep -m 3 -E "ERROR|FATAL" $(UNIT_DIR)/$*.log; echo "$* listed miss (signoff/pending, unit-$$unit)"; \
 	  elif [ $$passed = no ]; then tail -20 $(UNIT_DIR)/$*.log; exit 1; fi
-	@touch $@
-
-# The lists' bench on a copy whose model takes the rules of the candidate
-# lists as the specification now gives them (a new cold figure ahead of
-# equal ones, and a hot pick that needs a cold partner)
-$(UNIT_DIR)/mended/hre_lists_tb.sv: tb/unit/hre_lists_tb.sv tests/unit/hre_lists_tb.patch
-	@mkdir -p $(@D)
-	cp tb/unit/hre_lists_tb.sv $@
-	patch -s $@ < tests/unit/hre_lists_tb.patch
-
-$(UNIT_DIR)/mended/lists.f: tb/unit/hre_lists_tb.f
-	@mkdir -p $(@D)
-	sed 's|^tb/unit/hre_lists_tb.sv$$|$(UNIT_DIR)/mended/hre_lists_tb.sv|' $< > $@
-
-$(UNIT_DIR)/mended/lists_%.pass: $(UNIT_DIR)/mended/hre_lists_tb.sv $(UNIT_DIR)/mended/lists.f FORCE
-	@rm -f $@
-	@$(call simulate_root,$(UNIT_DIR)/mended/lists.f,hre_lists_tb,$*,) > $(UNIT_DIR)/mended/lists_$*.log 2>&1; \
-	  status=$$?; last=$$(tail -1 $(UNIT_DIR)/mended/lists_$*.log); echo "mended lists_$* $$last"; \
-	  if [ $$status -ne 0 ] || [ "$${last%% *}" != PASS ]; then tail -20 $(UNIT_DIR)/mended/lists_$*.log; exit 1; fi
 	@touch $@
 
 # The sketch on a copy whose sample register always takes the newest

@@ -239,8 +239,35 @@ module hre_lists_tb;
     end
   endfunction
 
+  // A new cold figure goes ahead of equal ones; a hot estimate stays
+  // behind them
   function automatic bit ahead(input bit ascending, input int unsigned listed, input int unsigned value);
-    ahead = ascending ? (listed <= value) : (listed >= value);
+    ahead = ascending ? (listed < value) : (listed >= value);
+  endfunction
+
+  // Partner bits. The unit scans one channel after a list write, so a bit
+  // is checked against the model only once its channel has been scanned
+  // since the last change of the cold list or COLD_THRESHOLD.
+  bit          scan_fresh [8];
+  logic [17:0] threshold_before;
+
+  always @(posedge clk) begin
+    if (rst || u_free.cold_writing || cfg_cold_threshold != threshold_before) begin
+      foreach (scan_fresh[c]) scan_fresh[c] = 1'b0;
+    end else if (u_free.scan_taken) begin
+      scan_fresh[u_free.scan_channel] = 1'b1;
+    end
+    threshold_before = cfg_cold_threshold;
+  end
+
+  // A hot stripe of this channel has an eligible cold partner elsewhere
+  function automatic bit has_partner(input logic [2:0] channel);
+    has_partner = 1'b0;
+    foreach (cold_model[i]) begin
+      if (!cold_model[i].blocked && cold_model[i].value <= cfg_cold_threshold && cold_model[i].key[2:0] != channel) begin
+        has_partner = 1'b1;
+      end
+    end
   endfunction
 
   function automatic void model_update(
@@ -651,6 +678,11 @@ module hre_lists_tb;
         || lst_rd_toggle != last_toggle) begin
       unannounced = 3;
     end
+    // A new cold threshold starts the partner scan, which the gated copy
+    // may run one edge later throughout
+    if (cfg_cold_threshold != last_cold_threshold) begin
+      unannounced = 32;
+    end
     last_hot_threshold = cfg_hot_threshold;
     last_cold_threshold = cfg_cold_threshold;
     last_toggle = lst_rd_toggle;
@@ -736,8 +768,14 @@ module hre_lists_tb;
     hot_seen = 1'b0;
     hot_ok = 1'b0;
     hot_stripe = '0;
+    for (int c = 0; c < 8; c++) begin
+      if (scan_fresh[c] && u_free.partner[c] != has_partner(3'(c))) begin
+        fail($sformatf("partner bit of channel %0d is %0b after a scan of the current list, model %0b",
+                       c, u_free.partner[c], has_partner(3'(c))));
+      end
+    end
     foreach (hot_model[i]) begin
-      if (!hot_seen && !hot_model[i].blocked) begin
+      if (!hot_seen && !hot_model[i].blocked && u_free.partner[hot_model[i].key[2:0]]) begin
         hot_seen = 1'b1;
         hot_stripe = hot_model[i].key[31:0];
         hot_ok = hot_model[i].value >= cfg_hot_threshold;
