@@ -398,20 +398,24 @@ if the list is full. An estimate below every entry of a full list is
 dropped. Among equal estimates the older entry comes first.
 
 The cold list holds 32 entries ``{stripe, figure}`` sorted by ascending
-figure. A new figure enters ahead of the entries with an equal figure, and
-the last entry falls out if the list is full. A figure above every entry of
-a full list is dropped. A cold figure is the sum of the four hosts' counts of a stripe,
-from four sketch probes. A probe reads the minimum of the four counters of
-its key and increments nothing, so a stripe that nobody has touched has the
-figure 0. The block probes stripes of
-the least-loaded channel of the last epoch, walking the installed range, in
-maintenance slots and, while sampling is live, in idle sample slots up to
-PROBE_BUDGET probes an epoch. Until the first epoch ends the probes walk
-channel 0, and of channels with equal counts the lowest is taken. Since a
-new figure enters ahead of equal ones, the untouched stripes of a newly
-named channel replace those of the channel named before. A sampled stripe
-that sits in the cold list leaves it. A later probe can list it again, with
-the figure that its samples left.
+figure, all of them stripes of one channel. A new figure of a stripe on
+another channel than the listed entries empties the list, block marks
+included, and becomes its only entry. Otherwise a new figure for a stripe
+that is already listed replaces that entry, a new figure enters ahead of
+the entries with an equal figure, and the last entry falls out if the list
+is full. A figure above every entry of a full list is dropped. A cold
+figure is the sum of the four hosts' counts of a stripe, from four sketch
+probes. A probe reads the minimum of the four counters of its key and
+increments nothing, so a stripe that nobody has touched has the figure 0.
+The block probes stripes of the least-loaded channel of the last epoch,
+walking the installed range, in maintenance slots and, while sampling is
+live, in idle sample slots up to PROBE_BUDGET probes an epoch. Until the
+first epoch ends the probes walk channel 0, and of channels with equal
+counts the lowest is taken. Once an epoch names another channel, its first
+probe result therefore empties the list, whatever the figures listed
+before, and the list follows the channel that each epoch names. A sampled
+stripe that sits in the cold list leaves it. A later probe can list it
+again, with the figure that its samples left.
 
 The 16-cycle slot pattern holds its place while the sketch clock is
 stopped, so once sampling has stopped and starts again its phase against an

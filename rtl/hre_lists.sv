@@ -123,8 +123,10 @@ module hre_lists #(
   );
 
   // Cold list. Every sample, listable or not, takes its stripe off the list.
-  // A new figure goes ahead of equal ones, so that the probes of a newly
-  // named least-loaded channel push out the untouched stripes of an older one.
+  // The list holds the stripes of the channel that the probes walk: the first
+  // probe result of another channel empties it, so that the list follows
+  // the least-loaded channel that each epoch names. A new figure goes ahead
+  // of equal ones.
   logic                                cold_request_ready;
   logic                                cold_remove_ready;
   logic                                cold_request_valid;
@@ -174,7 +176,8 @@ module hre_lists #(
     .VALUE_W     (COLD_VALUE_W),
     .ASCENDING    (1'b1),
     .MULTI_MATCH  (1'b0),
-    .NEWEST_FIRST (1'b1)
+    .NEWEST_FIRST (1'b1),
+    .ONE_CHANNEL  (1'b1)
   ) u_cold (
     .clk            (clk),
     .rst            (rst),

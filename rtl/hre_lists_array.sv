@@ -5,6 +5,10 @@
 // new one in at the counted slot, or removes or marks the matched entries.
 // A request enters at most every second cycle, so exactly one earlier update
 // can land between a request's compare and its count.
+//
+// With ONE_CHANNEL set the list holds the stripes of one channel, the low
+// three bits of the key: an update of another channel than the last one
+// entered empties the list and becomes its only entry.
 module hre_lists_array #(
   parameter int DEPTH = 40,
   parameter int KEY_W = 34,
@@ -12,6 +16,7 @@ module hre_lists_array #(
   parameter bit ASCENDING = 1'b0,
   parameter bit MULTI_MATCH = 1'b1,
   parameter bit NEWEST_FIRST = 1'b0,
+  parameter bit ONE_CHANNEL = 1'b0,
   parameter int GROUP = 8
 ) (
   input  logic                     clk,
@@ -52,6 +57,7 @@ module hre_lists_array #(
   logic [GROUPS-1:0] unblock_column;
   logic              halve_pipe;
   logic              unblock_pipe;
+  logic [GROUPS-1:0] clear_column;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -85,6 +91,7 @@ module hre_lists_array #(
   logic [DEPTH-1:0]   count_stripes;
 
   logic               insert_valid;
+  logic               insert_clear;
   logic [DEPTH-1:0]   insert_remove;
   logic [DEPTH-1:0]   insert_mark;
 
@@ -217,6 +224,7 @@ module hre_lists_array #(
       .take_next        (take_next[j]),
       .mark             (insert_mark[j]),
       .halve            (halve_column[G]),
+      .clear            (clear_column[G]),
       .unblock          (unblock_column[G]),
       .new_blocked      (insert_blocked_column[G]),
       .new_key          (insert_key_column[G]),
@@ -291,8 +299,13 @@ module hre_lists_array #(
     end
   endfunction
 
-  assign responder_fixed = shifted(responder_raw, flight_responder, take_new, take_previous, take_next);
-  assign match_fixed = shifted(match_raw, flight_match, take_new, take_previous, take_next);
+  // An update that empties the list leaves only its own entry
+  logic [DEPTH-1:0] kept;
+
+  assign kept = {DEPTH{~insert_clear}};
+
+  assign responder_fixed = shifted(responder_raw & kept, flight_responder, take_new, take_previous, take_next);
+  assign match_fixed = shifted(match_raw & kept, flight_match, take_new, take_previous, take_next);
 
   // An unblock that comes after the compare also cancels the marks that
   // this request has still to write.
@@ -327,7 +340,7 @@ module hre_lists_array #(
     assign stripe_raw = entry_valid & cell_stripe_match;
 
     always_ff @(posedge clk) begin
-      count_stripes <= shifted(stripe_raw, flight_stripe, take_new, take_previous, take_next);
+      count_stripes <= shifted(stripe_raw & kept, flight_stripe, take_new, take_previous, take_next);
     end
   end else begin : g_stripes_shared
     assign count_stripes = count_matches;
@@ -376,21 +389,46 @@ module hre_lists_array #(
   assign count_update = count_valid & ~count_remove & ~count_block & ~own_hit;
   assign count_take = count_valid & count_remove;
 
+  // The channel of the entries, and an update of another one
+  logic count_clear;
+
+  if (ONE_CHANNEL) begin : g_one_channel
+    logic [2:0] list_channel;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        list_channel <= 3'd0;
+      end else if (count_update) begin
+        list_channel <= count_key[2:0];
+      end
+    end
+
+    assign count_clear = count_update & (count_key[2:0] != list_channel);
+  end else begin : g_any_channel
+    assign count_clear = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       insert_valid <= 1'b0;
+      insert_clear <= 1'b0;
+      clear_column <= '0;
       insert_enable_column <= '0;
       insert_remove <= '0;
       insert_mark <= '0;
     end else begin
       insert_valid <= count_valid;
+      insert_clear <= count_clear;
+      clear_column <= {GROUPS{count_clear}};
       insert_enable_column <= {GROUPS{count_update}};
-      if (count_update || count_take) begin
+      if (count_clear) begin
+        insert_remove <= '0;
+      end else if (count_update || count_take) begin
         insert_remove <= match_prefix;
       end else begin
         insert_remove <= '0;
       end
-      if (unblock_pipe || count_unblocked) begin
+      if (unblock_pipe || count_unblocked || count_clear) begin
         insert_mark <= '0;
       end else if (count_valid && count_block) begin
         insert_mark <= count_matches;
@@ -404,14 +442,14 @@ module hre_lists_array #(
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      insert_count_column[g] <= slot_count;
+      insert_count_column[g] <= count_clear ? '0 : slot_count;
       insert_key_column[g] <= count_key;
       if (halve_pipe) begin
         insert_value_column[g] <= count_value >> 1;
       end else begin
         insert_value_column[g] <= count_value;
       end
-      insert_blocked_column[g] <= inherit_blocked & ~unblock_pipe;
+      insert_blocked_column[g] <= inherit_blocked & ~unblock_pipe & ~count_clear;
     end
   end
 

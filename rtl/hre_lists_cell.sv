@@ -29,6 +29,7 @@ module hre_lists_cell #(
   input  logic               take_next,
   input  logic               mark,
   input  logic               halve,
+  input  logic               clear,
   input  logic               unblock,
   input  logic               new_blocked,
   input  logic [KEY_W-1:0]   new_key,
@@ -57,7 +58,8 @@ module hre_lists_cell #(
     assign key_match = stripe_match;
   end
 
-  // A block mark travels with the entry that it hits
+  // A clear keeps only the new entry. A block mark travels with the entry
+  // that it hits
   assign blocked_next = blocked | mark;
 
   // Source select
@@ -95,8 +97,8 @@ module hre_lists_cell #(
       valid <= 1'b0;
       blocked <= 1'b0;
     end else begin
-      valid <= source_valid;
-      blocked <= source_blocked & ~unblock;
+      valid <= source_valid & (take_new | ~clear);
+      blocked <= source_blocked & ~unblock & (take_new | ~clear);
     end
   end
 
