@@ -372,27 +372,30 @@ because 1% of scan_clk is 100 ps and would let the driving-cell fault pass
 in shift mode, where scan_in has less than 7 ps of hold slack before the
 chip's own driver is added.
 
-Mended levels
--------------
+Levels that ship
+----------------
 
-The levels that ship (``hre`` and the ECO ``hre_eco`` at 1.0 GHz,
-``hre_fast_b`` at 1.2 GHz) carry the mends of four faults (design review
-rows DR-31 to DR-34). The chip team sees these changes:
+Three levels ship: ``hre`` and its ECO ``hre_eco`` at 1.0 GHz, and
+``hre_fast_b`` at 1.2 GHz. Pins, pin order, outline, port budgets and the
+register map are those of 1.0, 1.1 and 2.3, and the layout of
+``hre_fast_b`` drops in where 2.1 and 2.2 sat. Their function differs from
+the earlier releases in these points, which chip software and verification
+should take from the interface specification:
 
-* An automatic swap no longer waits for good on a hot stripe whose channel
-  holds every eligible cold entry; such a stripe is passed over, and the
-  cold list takes the stripes of a newly named least-loaded channel.
-* Sampling no longer favours one cycle parity. An arbiter whose pattern
-  repeats every 16 cycles still sees four positions sampled half as often
-  as the others (interface specification, Sampling, sketch and lists).
-* A read response whose id is that of a read leaving the swap port in the
-  cycle after its beat 0 is dropped with cause 3. A channel controller
-  never sends such a response, since the read has not reached it.
+* The hot pick passes over a hot stripe whose channel holds every eligible
+  cold entry (Start of an automatic swap).
+* The cold list holds the stripes of one channel, the one that the probes
+  walk, and a probe result of another channel empties it. The list
+  therefore follows the least-loaded channel that each epoch names
+  (Sampling, sketch and lists).
+* Each request since the last sample has the same chance of being sampled.
+  An arbiter whose pattern repeats every 16 cycles still sees four
+  positions sampled half as often as the others.
+* On ``hre_eco`` and ``hre_fast_b`` the read response check drops a
+  response whose id is that of a read leaving the swap port in the cycle
+  after its beat 0, with cause 3. A channel controller never sends such a
+  response, since the read has not reached it.
 * The hand-off SDC reads on its own (Hand-off views).
-
-Pins, pin order, outline, port budgets and the register map are those of
-1.0, 1.1 and 2.3. Releases 2.1 and 2.2 carry the four faults and no longer
-ship; the layout of ``hre_fast_b`` drops in where they sit.
 
 Release 1.1
 -----------

@@ -191,13 +191,22 @@ not yet halved enter as read.
 
 The cold list works the same way with the order reversed and the stripe as the
 key, but its responders are the entries whose figure is below the new one, so a
-new figure goes ahead of equal ones and a full list drops its last entry. The
-probes of a newly named least-loaded channel thus push out the untouched stripes
-of the channel named before, which no sample would ever remove. Keeping the
-older entry first, as the hot list does, would let 32 untouched stripes of one
-channel hold the list for good. A probe result replaces the figure of a stripe
-already listed, and a sample of a stripe in the cold list removes that entry. Either list drops an
-insert whose stripe is in an active slot.
+new figure goes ahead of equal ones and a full list drops its last entry. A
+probe result replaces the figure of a stripe already listed, and a sample of a
+stripe in the cold list removes that entry. Either list drops an insert whose
+stripe is in an active slot.
+
+The cold list also holds the stripes of one channel only. Stage 2 keeps the
+channel of the last update that it passed, and an update of another channel
+goes to stage 3 with slot 0 and a clear. Stage 3 then empties every entry,
+block marks included, and writes the new one at the head. A compare made in the
+same cycle sees only the new entry. The probes walk the channel that the last
+epoch named, so once an epoch names another channel its first probe result
+empties the list, whatever the figures listed before. This matters because no
+request reaches an untouched stripe, so no sample would ever take one off the
+list, and a full list of them would otherwise drop every higher figure of the
+newly named channel. The cost is a 3-bit register and compare and one clear
+line per column of eight entries.
 
 HOT_DEPTH is 32. The hot list is the largest flop array in the block (52 flops
 an entry), so its depth moves the area more than anything else, and any depth
