@@ -652,10 +652,10 @@ the RTL and the records before the plan changed. Four faults were found
 Faults found after release 2.3
 ------------------------------
 
-Four faults were found against the requirements after every level had been
-laid out, each with an input that shows it (DR-31 to DR-34). The first three
-are in the RTL of every level or of every copy with the read response check,
-the fourth in the rule that writes the hand-off constraints.
+Five faults were found against the requirements after every level had been
+laid out, each with an input that shows it (DR-31 to DR-35). DR-33 is in
+every copy with the read response check, DR-34 in the rule that writes the
+hand-off constraints, and the others in the RTL of every level.
 
 .. list-table::
    :header-rows: 1
@@ -719,4 +719,19 @@ the fourth in the rule that writes the hand-off constraints.
      - ``make check-handoff-sdc`` in the own checks of 1.0, 1.1 and 2.3, and
        its self-test on the SDC as it was once copied
        (``tests/cases/handoff_sdc_copied_func.sdc``)
+     - passes
+   * - DR-35
+     - The range holds 33 stripes of each channel. Before the first epoch
+       ends the cold list fills with 32 untouched channel-0 stripes, and
+       the 33rd, H, then takes 38% of the requests. Channel q carries the
+       fewest requests of every epoch, but each of its stripes has a few
+       hundred, so every probe figure of q lies above the figures of 0 in
+       the full list and is dropped. No sample reaches the listed stripes,
+       and H has no partner for good: no swap in 250,000 cycles.
+     - serious
+     - The cold list holds the stripes of one channel, and a probe result of
+       another channel empties it before it enters.
+     - regression run ``cold_follow`` on 1.0, 1.1 and 2.3, failing on the
+       RTL before the mend (``make regress-selftest``); the lists' unit
+       bench with the rule in its model (``make unit``)
      - passes

@@ -4,7 +4,7 @@
 REGRESS_DIR := build/regress
 REGRESS_TOP := hre_regress_tb
 REGRESS_SOURCES := tests/hre_regress_pkg.sv tests/hre_regress_tb.sv
-REGRESS_MEND_TESTS := cold_channel sample_parity sample_positions cold_order sample_window
+REGRESS_MEND_TESTS := cold_channel sample_parity sample_positions cold_order sample_window cold_follow
 REGRESS_TESTS := $(REGRESS_MEND_TESTS) block_mark
 REGRESS_ECHO_TESTS := early_response early_match
 
@@ -63,10 +63,13 @@ fast-b-regress: $(foreach test,$(REGRESS_TESTS) $(REGRESS_ECHO_TESTS),$(REGRESS_
 
 # Self-test: every run must fail on the design before its mend. The 1.0
 # runs take a copy of rtl/ with the mends of the lists and the sketch taken
-# back (tests/cases/unmended_rtl.patch), the read response runs a copy of
-# 1.1 without eco/echo_sent.patch. The block mark run has no such design
-# and is held to its mutant below.
+# back (tests/cases/unmended_rtl.patch, a diff of the files it names from
+# the mended RTL back to b0b7c34), except cold_follow, whose copy has only
+# the cold list's one-channel rule taken back. The read response runs take
+# a copy of 1.1 without eco/echo_sent.patch. The block mark run has no such
+# design and is held to its mutant below.
 REGRESS_SELFTEST := $(REGRESS_DIR)/selftest
+REGRESS_SELFTEST_RUNS := $(foreach test,$(filter-out cold_follow,$(REGRESS_MEND_TESTS)),hre:$(test)) one_channel:cold_follow
 
 .PHONY: regress-selftest
 
@@ -76,6 +79,14 @@ $(REGRESS_SELFTEST)/hre/files.f: $(REGRESS_DIR)/hre/files.f tests/cases/unmended
 	patch -s -p1 -d $(REGRESS_SELFTEST)/hre < tests/cases/unmended_rtl.patch
 	sed 's|^rtl/|$(REGRESS_SELFTEST)/hre/rtl/|' $< > $@
 
+# An edit that no longer hits exactly one line stops the self-test
+$(REGRESS_SELFTEST)/one_channel/files.f: $(REGRESS_DIR)/hre/files.f
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	sed -i 's/\(\.ONE_CHANNEL *(1.\)b1)/\1b0)/' $(@D)/rtl/hre_lists.sv
+	test "$$(diff rtl/hre_lists.sv $(@D)/rtl/hre_lists.sv | grep -c '^>')" = 1
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
 $(REGRESS_SELFTEST)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES)
 	rm -rf $(REGRESS_SELFTEST)/hre_eco && mkdir -p $(REGRESS_SELFTEST)/hre_eco
 	cp -r rtl tb design.json $(REGRESS_SELFTEST)/hre_eco/
@@ -83,12 +94,14 @@ $(REGRESS_SELFTEST)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES)
 	python3 eco/flow/design_paths.py $(REGRESS_SELFTEST)/hre_eco > $(REGRESS_SELFTEST)/hre_eco/design_paths.json
 	$(call regress_files,$(REGRESS_SELFTEST)/hre_eco/design_paths.json,$@)
 
-regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/hre_eco/files.f
-	@for test in $(REGRESS_MEND_TESTS); do \
-	  if $(call simulate_root,$(REGRESS_SELFTEST)/hre/files.f,$(REGRESS_TOP),1,+test=$$test) \
-	      > $(REGRESS_SELFTEST)/hre/$$test.log 2>&1 && ! grep -q "BENCH FAIL" $(REGRESS_SELFTEST)/hre/$$test.log; then \
+regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/one_channel/files.f $(REGRESS_SELFTEST)/hre_eco/files.f
+	@for pair in $(REGRESS_SELFTEST_RUNS); do \
+	  copy=$${pair%%:*}; test=$${pair#*:}; \
+	  log=$(REGRESS_SELFTEST)/$$copy/$$test.log; \
+	  if $(call simulate_root,$(REGRESS_SELFTEST)/$$copy/files.f,$(REGRESS_TOP),1,+test=$$test) > $$log 2>&1 \
+	      && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "self-test: $$test passed on the design before its mend"; exit 1; fi; \
-	  grep -m1 "BENCH FAIL" $(REGRESS_SELFTEST)/hre/$$test.log || { tail -20 $(REGRESS_SELFTEST)/hre/$$test.log; \
+	  grep -m1 "BENCH FAIL" $$log || { tail -20 $$log; \
 	    echo "self-test: $$test failed without judging"; exit 1; }; \
 	done
 	@for test in $(REGRESS_ECHO_TESTS); do \
@@ -116,7 +129,7 @@ mutant_edit_cold_order := s/(ASCENDING ? cell_less\[j\]/(ASCENDING ? (cell_less[
 mutant_file_block_mark := hre_lists_array.sv
 mutant_edit_block_mark := s/count_stripes <= shifted(\(.*\));/count_stripes <= shifted(\1) ^ (DEPTH'(1) << 12);/
 mutant_file_block_mark_flight := hre_lists_array.sv
-mutant_edit_block_mark_flight := s/shifted(stripe_raw, flight_stripe,/shifted(stripe_raw, ~flight_stripe,/
+mutant_edit_block_mark_flight := s/shifted(stripe_raw \& kept, flight_stripe,/shifted(stripe_raw \& kept, ~flight_stripe,/
 mutant_test_block_mark_flight := block_mark
 mutant_file_sample_window := hre_sketch.sv
 mutant_edit_sample_window := s/if (sample_arrives \& (held_passed_q/if (1'b1 \& (held_passed_q/

@@ -204,6 +204,210 @@ package hre_regress_pkg;
       foreach (model.partner[stripe]) read_stripe(stripe);
     endtask
 
+    // Cold list after the least-loaded channel changes. In the first epoch
+    // the probes walk channel 0 and fill the cold list with its untouched
+    // stripes, while channel q carries the fewest requests. H, the channel 0
+    // stripe left out, then turns hot. Once the first epoch names q, the
+    // cold list must take the stripes of q and H must be swapped with one.
+
+    localparam logic [31:0] FOLLOW_BASE = 32'h000A_0000;
+    localparam logic [31:0] FOLLOW_LIMIT = 32'h000A_0107;
+    localparam logic [31:0] FOLLOW_OUTSIDE = 32'h000A_8000;
+    localparam logic [2:0] FOLLOW_CHANNEL = 3'd5;
+    localparam int FOLLOW_FILL_CYCLES = 6000;
+
+    // After the epoch ends, maintenance slots halve the sketch for 4,096
+    // cycles and probe only after that, one stripe every 64 cycles. A list
+    // read takes about 2,000 cycles, and one during which the list changes
+    // over can show both channels, so the next read is the one that counts.
+    // 12,000 cycles cover the walk and two reads with margin.
+    localparam int FOLLOW_LIST_CYCLES = 12000;
+
+    // The first epoch takes 16,384 samples at about 0.43 a cycle under 90%
+    // traffic (at most 7 in 16 cycles), so it ends about 32,000 cycles after
+    // AUTO_SWAP_EN, and H waits for the halving walk and the first probes of
+    // q on top. At 0.3 samples a cycle the epoch would end after 49,000
+    // cycles, and 60,000 still leave room for the walk.
+    localparam int FOLLOW_SWAP_CYCLES = 60000;
+
+    // Cycle of the first swap-port read of a swap of the stripe, or -1
+    function int swap_start(logic [31:0] stripe);
+      if (model.episode_of.exists(stripe)) return model.episode_of[stripe].start_cycle;
+      foreach (model.finished_episodes[index]) begin
+        if (model.finished_episodes[index].stripe_x == stripe || model.finished_episodes[index].stripe_y == stripe) begin
+          return model.finished_episodes[index].start_cycle;
+        end
+      end
+      if (model.first_read.exists(stripe)) return model.first_read[stripe];
+      return -1;
+    endfunction
+
+    task test_cold_follow();
+      list_entry_t cold [$];
+      bit          listed [logic [31:0]];
+      int          requests [8];
+      logic [31:0] hot_stripe;
+      logic [31:0] epochs;
+      int          unlisted;
+      int          track_cycle;
+      int          pause_cycles;
+      int          control_cycle;
+      int          epoch_cycle;
+      int          list_cycle;
+      int          swap_cycle;
+      string       text;
+      watchdog_cycles = 100000;
+      model.other_channel = 1'b1;
+      start_run();
+      write_range(FOLLOW_BASE, FOLLOW_LIMIT);
+      write_register(REG_COLD_THRESHOLD, 32'h40);
+      write_register(REG_EPOCH_LENGTH, 32'h4000);
+      write_register(REG_CONTROL, 32'h1);
+      track_cycle = cycle;
+
+      // Weights in 1/33 of a percent: two stripes outside the range on
+      // every channel but q at 4% each, and the 33 stripes of q in the
+      // range at 4% together
+      for (int channel = 0; channel < 8; channel++) begin
+        if (3'(channel) == FOLLOW_CHANNEL) continue;
+        add_mix_key(FOLLOW_OUTSIDE + 32'(channel), 132);
+        add_mix_key(FOLLOW_OUTSIDE + 32'h8 + 32'(channel), 132);
+      end
+      for (logic [31:0] stripe = FOLLOW_BASE + 32'(FOLLOW_CHANNEL); stripe <= FOLLOW_LIMIT; stripe += 8) begin
+        add_mix_key(stripe, 4);
+      end
+      start_mix(90);
+      wait_cycles(FOLLOW_FILL_CYCLES);
+
+      // Traffic pauses while the list is read, so that it stands still:
+      // 256 cycles after the last request sampling is no longer live and
+      // the probes stop.
+      stop_mix();
+      pause_cycles = cycle;
+      wait_cycles(300);
+      read_list(2, cold);
+      foreach (cold[index]) begin
+        if (!cold[index].valid || cold[index].stripe[2:0] != 3'd0 || !model.in_range(cold[index].stripe) ||
+            cold[index].figure != 0) begin
+          fail($sformatf("setup: cold entry %0d (valid %0d) holds %h with figure %0d, expected an untouched channel 0 stripe of the range",
+                         index, cold[index].valid, cold[index].stripe, cold[index].figure));
+        end else if (listed.exists(cold[index].stripe)) begin
+          fail($sformatf("setup: cold entry %0d holds %h a second time", index, cold[index].stripe));
+        end
+        if (cold[index].valid) listed[cold[index].stripe] = 1'b1;
+      end
+      $display("cold list after %0d cycles: %s", FOLLOW_FILL_CYCLES, cold_summary(cold));
+
+      // H is the channel 0 stripe of the range that the list left out
+      unlisted = 0;
+      hot_stripe = FOLLOW_BASE;
+      for (logic [31:0] stripe = FOLLOW_BASE; stripe <= FOLLOW_LIMIT; stripe += 8) begin
+        if (!listed.exists(stripe)) begin
+          hot_stripe = stripe;
+          unlisted++;
+        end
+      end
+      if (unlisted != 1) begin
+        fail($sformatf("setup: %0d of the 33 channel 0 stripes of the range are not listed, expected 1", unlisted));
+      end
+      add_mix_key(hot_stripe, 1254);
+      start_mix(90);
+      pause_cycles = cycle - pause_cycles;
+      write_register(REG_CONTROL, 32'h3);
+      control_cycle = cycle;
+      $display("H %h (channel 0) takes 38%% of the requests, automatic swaps on at cycle %0d", hot_stripe,
+               control_cycle);
+
+      // End of the first epoch
+      epochs = 0;
+      while (epochs == 0 && cycle - control_cycle < FOLLOW_SWAP_CYCLES) begin
+        wait_cycles(100);
+        read_register(REG_EPOCH_COUNT, epochs);
+      end
+      epoch_cycle = cycle;
+      if (epochs == 0) begin
+        fail($sformatf("the first epoch did not end within %0d cycles after AUTO_SWAP_EN", FOLLOW_SWAP_CYCLES));
+      end else begin
+        $display("first epoch ended by cycle %0d, %0d cycles after AUTO_SWAP_EN, about %0.2f samples a cycle",
+                 epoch_cycle, epoch_cycle - control_cycle,
+                 16384.0 / real'(epoch_cycle - track_cycle - pause_cycles));
+      end
+
+      // Channel q must have carried the fewest requests. No stripe is swapped
+      // yet, so a request goes to its own stripe's channel.
+      foreach (sent_key[key]) requests[key[2:0]] += sent_key[key];
+      text = "";
+      foreach (requests[channel]) text = {text, $sformatf(" %0d", requests[channel])};
+      $display("requests by channel since reset:%s", text);
+      foreach (requests[channel]) begin
+        if (3'(channel) != FOLLOW_CHANNEL && requests[channel] <= requests[FOLLOW_CHANNEL]) begin
+          fail($sformatf("bench: channel %0d carried %0d requests, channel %0d %0d", channel, requests[channel],
+                         FOLLOW_CHANNEL, requests[FOLLOW_CHANNEL]));
+        end
+      end
+
+      // The cold list holds stripes of q alone
+      list_cycle = -1;
+      while (epochs != 0 && cycle - epoch_cycle < FOLLOW_LIST_CYCLES) begin
+        int on_channel;
+        int elsewhere;
+        read_list(2, cold);
+        on_channel = 0;
+        elsewhere = 0;
+        foreach (cold[index]) begin
+          if (!cold[index].valid) continue;
+          if (cold[index].stripe[2:0] == FOLLOW_CHANNEL && model.in_range(cold[index].stripe)) on_channel++;
+          else elsewhere++;
+        end
+        $display("cold list read by %0d cycles after the first epoch ended: %s", cycle - epoch_cycle,
+                 cold_summary(cold));
+        if (on_channel > 0 && elsewhere == 0) begin
+          list_cycle = cycle;
+          break;
+        end
+        wait_cycles(200);
+      end
+      if (list_cycle < 0) begin
+        fail($sformatf("%0d cycles after the first epoch ended the cold list held %s, expected stripes of channel %0d alone",
+                       cycle - epoch_cycle, cold_summary(cold), FOLLOW_CHANNEL));
+      end
+
+      // Swap of H with a stripe of q
+      swap_cycle = swap_start(hot_stripe);
+      while (swap_cycle < 0 && cycle - control_cycle < FOLLOW_SWAP_CYCLES) begin
+        wait_cycles(100);
+        swap_cycle = swap_start(hot_stripe);
+      end
+      if (swap_cycle < 0) begin
+        read_list(2, cold);
+        read_register(REG_EPOCH_COUNT, epochs);
+        fail($sformatf("no swap of H %h in %0d cycles after AUTO_SWAP_EN (%0d epochs ended), cold list %s", hot_stripe,
+                       cycle - control_cycle, epochs, cold_summary(cold)));
+      end else begin
+        $display("swap of H %h started %0d cycles after AUTO_SWAP_EN, %0d after the first epoch ended was seen",
+                 hot_stripe, swap_cycle - control_cycle, swap_cycle - epoch_cycle);
+      end
+
+      // Swaps in flight finish, then the partner, the table and the data
+      write_register(REG_CONTROL, 32'h1);
+      stop_mix();
+      stop_traffic();
+      wait_swaps_idle(30000);
+      report_swaps("cold_follow swap");
+      if (swap_cycle >= 0) begin
+        if (!model.partner.exists(hot_stripe)) begin
+          fail($sformatf("the swap of H %h did not finish", hot_stripe));
+        end else if (model.partner[hot_stripe][2:0] != FOLLOW_CHANNEL || !model.in_range(model.partner[hot_stripe])) begin
+          fail($sformatf("H %h was swapped with %h, expected a stripe of channel %0d in the range", hot_stripe,
+                         model.partner[hot_stripe], FOLLOW_CHANNEL));
+        end else begin
+          $display("H %h swapped with %h (channel %0d)", hot_stripe, model.partner[hot_stripe], FOLLOW_CHANNEL);
+        end
+      end
+      check_table();
+      foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
     // Sampling against cycle position
 
     // Back to back requests, the key chosen by the cycle number modulo the
@@ -837,6 +1041,7 @@ package hre_regress_pkg;
       join_none
       case (test_name)
         "cold_channel":     test_cold_channel();
+        "cold_follow":      test_cold_follow();
         "sample_parity":    test_sample_parity();
         "sample_positions": test_sample_positions();
         "cold_order":       test_cold_order();
