@@ -662,6 +662,9 @@ flight                             same cycle. Estimates from words not yet halv
                                    read. Both lists stay sorted.
 a sample of a stripe that has just The list drops an insert whose stripe is in an active
 entered a slot                     slot.
+a probe result and a sample of the Their order at the cold list is free. A sample's remove
+same stripe                        that lands after the probe's insert takes the stripe off
+                                   again, and the next pass of the walk lists it anew.
 AXI write and AXI read at once     Their order is free. A read that follows the write
                                    response sees the write.
 read response failing its check    Dropped with its credit returned. With the failing id
