@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 02796d2, DEF sha256 a143a7f17a11ca03.
+Generated from the layout of commit bf97101, DEF sha256 819bed81f8fb2c95.
 
 Measured on ``build/hre/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      180.1 281.8         303.1         21.3
-sketch clk_core 953   1       4      183.8 281.3         302.0         20.6
-lists  clk_core 5274  1       0      167.0 289.5         298.2         8.7
-swap   clk_core 2581  2       1      153.0 273.9         291.6         17.6
-trunk  clk_core 0     11      0      -     282.3         284.6         2.3
-config clk_cfg  475   2       0      172.2 274.5         290.1         15.6
+remap  clk_core 500   74      4      186.5 280.2         292.8         12.6
+sketch clk_core 953   1       4      184.1 279.5         297.5         18.0
+lists  clk_core 5287  1       0      170.4 293.5         302.6         9.2
+swap   clk_core 2581  2       1      152.6 270.4         292.8         22.4
+trunk  clk_core 0     11      0      -     279.6         300.9         21.3
+config clk_cfg  475   2       0      199.2 297.3         305.2         7.9
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9406  273.9         303.1         29.2
-clk_cfg  477   274.5         290.1         15.6
+clk_core 9419  270.4         302.6         32.2
+clk_cfg  477   297.3         305.2         7.9
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      108.4 173.0         187.0         14.0
-sketch clk_core 953   1       4      116.8 178.8         194.9         16.0
-lists  clk_core 5274  1       0      105.7 179.2         189.2         10.0
-swap   clk_core 2581  2       1      97.9  175.9         188.1         12.2
-trunk  clk_core 0     11      0      -     179.3         180.0         0.7
-config clk_cfg  475   2       0      98.1  166.0         171.3         5.3
+remap  clk_core 500   74      4      113.2 172.9         183.1         10.1
+sketch clk_core 953   1       4      116.8 178.2         192.0         13.8
+lists  clk_core 5287  1       0      108.3 181.2         191.0         9.9
+swap   clk_core 2581  2       1      97.9  176.0         191.0         14.9
+trunk  clk_core 0     11      0      -     175.7         186.1         10.4
+config clk_cfg  475   2       0      113.4 175.3         185.0         9.7
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9406  173.0         194.9         21.8
-clk_cfg  477   166.0         171.3         5.3
+clk_core 9419  172.9         192.0         19.0
+clk_cfg  477   175.3         185.0         9.7
 ======== ===== ============= ============= ====
 
 Limits
