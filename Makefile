@@ -475,4 +475,5 @@ include fast_b/fast_b.mk
 include fast_b/unit.mk
 include fast_b/readiness.mk
 include scripts/regress.mk
+include scripts/bench_patch.mk
 endif

@@ -232,4 +232,4 @@ doc/eco_trunk_table.rst: $(ECO_FINAL_DEF) scripts/trunk_table.py
 
 # The regional gate run on the patched copy
 eco-gate-run: $(ECO_DESIGN)
-	$(MAKE) gate-run GATE_DESIGN=$(ECO_DESIGN) GATE_DIR=$(ECO_BUILD)/gate
+	$(MAKE) gate-run GATE_DESIGN=$(ECO_DESIGN) GATE_DIR=$(ECO_BUILD)/gate GATE_BENCH_PACKAGE=build/bench_patch/hre_eco/hre_tb_pkg.sv

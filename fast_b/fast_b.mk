@@ -102,7 +102,7 @@ ci-fast-b-early: ci-fast-b-flow
 
 # The regional gate run on the level's copy
 fast-b-gate-run: $(FAST_B_DESIGN)
-	$(MAKE) gate-run GATE_DESIGN=$(FAST_B_DESIGN) GATE_DIR=$(FAST_B_BUILD)/gate
+	$(MAKE) gate-run GATE_DESIGN=$(FAST_B_DESIGN) GATE_DIR=$(FAST_B_BUILD)/gate GATE_BENCH_PACKAGE=build/bench_patch/hre_fast_b/hre_tb_pkg.sv
 
 .PHONY: fast-b-gate-run fast-b-docs fast-b-signoff-docs
 
