@@ -406,7 +406,9 @@ the entries with an equal figure, and the last entry falls out if the list
 is full. A figure above every entry of a full list is dropped. A cold
 figure is the sum of the four hosts' counts of a stripe, from four sketch
 probes. A probe reads the minimum of the four counters of its key and
-increments nothing, so a stripe that nobody has touched has the figure 0.
+increments nothing, so a stripe that nobody has touched has the figure 0
+unless, for a host, every row of its key shares a counter with requested
+keys.
 The block probes stripes of the least-loaded channel of the last epoch,
 walking the installed range, in maintenance slots and, while sampling is
 live, in idle sample slots up to PROBE_BUDGET probes an epoch. Until the
