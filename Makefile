@@ -439,7 +439,7 @@ $(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	status=PASS; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=FAIL; \
 	$(MAKE) checks check-handoff-sdc-selftest unit gate-run regress regress-selftest regress-mutants-selftest \
-	  bench-lists bench-lists-selftest || status=FAIL; \
+	  bench-lists bench-table-ways bench-lists-selftest bench-mutants-selftest || status=FAIL; \
 	$(MAKE) integration-signoff || status=FAIL; \
 	mkdir -p $(@D); echo "1.0 $$status" > $@
 

@@ -201,7 +201,7 @@ eco-signoff: eco-all $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco || status=1; \
 	$(MAKE) $(ECO_CHECKS) checks check-handoff-sdc-selftest || status=1; \
 	$(MAKE) eco-gate-run || status=1; \
-	$(MAKE) eco-regress eco-bench-lists || status=1; \
+	$(MAKE) eco-regress eco-bench-lists eco-bench-table-ways || status=1; \
 	exit $$status
 
 # CI: the ECO's configuration on the patched copy

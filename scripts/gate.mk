@@ -5,7 +5,7 @@
 
 GATE_DIR ?= build/gate
 GATE_DESIGN ?= design.json
-# The bench package is the copy with tests/bench/hre_tb_pkg.patch
+# The bench package is the copy with the patches of tests/bench
 # (scripts/bench_patch.mk), since the locked lists run holds the cold figure
 # of a stripe never requested to 0, which the sketch does not give
 GATE_BENCH_PACKAGE ?= build/bench_patch/hre_tb_pkg.sv
