@@ -106,6 +106,18 @@ synthesized cells                50,141            51,413            51,948
 ECO cells added / nets rerouted  -                 1,883 / 2,837     -
 ================================ ================= ================= =================
 
+The project's own checks passed on every level: SLVT 2.18%, 2.12% and
+4.65%; flops behind a gate 99.08%, 99.02% and 97.35%; insertion 302.6 /
+305.2, 303.0 / 305.5 and 315.9 / 316.9 ps with skew 32.2 / 7.9, 32.1 / 8.1
+and 25.7 / 5.1 ps at SS (clk_core / clk_cfg); idle power 3.41%, 3.46% and
+5.27% of the workload's; timing models 0.26 / 0.82, 0.26 / 0.83 and 0.44 /
+7.21 ps (optimistic / pessimistic); the IR feed points, the four-state
+reset, the scan shift, the hand-off SDC and its self-test; on 2.3 the
+clock-path slew at every clock pin and the spare islands (81 and 5 tap
+islands, every cell within 19.14 um of one). ``make unit`` (the locked
+lists bench as its listed miss), the gate run and the regression bench
+with ``cold_follow`` passed on the three levels.
+
 The worst setup path of 1.0 and 1.1 is the crossing from
 ``u_config.stripe_limit_q[1]`` (clk_cfg) into ``u_sketch.u_probe.inside_q``.
 The worst hold of 1.0 is the input ``req_data[47]`` into
