@@ -191,7 +191,7 @@ fast-b-hold-buffers-selftest: $(FAST_B_DESIGN)
 	  HOLD_OUT=$(FAST_B_HOLD)/selftest/shift.tsv,$(FAST_B_HOLD)/selftest/shift.txt,ERROR the constraints define no clock)
 
 # The integration scripts on faulty inputs, the crossing budget among them
-# (the 2.1 layout timed with the budget fails)
+# (the 1.0 layout timed with the budget fails)
 .PHONY: fast-b-integration-selftest
 
 fast-b-integration-selftest: $(FAST_B_DESIGN)

@@ -80,16 +80,17 @@ integration-selftest: $(CHECK_DEF) $(CHECK_NETLIST) $(FIGURE_ARRIVALS) $(FIGURE_
 	  $(SIGNOFF_ARGUMENTS)) --source "$(LAYOUT_SOURCE)" --output $(SELFTEST_DIR)/signoff.rst,\
 	  $(SELFTEST_DIR)/signoff.txt,^ERROR .* judged the DEF sha256)
 
-# The budget check on the 2.1 layout, which misses the budget: timed with
-# the 2.1 constraints raised by it, clk_cfg to clk_core setup at SS ends
-# about 31 ps short. The same tables without TT, and an SS table timed with
-# the 2.1 constraints as they are, must stop it without a judgement.
-BUDGET_MISS_DEF ?= build/hre_fast/final/$(DESIGN_NAME)_final.def
-BUDGET_MISS_SPEF ?= build/hre_fast/final/$(DESIGN_NAME)_final.spef
-BUDGET_MISS_SDC ?= constraints/hre_fast_func.sdc
+# The budget check on the 1.0 layout, which misses the budget: timed with
+# the 1.0 constraints raised by it, clk_cfg to clk_core setup at SS ends
+# 16 ps short (run 41). The same tables without TT, and an SS table timed
+# with the 1.0 constraints as they are, must stop it without a judgement.
+# The 2.1 layout served until 2.1 left the build.
+BUDGET_MISS_DEF ?= build/hre/final/$(DESIGN_NAME)_final.def
+BUDGET_MISS_SPEF ?= build/hre/final/$(DESIGN_NAME)_final.spef
+BUDGET_MISS_SDC ?= constraints/hre_func.sdc
 BUDGET_SELFTEST_DIR = $(SELFTEST_DIR)/budget_$(strip $(CROSSING_BUDGET_PS))
 
-# The timing session of checks.mk on the 2.1 layout
+# The timing session of checks.mk on the layout that misses the budget
 # $(1): corner, $(2): constraints
 budget_miss_session = MODE=func CORNER=$(1) LIB_FILES="$(LIBS_$(1))" DEF_FILE=$(BUDGET_MISS_DEF) SDC_FILE=$(2) \
   PARASITICS=$(BUDGET_MISS_SPEF) $(OPENROAD) -exit -threads $(CHECK_THREADS) scripts/crossing_slack.tcl
