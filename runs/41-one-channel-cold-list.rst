@@ -133,7 +133,15 @@ The clk_cfg alignment window at the pins is 23 ps late and 32 ps early on
 crossing script on its layout). The late side is the setup of the
 stripe_limit crossing above at SS; in run 40 it was 37 / 36 ps on 1.0.
 
+Failed on the way
+-----------------
+
+The integration self-test of 2.3 stopped on a missing file: its faulty
+input for the crossing budget was the 2.1 layout, which make no longer
+builds. It now times the 1.0 layout with the budget, which ends 16.27 ps
+short on the SS setup from clk_cfg to clk_core, and passes (``63a747e``).
+
 Not run
 -------
 
-``make signoff`` as one target, and a ``--release`` run.
+A ``--release`` run.
