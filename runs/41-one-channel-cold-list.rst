@@ -95,16 +95,16 @@ mutants and sees each run fail.
 Figures
 -------
 
-================================ ================= ================= =================
-Figure                           1.0               1.1               2.3
-================================ ================= ================= =================
-setup slack, SS                  +28.2 ps          +28.4 ps          +14.6 ps
+================================ ================== ================== =================
+Figure                           1.0                1.1                2.3
+================================ ================== ================== =================
+setup slack, SS                  +28.2 ps           +28.4 ps           +14.6 ps
 hold slack                       +3.0 ps (shift TT) +8.3 ps (shift FF) +10.2 ps (FF)
-static IR drop, worst rail       1.99%             1.99%             2.22%
-power on the workload, TT        63.72 mW          63.83 mW          76.97 mW
-synthesized cells                50,141            51,413            51,948
-ECO cells added / nets rerouted  -                 1,883 / 2,837     -
-================================ ================= ================= =================
+static IR drop, worst rail       1.99%              1.99%              2.22%
+power on the workload, TT        63.72 mW           63.83 mW           76.97 mW
+synthesized cells                50,141             51,413             51,948
+ECO cells added / nets rerouted  -                  1,883 / 2,837      -
+================================ ================== ================== =================
 
 The project's own checks passed on every level: SLVT 2.18%, 2.12% and
 4.65%; flops behind a gate 99.08%, 99.02% and 97.35%; insertion 302.6 /
