@@ -141,6 +141,26 @@ input for the crossing budget was the 2.1 layout, which make no longer
 builds. It now times the 1.0 layout with the budget, which ends 16.27 ps
 short on the SS setup from clk_cfg to clk_core, and passes (``63a747e``).
 
+The whole target
+----------------
+
+``make signoff`` ran from a clean clone of ``5dab94d`` in 166 minutes. The
+clone was brought to ``63a747e`` before the 2.3 stage began, for the
+integration self-test's input; no layout input changed. It rebuilt the
+three DEFs byte for byte and ended::
+
+    SIGNOFF OPEN hre (not signed off): 26 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN hre_eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+    SIGNOFF OPEN hre_fast_b (not signed off): 27 passed; open: bench, coverage, mutants, gatesim
+    1.0 PASS
+    1.1 PASS
+    2.3 PASS
+
+``record`` passed on each level against the figures recorded above, and
+the own checks, unit benches, gate runs, regression bench and patched
+bench runs of all three passed. CI passed 23 of 23 on ``9b6592f`` and on
+``b74435b`` (fresh clones, empty HOME, 16 and 12 minutes).
+
 Not run
 -------
 
