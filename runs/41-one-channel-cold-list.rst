@@ -40,7 +40,7 @@ The 1.1 ECO
 On the new 1.0 layout the inserted ECO logic missed setup by 216.9 ps
 (``swp_in_cmd_valid`` through INVx1 gates of fanout 8 and 9 into
 ``u_swap.u_echo.address_q``). The routed repair judged the miss too far
-for new wires to pay and made no setup round (RCX-0970), where on the old
+for new wires to pay and made no setup round, where on the old
 base it had closed a 93 ps miss. With every gain taken (``bf97101``) one
 round of 47 resizes closed it (+14.8 ps at SS in the flow), with 183 hold
 buffers. 1.0 and 2.3 did not call the repair in their own routed stage, so
