@@ -424,31 +424,41 @@ $(FINAL_DIR)/$(DESIGN_NAME)_final.png: $(FINAL_DEF) scripts/layout_image.tcl
 # checks of its layout. The sign-off runs go one at a time (1.0, 1.1, 2.3),
 # since two do not fit in memory together, and the layouts build beside
 # them. 1.1 is an ECO on the 1.0 database, so its stages wait for the 1.0
-# step, and base B shares no stage with either. Each step writes its
-# verdict, and the target fails if any step failed.
+# step, and base B shares no stage with either. Each step writes the
+# verdict that the sign-off command wrote in its report (MISSING without
+# one) and whether the step's make targets passed, the command's run and
+# the level's own checks. The target fails unless every level has SIGNOFF
+# PASS and its targets passed: an OPEN level is not signed off.
 SIGNOFF_STEPS := build/signoff/steps
+signoff_verdict = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+  build/signoff/$(1)/report.json 2>/dev/null || echo MISSING)
 
 signoff:
 	rm -rf $(SIGNOFF_STEPS)
 	$(MAKE) -j 2 $(SIGNOFF_STEPS)/fast_b.status
 	@cat $(SIGNOFF_STEPS)/hre.status $(SIGNOFF_STEPS)/eco.status $(SIGNOFF_STEPS)/fast_b.status
-	@! grep -q FAIL $(SIGNOFF_STEPS)/*.status
+	@for step in hre eco fast_b; do \
+	  grep -q "sign-off PASS, targets PASS$$" $(SIGNOFF_STEPS)/$$step.status || exit 1; \
+	done
 
 $(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	$(MAKE) ir-sources
+	rm -f build/signoff/full/report.json
 	status=PASS; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=FAIL; \
 	$(MAKE) checks check-handoff-sdc-selftest unit gate-run regress regress-selftest regress-mutants-selftest \
 	  bench-lists bench-table-ways bench-lists-selftest bench-mutants-selftest || status=FAIL; \
 	$(MAKE) integration-signoff || status=FAIL; \
-	mkdir -p $(@D); echo "1.0 $$status" > $@
+	mkdir -p $(@D); echo "1.0 sign-off $(call signoff_verdict,full), targets $$status" > $@
 
 $(SIGNOFF_STEPS)/eco.layout: $(SIGNOFF_STEPS)/hre.status
 	$(MAKE) eco-all
 	touch $@
 
 $(SIGNOFF_STEPS)/eco.status: $(SIGNOFF_STEPS)/eco.layout
-	status=PASS; $(MAKE) eco-signoff || status=FAIL; echo "1.1 $$status" > $@
+	rm -f build/signoff/eco/report.json
+	status=PASS; $(MAKE) eco-signoff || status=FAIL; \
+	echo "1.1 sign-off $(call signoff_verdict,eco), targets $$status" > $@
 
 $(SIGNOFF_STEPS)/fast_b.layout:
 	$(MAKE) fast-b-all
@@ -456,7 +466,9 @@ $(SIGNOFF_STEPS)/fast_b.layout:
 	touch $@
 
 $(SIGNOFF_STEPS)/fast_b.status: $(SIGNOFF_STEPS)/eco.status $(SIGNOFF_STEPS)/fast_b.layout
-	status=PASS; $(MAKE) fast-b-signoff || status=FAIL; echo "2.3 $$status" > $@
+	rm -f build/signoff/fast_b/report.json
+	status=PASS; $(MAKE) fast-b-signoff || status=FAIL; \
+	echo "2.3 sign-off $(call signoff_verdict,fast_b), targets $$status" > $@
 
 clean:
 	rm -rf $(BUILD)
