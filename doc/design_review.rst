@@ -614,7 +614,7 @@ the RTL and the records before the plan changed. Four faults were found
        share and the divider come to about 42 ps, so a block closed at
        30 ps could still fail in the chip.
      - moderate
-     - The block is signed off at 40 ps (80 ps setup and 48 ps hold of
+     - The block is timed at 40 ps (80 ps setup and 48 ps hold of
        inter-clock uncertainty), derived per side with the divider on an
        LVT flop and each parent path within 250 ps; the integration notes
        state it as the parent's contract, and 1.0's 33 ps late is listed

@@ -598,7 +598,7 @@ and abstract shapes are those of 1.0, and the ports keep the budgets of the
 table above. The level ``hre_fast_b`` builds it into ``build/hre_fast_b``.
 
 **What the parent must hold.** clk_cfg must reach its pin within 40 ps of
-clk_core, early or late, at every corner. The block is signed off with that
+clk_core, early or late, at every corner. The block is timed with that
 offset on top of the jitter: the crossings carry 80 ps of setup and 48 ps
 of hold uncertainty in both directions. The 40 ps are counted per side: a
 divider on an LVT flop varies by about 12 ps from SS to FF (DFFHQNx1, 51.7

@@ -1233,8 +1233,8 @@ Release 2.2 is release 2.1 with one functional fix made in the metal and via
 masks alone: a write to EPOCH_LENGTH whose strobe-merged value is 1 to 2,047
 stores 2,048. The base masks of 2.1 are taken as made. The fix uses spare
 gates of the 2.1 islands and adds, removes, moves or resizes no cell. The
-level ``hre_metal`` builds 2.2 from the routed 2.1 database, and
-``hre_fast`` still builds 2.1 byte for byte.
+level ``hre_metal`` builds 2.2 from the routed 2.1 database. Neither 2.1
+nor 2.2 ships now (README, Status).
 
 Reason
 ~~~~~~
@@ -1441,11 +1441,10 @@ Grade base B (release 2.3)
 
 Release 2.3 is the 1.2 GHz grade built anew, from synthesis to GDS, with the
 function of release 2.2 (the read response check and the EPOCH_LENGTH
-clamp) in its RTL, and signed off against an alignment budget of clk_cfg to
+clamp) in its RTL, and timed against an alignment budget of clk_cfg to
 clk_core of plus or minus 40 ps at the block's pins. It keeps the 1.0
 outline, pins and pin order and drops in where 2.1 and 2.2 sit. The level
-``hre_fast_b`` builds it. ``hre_fast`` still builds 2.1 byte for byte,
-``hre_metal`` 2.2, and 1.0 and 1.1 still rebuild.
+``hre_fast_b`` builds it.
 
 Alignment budget
 ~~~~~~~~~~~~~~~~
