@@ -447,7 +447,7 @@ $(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	status=PASS; \
 	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=FAIL; \
 	$(MAKE) checks check-handoff-sdc-selftest unit gate-run regress regress-selftest regress-mutants-selftest \
-	  bench-lists bench-table-ways bench-lists-selftest bench-mutants-selftest || status=FAIL; \
+	  || status=FAIL; \
 	$(MAKE) integration-signoff || status=FAIL; \
 	mkdir -p $(@D); echo "1.0 sign-off $(call signoff_verdict,full), targets $$status" > $@
 
@@ -487,5 +487,4 @@ include fast_b/fast_b.mk
 include fast_b/unit.mk
 include fast_b/readiness.mk
 include scripts/regress.mk
-include scripts/bench_patch.mk
 endif

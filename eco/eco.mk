@@ -201,7 +201,7 @@ eco-signoff: eco-all $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco || status=1; \
 	$(MAKE) $(ECO_CHECKS) checks check-handoff-sdc-selftest || status=1; \
 	$(MAKE) eco-gate-run || status=1; \
-	$(MAKE) eco-regress eco-bench-lists eco-bench-table-ways || status=1; \
+	$(MAKE) eco-regress || status=1; \
 	exit $$status
 
 # CI: the ECO's configuration on the patched copy
@@ -232,4 +232,4 @@ doc/eco_trunk_table.rst: $(ECO_FINAL_DEF) scripts/trunk_table.py
 
 # The regional gate run on the patched copy
 eco-gate-run: $(ECO_DESIGN)
-	$(MAKE) gate-run GATE_DESIGN=$(ECO_DESIGN) GATE_DIR=$(ECO_BUILD)/gate GATE_BENCH_PACKAGE=build/bench_patch/hre_eco/hre_tb_pkg.sv
+	$(MAKE) gate-run GATE_DESIGN=$(ECO_DESIGN) GATE_DIR=$(ECO_BUILD)/gate

@@ -76,7 +76,7 @@ fast-b-signoff: fast-b-all
 	status=0; \
 	signoff run $(FAST_B_CONFIG) -j 4 --out build/signoff/fast_b || status=1; \
 	$(FAST_B_MAKE) checks check-handoff-sdc-selftest || status=1; \
-	$(MAKE) -j 1 --no-print-directory fast-b-unit fast-b-regress fast-b-bench-lists fast-b-bench-table-ways fast-b-gate-run fast-b-hold-buffers fast-b-hold-buffers-selftest \
+	$(MAKE) -j 1 --no-print-directory fast-b-unit fast-b-regress fast-b-gate-run fast-b-hold-buffers fast-b-hold-buffers-selftest \
 	  fast-b-readiness fast-b-readiness-selftest fast-b-rail-feed-selftest fast-b-check-floorplan-selftest \
 	  fast-b-integration-selftest || status=1; \
 	$(MAKE) fast-b-signoff-docs || status=1; \
@@ -102,7 +102,7 @@ ci-fast-b-early: ci-fast-b-flow
 
 # The regional gate run on the level's copy
 fast-b-gate-run: $(FAST_B_DESIGN)
-	$(MAKE) gate-run GATE_DESIGN=$(FAST_B_DESIGN) GATE_DIR=$(FAST_B_BUILD)/gate GATE_BENCH_PACKAGE=build/bench_patch/hre_fast_b/hre_tb_pkg.sv
+	$(MAKE) gate-run GATE_DESIGN=$(FAST_B_DESIGN) GATE_DIR=$(FAST_B_BUILD)/gate
 
 .PHONY: fast-b-gate-run fast-b-docs fast-b-signoff-docs
 

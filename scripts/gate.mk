@@ -5,19 +5,14 @@
 
 GATE_DIR ?= build/gate
 GATE_DESIGN ?= design.json
-# The bench package is the copy with the patches of tests/bench
-# (scripts/bench_patch.mk), since the locked lists run holds the cold figure
-# of a stripe never requested to 0, which the sketch does not give
-GATE_BENCH_PACKAGE ?= build/bench_patch/hre_tb_pkg.sv
 GATE_FILES = { ls tb/models/*.v; python3 -c 'import json; design = json.load(open("$(GATE_DESIGN)")); \
-  print("\n".join(design["files"] + design["bench"]["files"]))' \
-  | sed 's|^.*/hre_tb_pkg.sv$$|$(GATE_BENCH_PACKAGE)|' | sed "$(1)"; }
+  print("\n".join(design["files"] + design["bench"]["files"]))' | sed "$(1)"; }
 GATE_ARGUMENTS = +define+GATE_CHECK $(1) +period_ns=1
 
 .PHONY: gate-run gate-run-selftest
 
 # A run passes on a zero exit with no bench failure in its log
-gate-run: $(GATE_BENCH_PACKAGE)
+gate-run:
 	@mkdir -p $(GATE_DIR)
 	@$(call GATE_FILES,) > $(GATE_DIR)/gate.f
 	@mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("$(GATE_DESIGN)"))["bench"]["plusargs"]]'); \
@@ -36,7 +31,7 @@ gate-run: $(GATE_BENCH_PACKAGE)
 	  exit $$status
 
 # The idle run on a copy whose sketch gate is never told to close
-gate-run-selftest: $(GATE_BENCH_PACKAGE)
+gate-run-selftest:
 	@mkdir -p $(GATE_DIR)/selftest
 	sed 's/assign wake_sketch = .*/assign wake_sketch = 1'"'"'b1;/' rtl/hre.sv > $(GATE_DIR)/selftest/hre.sv
 	@cmp -s rtl/hre.sv $(GATE_DIR)/selftest/hre.sv && { echo "self-test: the fault was not planted"; exit 1; } || true

@@ -4,11 +4,10 @@ UNIT_DIR := build/unit
 UNITS := config lists remap sketch swap
 UNIT_SEEDS ?= 1 2 3
 UNIT_RUNS = $(foreach unit,$(UNITS),$(foreach seed,$(UNIT_SEEDS),$(UNIT_DIR)/$(unit)_$(seed).pass))
-MENDED_RUNS = $(foreach seed,$(UNIT_SEEDS),$(UNIT_DIR)/mended/lists_$(seed).pass)
 
 .PHONY: unit unit-selftest
 
-unit: $(UNIT_RUNS) $(MENDED_RUNS)
+unit: $(UNIT_RUNS)
 
 # A unit listed in signoff/pending (key unit-NAME) still runs and shows its
 # errors, and the target then fails only if one of its runs passes, since
@@ -29,30 +28,9 @@ $(UNIT_DIR)/%.pass: FORCE
 	  elif [ $$passed = no ]; then tail -20 $(UNIT_DIR)/$*.log; exit 1; fi
 	@touch $@
 
-# The lists' bench on a copy whose model keeps the cold list to the stripes
-# of one channel, as the specification now gives it (a figure of another
-# channel empties the list, block marks included)
-$(UNIT_DIR)/mended/hre_lists_tb.sv: tb/unit/hre_lists_tb.sv tests/unit/hre_lists_tb.patch
-	@mkdir -p $(@D)
-	cp tb/unit/hre_lists_tb.sv $@
-	patch -s $@ < tests/unit/hre_lists_tb.patch
-
-$(UNIT_DIR)/mended/lists.f: tb/unit/hre_lists_tb.f
-	@mkdir -p $(@D)
-	sed 's|^tb/unit/hre_lists_tb.sv$$|$(UNIT_DIR)/mended/hre_lists_tb.sv|' $< > $@
-
-$(UNIT_DIR)/mended/lists_%.pass: $(UNIT_DIR)/mended/hre_lists_tb.sv $(UNIT_DIR)/mended/lists.f FORCE
-	@rm -f $@
-	@$(call simulate_root,$(UNIT_DIR)/mended/lists.f,hre_lists_tb,$*,) > $(UNIT_DIR)/mended/lists_$*.log 2>&1; \
-	  status=$$?; last=$$(tail -1 $(UNIT_DIR)/mended/lists_$*.log); echo "mended lists_$* $$last"; \
-	  if [ $$status -ne 0 ] || [ "$${last%% *}" != PASS ]; then tail -20 $(UNIT_DIR)/mended/lists_$*.log; exit 1; fi
-	@touch $@
-
 # The sketch on a copy whose sample register always takes the newest
-# request, which samples one cycle parity alone under back-to-back traffic,
-# and the mended lists' bench on the lists as they were before the cold list
-# kept to one channel
-unit-selftest: $(UNIT_DIR)/mended/hre_lists_tb.sv $(UNIT_DIR)/mended/lists.f
+# request, which samples one cycle parity alone under back-to-back traffic
+unit-selftest:
 	@mkdir -p $(UNIT_DIR)/selftest
 	sed 's/^  assign capture = .*/  assign capture = sample_arrives;/' rtl/hre_sketch.sv > $(UNIT_DIR)/selftest/hre_sketch.sv
 	@cmp -s rtl/hre_sketch.sv $(UNIT_DIR)/selftest/hre_sketch.sv && { echo "self-test: the fault was not planted"; exit 1; } || true
@@ -60,8 +38,3 @@ unit-selftest: $(UNIT_DIR)/mended/hre_lists_tb.sv $(UNIT_DIR)/mended/lists.f
 	@cmp -s tb/unit/hre_sketch_tb.f $(UNIT_DIR)/selftest/sketch.f && { echo "self-test: the file list was not changed"; exit 1; } || true
 	$(call expect_miss,$(call simulate_root,$(UNIT_DIR)/selftest/sketch.f,hre_sketch_tb,1,),\
 	  $(UNIT_DIR)/selftest/sketch.log,parity bias)
-	sed "s/\.ONE_CHANNEL  (1'b1)/.ONE_CHANNEL  (1'b0)/" rtl/hre_lists.sv > $(UNIT_DIR)/selftest/hre_lists.sv
-	@cmp -s rtl/hre_lists.sv $(UNIT_DIR)/selftest/hre_lists.sv && { echo "self-test: the fault was not planted"; exit 1; } || true
-	sed 's|^rtl/hre_lists.sv$$|$(UNIT_DIR)/selftest/hre_lists.sv|' $(UNIT_DIR)/mended/lists.f > $(UNIT_DIR)/selftest/lists.f
-	$(call expect_miss,$(call simulate_root,$(UNIT_DIR)/selftest/lists.f,hre_lists_tb,1,),\
-	  $(UNIT_DIR)/selftest/lists.log,behind channel|model holds)

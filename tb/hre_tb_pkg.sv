@@ -973,6 +973,33 @@ package hre_tb_pkg;
 
     bit cold_untouched_zero = 1'b0;
 
+    // Count-min bound of a stripe's cold figure: for each host, the least
+    // over the rows of the requests since reset whose keys share the key's
+    // counter. A reset clears the sketch and sent_key alike, probes
+    // increment nothing and halving only lowers a counter.
+    function int unsigned cold_bound(logic [31:0] stripe);
+      int unsigned bound;
+      bound = 0;
+      for (int host = 0; host < 4; host++) begin
+        sketch_key_t key;
+        int unsigned least;
+        key = sketch_key(2'(host), stripe);
+        least = '1;
+        for (int row = 0; row < SKETCH_ROWS; row++) begin
+          int          counter;
+          int unsigned shared;
+          counter = sketch_index(row, key);
+          shared = 0;
+          foreach (sent_key[other]) begin
+            if (sketch_index(row, other) == counter) shared += sent_key[other];
+          end
+          if (shared < least) least = shared;
+        end
+        bound += least;
+      end
+      return bound;
+    endfunction
+
     task check_lists(output int hot_valid, output int cold_valid);
       list_entry_t hot [$];
       list_entry_t cold [$];
@@ -1017,9 +1044,16 @@ package hre_tb_pkg;
         if (cold[index].figure > 4 * sent_total) begin
           fail($sformatf("cold entry %0d has figure %0d after %0d requests", index, cold[index].figure, sent_total));
         end
-        if (cold_untouched_zero && !sent_stripe.exists(cold[index].stripe) && cold[index].figure != 0) begin
-          fail($sformatf("cold entry %0d: stripe %h was never requested but has figure %0d",
-                         index, cold[index].stripe, cold[index].figure));
+        if (cold_untouched_zero && !sent_stripe.exists(cold[index].stripe)) begin
+          int unsigned bound;
+          bound = cold_bound(cold[index].stripe);
+          if (cold[index].figure > bound) begin
+            fail($sformatf("cold entry %0d: stripe %h was never requested but has figure %0d, above its bound %0d",
+                           index, cold[index].stripe, cold[index].figure, bound));
+          end else if (cold[index].figure != 0) begin
+            $display("cold entry %0d: stripe %h was never requested and has figure %0d, within its bound %0d",
+                     index, cold[index].stripe, cold[index].figure, bound);
+          end
         end
       end
       $display("lists at cycle %0d: %0d hot entries (head %0d), %0d cold entries", cycle, hot_valid,
@@ -2436,6 +2470,75 @@ package hre_tb_pkg;
       check_lists_clear_of_slots();
       stop_traffic();
       wait_swaps_idle(20000);
+
+      // Cold list order among equal figures, after a reset
+      cold_order();
+    endtask
+
+    // A second test at the end of a run, from the same reset as a run's
+    // start. The watchdog is moved on to cover it. The model keeps its rule
+    // against automatic swaps within one channel through a reset, so it is
+    // cleared here as at the start of a run.
+    task restart(int cycles);
+      stop_traffic();
+      watchdog_cycles = cycle + cycles;
+      model.other_channel = 1'b0;
+      reset_at(10, 1'b1);
+      wait_ready();
+      wait_cycles(4);
+    endtask
+
+    // Requests of host 0 on a quarter of the cycles, each to one of count
+    // stripes from first
+    task sparse_traffic(logic [31:0] first, int count, int cycles);
+      for (int step = 0; step < cycles; step++) begin
+        if ($urandom_range(3, 0) == 0) begin
+          directed_t entry;
+          entry.cycle = cycle + 4 + step;
+          entry.data = make_request(first + 32'($urandom_range(count - 1, 0)), 8'($urandom), random_opcode(), 2'd0);
+          directed.push_back(entry);
+        end
+      end
+      wait_directed();
+    endtask
+
+    // Cold list order among equal figures. Probes of an untouched range
+    // give every stripe the figure 0, and each one enters ahead of the
+    // equal ones, so the list ends up as the probe walk in reverse.
+    task cold_order();
+      logic [31:0] base = 32'h0007_0000;
+      logic [31:0] limit = 32'h0007_01FF;
+      list_entry_t cold [$];
+      int          chained;
+      restart(20000);
+      write_range(base, limit);
+      write_register(REG_EPOCH_LENGTH, 32'h0);
+      write_register(REG_PROBE_BUDGET, 32'h3FF);
+      write_register(REG_CONTROL, 32'h1);
+      sparse_traffic(32'h0007_8000, 8, 3000);
+      wait_cycles(300);
+
+      read_list(2, cold);
+      foreach (cold[index]) begin
+        if (!cold[index].valid || cold[index].stripe[2:0] != 3'd0 || !model.in_range(cold[index].stripe) ||
+            cold[index].figure != 0) begin
+          fail($sformatf("cold entry %0d (valid %0d) holds %h with figure %0d, expected an untouched channel 0 stripe of the range",
+                         index, cold[index].valid, cold[index].stripe, cold[index].figure));
+        end
+      end
+      chained = 1;
+      for (int index = 1; index < COLD_DEPTH; index++) begin
+        logic [31:0] walked;
+        walked = (cold[index].stripe + 8 > limit) ? base : cold[index].stripe + 8;
+        if (cold[index - 1].stripe != walked) begin
+          fail($sformatf("cold entry %0d holds %h and entry %0d holds %h, but the walk probes %h after %h",
+                         index - 1, cold[index - 1].stripe, index, cold[index].stripe, walked, cold[index].stripe));
+        end else begin
+          chained++;
+        end
+      end
+      $display("cold list of the probe walk, head %h, tail %h: %0d of %0d entries in reverse walk order",
+               cold[0].stripe, cold[COLD_DEPTH - 1].stripe, chained, COLD_DEPTH);
     endtask
 
     // Restore everything, reset, and find the memory intact
@@ -2560,6 +2663,9 @@ package hre_tb_pkg;
       reset_at(8, 1'b1);
       wait_ready();
       tail_candidates(32'h0000_5800);
+
+      // Block marks of new hot entries, after a reset
+      block_mark();
     endtask
 
     // After a reset the hot list holds 31 keys of filler stripes and, last,
@@ -2646,6 +2752,95 @@ package hre_tb_pkg;
       end else begin
         $display("tail pair %h and %h swapped, first move %0d cycles after the range was cut to them",
                  hot_stripe, cold_stripe, cycle - start);
+      end
+      write_register(REG_CONTROL, 32'h0);
+      wait_swaps_idle(10000);
+      check_table();
+    endtask
+
+    // Block marks of new hot entries. Set 21 is full, so the start tries
+    // each X stripe and marks every entry of it blocked. The sixteen X keys
+    // (four stripes, hosts 0 to 3) fill hot entries 0 to 15 and Y enters
+    // behind them. Each request of Y follows one of an X key by two cycles,
+    // so its compare also meets the insert of X. Y must still be swapped.
+    task block_mark();
+      logic [31:0] base = 32'h0008_0000;
+      logic [31:0] x [4] = '{32'h0008_0421, 32'h0008_0521, 32'h0008_0621, 32'h0008_0721};
+      logic [31:0] y = 32'h0008_0047;
+      sketch_key_t x_keys [$];
+      sketch_key_t keys [$];
+      list_entry_t hot [$];
+      list_entry_t cold [$];
+      int          start;
+      int          started;
+      restart(30000);
+      write_range(base, base + 32'h7FF);
+      expect_command(COMMAND_SWAP, base + 32'h021, base + 32'h121, RESULT_STARTED, 0, "set 21, ways for two");
+      expect_command(COMMAND_SWAP, base + 32'h221, base + 32'h321, RESULT_STARTED, 0, "set 21, ways for two more");
+      wait_swaps_idle(10000);
+
+      // Cold entries on channel 0, then every X key hot enough to be tried
+      model.other_channel = 1'b1;
+      write_register(REG_EPOCH_LENGTH, 32'h0);
+      write_register(REG_PROBE_BUDGET, 32'h3FF);
+      write_register(REG_HOT_THRESHOLD, 32'd8);
+      write_register(REG_CONTROL, 32'h3);
+      sparse_traffic(base + 32'h8000, 1, 600);
+      foreach (x[index]) begin
+        for (int host = 0; host < 4; host++) x_keys.push_back(sketch_key(2'(host), x[index]));
+      end
+      for (int round = 0; round < 16; round++) begin
+        foreach (x_keys[index]) keys.push_back(x_keys[index]);
+      end
+      send_keys(keys, 8);
+      wait_cycles(200);
+
+      // X keys in hot entries 0 to 15 and nothing behind them
+      read_list(1, hot);
+      read_list(2, cold);
+      foreach (x_keys[index]) begin
+        bit is_x;
+        is_x = 1'b0;
+        foreach (x[other]) is_x |= hot[index].stripe == x[other];
+        if (!hot[index].valid || !is_x || hot[index].figure < 16) begin
+          fail($sformatf("setup: hot entry %0d (valid %0d) is %h for host %0d with estimate %0d, expected an X stripe at 16 or more",
+                         index, hot[index].valid, hot[index].stripe, hot[index].host, hot[index].figure));
+        end
+      end
+      if (hot[x_keys.size()].valid) begin
+        fail($sformatf("setup: hot entry %0d holds %h behind the X keys", x_keys.size(), hot[x_keys.size()].stripe));
+      end
+      if (!cold[0].valid || cold[0].stripe[2:0] != 3'd0 || cold[0].figure != 0) begin
+        fail($sformatf("setup: cold entry 0 is %h (valid %0d) with figure %0d, expected a channel 0 stripe at 0",
+                       cold[0].stripe, cold[0].valid, cold[0].figure));
+      end
+
+      // Twelve pairs, each an X key and Y two cycles later, spread over the
+      // slot pattern. Y stays in entry 16 until it is swapped.
+      start = cycle + 8;
+      for (int pair = 0; pair < 12; pair++) begin
+        directed_t entry;
+        entry.cycle = start + pair * 18;
+        entry.data = make_request(x_keys[pair][31:0], 8'($urandom), HOST_READ, x_keys[pair][33:32]);
+        directed.push_back(entry);
+        entry.cycle += 2;
+        entry.data = make_request(y, 8'($urandom), HOST_READ, 2'd0);
+        directed.push_back(entry);
+      end
+      started = -1;
+      while (cycle < start + 12 * 18 + 400) begin
+        if (started < 0 && (model.first_read.exists(y) || model.partner.exists(y))) started = cycle;
+        @(posedge pins.clk_core);
+      end
+      if (started < 0) begin
+        fail($sformatf("no automatic swap of Y %h after 12 requests, each two cycles behind an X key, behind 16 blocked X entries", y));
+      end else begin
+        $display("swap of Y %h started %0d cycles after its first request", y, started - start - 2);
+      end
+      foreach (x[index]) begin
+        if (model.first_read.exists(x[index]) || model.partner.exists(x[index]) || model.in_transit(x[index])) begin
+          fail($sformatf("X %h was swapped into its full set", x[index]));
+        end
       end
       write_register(REG_CONTROL, 32'h0);
       wait_swaps_idle(10000);

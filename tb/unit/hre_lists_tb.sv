@@ -315,6 +315,15 @@ module hre_lists_tb;
     end
   endfunction
 
+  // The cold list holds the stripes of one channel. A figure of another
+  // channel empties it, block marks included, unless a swap slot drops it.
+  function automatic bit model_channel(ref entry_t list [$], input logic [31:0] stripe);
+    model_channel = list.size() > 0 && list[0].key[2:0] != stripe[2:0] && !own_hit(stripe);
+    if (model_channel) begin
+      list.delete();
+    end
+  endfunction
+
   function automatic void model_remove(ref entry_t list [$], input logic [31:0] stripe);
     int first;
     first = -1;
@@ -397,6 +406,9 @@ module hre_lists_tb;
         end
         if (i > 0 && cold_value_at(i - 1) > cold_value_at(i)) begin
           fail($sformatf("cold list out of order at %0d", i));
+        end
+        if (i > 0 && cold_key_at(i)[2:0] != cold_key_at(0)[2:0]) begin
+          fail($sformatf("cold entry %0d on channel %0d behind channel %0d", i, cold_key_at(i)[2:0], cold_key_at(0)[2:0]));
         end
         for (int k = 0; k < i; k++) begin
           if (cold_key_at(k) == cold_key_at(i)) begin
@@ -492,6 +504,8 @@ module hre_lists_tb;
   int hot_updates_seen = 0;
   int hot_drops_own = 0;
   int retries_seen = 0;
+  int cold_clears_seen = 0;
+  int cold_clears_in_flight = 0;
 
   // Model and checks at every edge of the free copy
   always @(posedge clk) begin
@@ -626,6 +640,12 @@ module hre_lists_tb;
         end else if (u_free.u_cold.search_block) begin
           model_block(cold_model, u_free.u_cold.search_key);
         end else begin
+          if (model_channel(cold_model, u_free.u_cold.search_key)) begin
+            cold_clears_seen++;
+            if (u_free.u_cold.insert_valid) begin
+              cold_clears_in_flight++;
+            end
+          end
           model_update(cold_model, COLD_DEPTH, 1'b1, 34'(u_free.u_cold.search_key), int'(u_free.u_cold.search_value));
         end
       end
@@ -1268,16 +1288,137 @@ module hre_lists_tb;
     check_candidates();
   endtask
 
+  // Cold probes of one channel, stripes 6000 + 8 * i + channel
+  task automatic fill_cold(input int channel, input int count, input int low, input int spacing);
+    for (int i = 0; i < count; i++) begin
+      send_cold(32'h6000 + 8 * i + channel, low + spacing * i);
+      step();
+    end
+    settle();
+  endtask
+
+  task automatic mark_cold(input logic [31:0] stripe);
+    stage.block_cold = 1'b1;
+    stage.block_cold_stripe = stripe;
+    step();
+    settle();
+  endtask
+
+  function automatic void expect_cold_alone(input string name, input logic [31:0] stripe);
+    if (u_free.cold_valid_entries != 1 || cold_key_at(0) != stripe || u_free.cold_blocked[0]) begin
+      fail($sformatf("%s: cold list %b, marks %b, head %h, expected %h alone", name, u_free.cold_valid_entries,
+                     u_free.cold_blocked, cold_key_at(0), stripe));
+    end
+  endfunction
+
+  task automatic test_cold_channel();
+    int old_channel;
+    int new_channel;
+    int in_flight;
+    reset_unit();
+    cfg_hot_threshold = 16'd10;
+    cfg_cold_threshold = 18'd100;
+
+    // Another channel into a full list with marks
+    fill_cold(1, COLD_DEPTH, 10, 2);
+    for (int i = 0; i < COLD_DEPTH; i += 5) begin
+      mark_cold(32'h6001 + 8 * i);
+    end
+    if (!u_free.cold_valid_entries[COLD_DEPTH - 1] || u_free.cold_blocked == '0) begin
+      fail("the cold list should be full and marked");
+    end
+    send_cold(32'h6102, 30);
+    settle();
+    expect_cold_alone("another channel into a marked list", 32'h6102);
+
+    // Another channel above every entry of a full list
+    fill_cold(2, COLD_DEPTH, 10, 2);
+    if (!u_free.cold_valid_entries[COLD_DEPTH - 1]) begin
+      fail("the cold list should be full");
+    end
+    send_cold(32'h6103, 1000);
+    settle();
+    expect_cold_alone("another channel above a full list", 32'h6103);
+
+    // A swap slot stripe of another channel is dropped and empties nothing
+    own_active = 2'b01;
+    own_stripe_a = {32'h0, 32'h6104};
+    own_stripe_b = {32'h0, 32'h6105};
+    idle(2);
+    send_cold(32'h6104, 5);
+    settle();
+    expect_cold_alone("a swap slot stripe of another channel", 32'h6103);
+    own_active = 2'b00;
+    idle(2);
+
+    // Another channel at the earliest entry behind an update, take, mark or
+    // sample of the old one, and followed at once by an update of either
+    // channel, a mark of its stripe or a take of an old stripe
+    for (int leading = 0; leading < 4; leading++) begin
+      for (int trailing = 0; trailing < 4; trailing++) begin
+        for (int gap = 0; gap < 3; gap++) begin
+          old_channel = (leading + trailing + gap) % 8;
+          new_channel = (old_channel + 1 + trailing) % 8;
+          fill_cold(old_channel, 6, 20, 10);
+          mark_cold(32'h6010 + old_channel);
+          in_flight = cold_clears_in_flight;
+          case (leading)
+            0: send_cold(32'h6038 + old_channel, 15);
+            1: begin
+              stage.take_cold = 1'b1;
+              stage.take_cold_stripe = 32'h6008 + old_channel;
+              step();
+            end
+            2: begin
+              stage.block_cold = 1'b1;
+              stage.block_cold_stripe = 32'h6018 + old_channel;
+              step();
+            end
+            default: send_estimate(make_key(0, 'h6020 + old_channel), 7, 1'b0);
+          endcase
+          idle(gap);
+          send_cold(32'h6100 + new_channel, 25);
+          case (trailing)
+            0: send_cold(32'h6108 + new_channel, 25);
+            1: begin
+              stage.block_cold = 1'b1;
+              stage.block_cold_stripe = 32'h6100 + new_channel;
+              step();
+            end
+            2: send_cold(32'h6028 + old_channel, 40);
+            default: begin
+              stage.take_cold = 1'b1;
+              stage.take_cold_stripe = 32'h6000 + old_channel;
+              step();
+            end
+          endcase
+          settle();
+          check_candidates();
+          if (gap < 2 && cold_clears_in_flight == in_flight) begin
+            fail($sformatf("case %0d/%0d/%0d: the update of another channel met no request in flight", leading, trailing, gap));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Probes walk the stripes of one channel, which an epoch end can change
+  function automatic logic [31:0] probe_stripe(input int channel);
+    probe_stripe = 32'h5000 + 32'(8 * $urandom_range(0, 40) + channel);
+  endfunction
+
   // Random traffic at the sketch's pace: one slot of two cycles, one slot in
   // eight left for maintenance, with epochs, probes, takes and marks. Like
   // the swap engine, the stimulus sends a take or a mark only after the
   // previous one of its kind has entered the list.
   task automatic test_random(input int slots, input int seed_offset);
     int          stripe_pool;
+    int          probe_channel;
     int unsigned value;
     logic [31:0] stripe;
     reset_unit();
     stripe_pool = 14;
+    probe_channel = 0;
     cfg_hot_threshold = 16'(30 + seed_offset);
     cfg_cold_threshold = 18'(60);
     for (int slot = 0; slot < slots; slot++) begin
@@ -1292,11 +1433,14 @@ module hre_lists_tb;
         end
       end else if ($urandom_range(0, 1) == 0) begin
         stage.cold = 1'b1;
-        stage.stripe = 32'h5000 + 32'($urandom_range(0, 40));
+        stage.stripe = probe_stripe(probe_channel);
         stage.figure = 18'($urandom_range(0, 200));
       end
       if ($urandom_range(0, 150) == 0) begin
         stage.epoch = 1'b1;
+        if ($urandom_range(0, 3) == 0) begin
+          probe_channel = $urandom_range(0, 7);
+        end
       end
       if ($urandom_range(0, 300) == 0 && !u_free.u_hot_requests.u_take_queue.filled_any) begin
         stage.take_hot = 1'b1;
@@ -1304,7 +1448,7 @@ module hre_lists_tb;
       end
       if ($urandom_range(0, 300) == 0 && !u_free.u_cold_requests.u_take_queue.filled_any) begin
         stage.take_cold = 1'b1;
-        stage.take_cold_stripe = 32'h5000 + 32'($urandom_range(0, 40));
+        stage.take_cold_stripe = probe_stripe(probe_channel);
       end
       if ($urandom_range(0, 200) == 0 && !u_free.u_hot_requests.u_block_queue.filled_any) begin
         stage.block_hot = 1'b1;
@@ -1312,7 +1456,7 @@ module hre_lists_tb;
       end
       if ($urandom_range(0, 200) == 0 && !u_free.u_cold_requests.u_block_queue.filled_any) begin
         stage.block_cold = 1'b1;
-        stage.block_cold_stripe = 32'h5000 + 32'($urandom_range(0, 40));
+        stage.block_cold_stripe = probe_stripe(probe_channel);
       end
       if ($urandom_range(0, 500) == 0) begin
         stage.unblock = 1'b1;
@@ -1329,8 +1473,8 @@ module hre_lists_tb;
         check_candidates();
         if ($urandom_range(0, 3) == 0) begin
           own_active = 2'($urandom_range(0, 3));
-          own_stripe_a = {32'h4000 + 32'($urandom_range(0, stripe_pool - 1)), 32'h5000 + 32'($urandom_range(0, 40))};
-          own_stripe_b = {32'h4000 + 32'($urandom_range(0, stripe_pool - 1)), 32'h5000 + 32'($urandom_range(0, 40))};
+          own_stripe_a = {32'h4000 + 32'($urandom_range(0, stripe_pool - 1)), probe_stripe(probe_channel)};
+          own_stripe_b = {32'h4000 + 32'($urandom_range(0, stripe_pool - 1)), probe_stripe(probe_channel)};
           idle(1);
         end
       end
@@ -1385,11 +1529,13 @@ module hre_lists_tb;
     test_epoch();
     $display("cycle %0d: test_take_block", cycle_count);
     test_take_block();
+    $display("cycle %0d: test_cold_channel", cycle_count);
+    test_cold_channel();
     test_random(3000, 0);
     test_random(3000, 20);
 
-    $display("hre_lists_tb: HOT_DEPTH %0d, %0d cycles, %0d hot updates (%0d dropped for a swap slot), %0d take passes, %0d errors",
-             HOT_DEPTH, cycle_count, hot_updates_seen, hot_drops_own, retries_seen, errors);
+    $display("hre_lists_tb: HOT_DEPTH %0d, %0d cycles, %0d hot updates (%0d dropped for a swap slot), %0d take passes, %0d cold lists emptied (%0d behind a request in flight), %0d errors",
+             HOT_DEPTH, cycle_count, hot_updates_seen, hot_drops_own, retries_seen, cold_clears_seen, cold_clears_in_flight, errors);
     if (errors != 0) begin
       $fatal(1, "hre_lists_tb failed");
     end
