@@ -338,8 +338,10 @@ A hot stripe whose channel holds every eligible cold entry is therefore
 passed over and can't hold the start for the hot entries behind it. The
 block rescans these channels one at a time after list changes, every
 channel in about 32 cycles under traffic, and once the lists fall quiet a
-channel keeps the finding of its last scan. Both stripes lie inside the installed range. The
-block reads both table sets. A stripe that already has a table entry leaves
+channel keeps the finding of its last scan. Both stripes lie inside the
+installed range. A cold entry that a later write of the range has left outside
+it leaves the cold list when the start meets it, and a hot entry outside the
+range is marked blocked. The block reads both table sets. A stripe that already has a table entry leaves
 its list. A set with no free way, after the ways that active swaps have
 reserved, marks its entry blocked, and the start tries again with the next
 eligible entry. Blocked marks clear when a restore frees a way. Otherwise
@@ -415,7 +417,10 @@ live, in idle sample slots up to PROBE_BUDGET probes an epoch. Until the
 first epoch ends the probes walk channel 0, and of channels with equal
 counts the lowest is taken. Once an epoch names another channel, its first
 probe result therefore empties the list, whatever the figures listed
-before, and the list follows the channel that each epoch names. A sampled
+before, and the list follows the channel that each epoch names. After a
+write of the range, entries outside the new range leave the list one at a
+time as the start meets them (see Start of an automatic swap), and the walk
+lists stripes of the new range in their place. A sampled
 stripe that sits in the cold list leaves it. A later probe can list it
 again, with the figure that its samples left.
 

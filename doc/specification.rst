@@ -229,6 +229,15 @@ second write sets RANGE_VALID. Until it is set, no swap starts, software swaps
 included, and no probe is made. Probes draw stripes only from the range, and
 both stripes of every swap are checked against it.
 
+A later write of the range can leave listed stripes outside it. When the start
+meets such a stripe as the cold candidate, it takes the entry off the cold list.
+The walk no longer visits that stripe and no request need reach it, so nothing
+else would replace it, and a full list of such entries would drop every figure
+of the new range. Each start attempt takes one, and the walk fills the places
+with stripes of the new range. A hot candidate outside the range is marked
+blocked instead. Its estimate halves every epoch, so estimates of the new range
+pass it.
+
 A swap starts when a slot is free, CONTROL.AUTO_SWAP_EN and RANGE_VALID are
 set, and the resolvers find an eligible pair in the lists:
 

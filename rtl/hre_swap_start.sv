@@ -279,11 +279,14 @@ module hre_swap_start (
               state <= STATE_READ_A;
             end
           end else begin
+            // A cold entry outside the range leaves its list, since the
+            // walk no longer visits it and no later figure would replace
+            // it; a hot entry outside it is marked blocked.
             if (~a_in_range | ~b_in_range) begin
               block_hot_valid <= ~a_in_range;
               block_hot_stripe <= stripe_a;
-              block_cold_valid <= ~b_in_range;
-              block_cold_stripe <= stripe_b;
+              take_cold_valid <= ~b_in_range;
+              take_cold_stripe <= stripe_b;
               cooldown <= COOLDOWN_CYCLES;
               state <= STATE_COOLDOWN;
             end else if (a_in_slot | b_in_slot | (stripe_a == stripe_b)) begin
