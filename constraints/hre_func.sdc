@@ -8,12 +8,14 @@ set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -setup 40 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_cfg}]
 
-# Crossings between clk_core and clk_cfg stay single-cycle timed paths. They
-# take the larger of the two setup margins in both directions.
-set_clock_uncertainty -setup 40 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_clock_uncertainty -setup 40 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-set_clock_uncertainty -hold 8 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-set_clock_uncertainty -hold 8 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+# Crossings between clk_core and clk_cfg stay single-cycle timed paths. The
+# parent may hold clk_cfg only within 40 ps of clk_core at the block's pins,
+# so each direction takes that offset on top of the larger jitter: 40 + 40
+# ps setup and 8 + 40 ps hold.
+set_clock_uncertainty -setup 80 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -setup 80 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_clock_uncertainty -hold 48 -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_clock_uncertainty -hold 48 -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
 # Scan off. The root muxes pass clk_core and clk_cfg, the regional gates
 # follow their enable flops, and every scan flop takes its functional input.

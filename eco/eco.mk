@@ -216,9 +216,16 @@ ECO_LAYOUT_COMMIT := $(shell git log -1 --format=%h --abbrev=7 -- $(ECO_LAYOUT_I
 ECO_LAYOUT_SOURCE = commit $(ECO_LAYOUT_COMMIT), DEF sha256 $(shell sha256sum $(ECO_FINAL_DEF) | cut -c1-16)
 ECO_TRUNK = $(ECO_BUILD)/checks/trunk
 
-.PHONY: eco-docs
+.PHONY: eco-docs eco-figures
 
-eco-docs: doc/eco_trunk_table.rst doc/eco_layout.png
+eco-docs: doc/eco_trunk_table.rst doc/eco_layout.png eco-figures
+
+# Clock insertion, the clk_cfg alignment window, chains and abstract of the
+# ECO's layout, by the rule of the 1.0 figures
+eco-figures: $(ECO_FINAL_DEF)
+	$(MAKE) $(ECO_CHECKS) INTEGRATION_DIR=$(ECO_BUILD)/integration DOC_PREFIX=doc/eco_ \
+	  ABSTRACT_LEF=$(ECO_VIEW_DIR)/$(DESIGN_NAME).lef LAYOUT_SOURCE="$(ECO_LAYOUT_SOURCE)" \
+	  doc/eco_integration_figures.rst
 
 # Picture of the placement with the ECO's cells in red
 doc/eco_layout.png: $(ECO_FINAL_DEF) $(FINAL_DEF) eco/flow/eco_picture.py

@@ -17,6 +17,11 @@ export PIN_ABSTRACT = views/hre.lef
 DOC_PREFIX = doc/fast_
 LEVEL_LAYOUT_INPUTS = fast/config.mk fast/design.py fast/crowded_gcells.txt fast/patches eco/echo_check.patch views/hre.lef
 
+# The grade's own constraints carry no alignment budget in the crossings,
+# so its figures give the window at SS and FF
+CROSSING_BUDGET_PS =
+CROSSING_CORNERS = ss ff
+
 # Spare-cell islands (release 2.1): a staggered grid of SPARE_PITCH, every
 # cell within SPARE_REACH of an island at placement (20 um in the final
 # layout, after legalization), at least SPARE_LEAST_PER_REGION islands in

@@ -112,3 +112,9 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# Integration figures. The functional constraints carry the clk_cfg
+# alignment budget in the crossings' uncertainty, so the figures give the
+# slack beyond it at SS, TT and FF.
+CROSSING_BUDGET_PS = 40
+CROSSING_CORNERS = ss tt ff

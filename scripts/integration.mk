@@ -80,11 +80,11 @@ integration-selftest: $(CHECK_DEF) $(CHECK_NETLIST) $(FIGURE_ARRIVALS) $(FIGURE_
 	  $(SIGNOFF_ARGUMENTS)) --source "$(LAYOUT_SOURCE)" --output $(SELFTEST_DIR)/signoff.rst,\
 	  $(SELFTEST_DIR)/signoff.txt,^ERROR .* judged the DEF sha256)
 
-# The budget check on the 1.0 layout, which misses the budget: timed with
-# the 1.0 constraints raised by it, clk_cfg to clk_core setup at SS ends
-# 16 ps short (run 41). The same tables without TT, and an SS table timed
-# with the 1.0 constraints as they are, must stop it without a judgement.
-# The 2.1 layout served until 2.1 left the build.
+# The budget check on a layout that misses the budget: the 1.0 layout timed
+# with its constraints raised by the budget once more, so that each crossing
+# must keep twice the budget. The same tables without TT, and an SS table
+# timed with the constraints lowered by the budget (the crossings' jitter
+# alone), must stop it without a judgement.
 BUDGET_MISS_DEF ?= build/hre/final/$(DESIGN_NAME)_final.def
 BUDGET_MISS_SPEF ?= build/hre/final/$(DESIGN_NAME)_final.spef
 BUDGET_MISS_SDC ?= constraints/hre_func.sdc
@@ -102,12 +102,15 @@ $(BUDGET_SELFTEST_DIR)/raised.sdc: $(BUDGET_MISS_SDC) scripts/integration_faults
 	@mkdir -p $(@D)
 	python3 scripts/integration_faults.py raise-uncertainty $< $(CROSSING_BUDGET_PS) $@
 
+$(BUDGET_SELFTEST_DIR)/lowered.sdc: $(BUDGET_MISS_SDC) scripts/integration_faults.py
+	@mkdir -p $(@D)
+	python3 scripts/integration_faults.py raise-uncertainty $< -$(strip $(CROSSING_BUDGET_PS)) $@
+
 $(BUDGET_SELFTEST_DIR)/raised_%.tsv: $(BUDGET_SELFTEST_DIR)/raised.sdc $(BUDGET_MISS_INPUTS)
 	OUTPUT=$@ $(call budget_miss_session,$*,$<) > $(@D)/raised_$*.log 2>&1 \
 	  || { tail -20 $(@D)/raised_$*.log; rm -f $@; exit 1; }
 
-$(BUDGET_SELFTEST_DIR)/plain_%.tsv: $(BUDGET_MISS_SDC) $(BUDGET_MISS_INPUTS)
-	@mkdir -p $(@D)
+$(BUDGET_SELFTEST_DIR)/plain_%.tsv: $(BUDGET_SELFTEST_DIR)/lowered.sdc $(BUDGET_MISS_INPUTS)
 	OUTPUT=$@ $(call budget_miss_session,$*,$<) > $(@D)/plain_$*.log 2>&1 \
 	  || { tail -20 $(@D)/plain_$*.log; rm -f $@; exit 1; }
 

@@ -34,9 +34,9 @@ def drop_row(source, launch, capture, check, output):
 
 
 def raise_uncertainty(source, by, output):
-    """The inter-clock uncertainty of both crossing directions grows by BY
-    ps, in setup and in hold, as constraints with the alignment budget
-    would have it."""
+    """The inter-clock uncertainty of both crossing directions moves by BY
+    ps, in setup and in hold: up as constraints with the alignment budget
+    would have it, down to take the budget out of them."""
     pattern = re.compile(r"^(set_clock_uncertainty -(setup|hold) )([0-9.]+)( -from .+ -to .+)$", re.M)
     raised = set()
 
@@ -47,6 +47,8 @@ def raise_uncertainty(source, by, output):
     text, count = pattern.subn(grow, open(source).read())
     if count != 4 or len(raised) != 4:
         return f"{count} inter-clock uncertainties in {source}, not one per check and direction"
+    if re.search(r"^set_clock_uncertainty -(setup|hold) -", text, re.M):
+        return f"an inter-clock uncertainty of {source} would fall below 0"
     open(output, "w").write(text)
     return None
 
