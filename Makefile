@@ -430,6 +430,9 @@ $(FINAL_DIR)/$(DESIGN_NAME)_final.png: $(FINAL_DEF) scripts/layout_image.tcl
 # the level's own checks. The target fails unless every level has SIGNOFF
 # PASS and its targets passed: an OPEN level is not signed off.
 SIGNOFF_STEPS := build/signoff/steps
+# More options of the three sign-off runs: --release applies the release
+# bars, --record writes the figures to runs/signoff.csv
+SIGNOFF_OPTIONS ?=
 signoff_verdict = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
   build/signoff/$(1)/report.json 2>/dev/null || echo MISSING)
 
@@ -445,7 +448,7 @@ $(SIGNOFF_STEPS)/hre.status: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST) views
 	$(MAKE) ir-sources
 	rm -f build/signoff/full/report.json
 	status=PASS; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full || status=FAIL; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_OPTIONS) --out build/signoff/full || status=FAIL; \
 	$(MAKE) checks check-handoff-sdc-selftest unit gate-run regress regress-selftest regress-mutants-selftest \
 	  || status=FAIL; \
 	$(MAKE) integration-signoff || status=FAIL; \

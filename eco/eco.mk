@@ -198,7 +198,7 @@ eco-checks: eco-all
 eco-signoff: eco-all $(ECO_SYNTH_NETLIST)
 	$(MAKE) $(ECO_CHECKS) ir-sources
 	status=0; \
-	signoff run $(ECO_CONFIG) -j 4 --out build/signoff/eco || status=1; \
+	signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_OPTIONS) --out build/signoff/eco || status=1; \
 	$(MAKE) $(ECO_CHECKS) checks check-handoff-sdc-selftest || status=1; \
 	$(MAKE) eco-gate-run || status=1; \
 	$(MAKE) eco-regress || status=1; \

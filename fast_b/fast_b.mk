@@ -74,7 +74,7 @@ fast-b-equiv: $(FAST_B_DESIGN)
 fast-b-signoff: fast-b-all
 	$(FAST_B_MAKE) ir-sources
 	status=0; \
-	signoff run $(FAST_B_CONFIG) -j 4 --out build/signoff/fast_b || status=1; \
+	signoff run $(FAST_B_CONFIG) -j 4 $(SIGNOFF_OPTIONS) --out build/signoff/fast_b || status=1; \
 	$(FAST_B_MAKE) checks check-handoff-sdc-selftest || status=1; \
 	$(MAKE) -j 1 --no-print-directory fast-b-unit fast-b-regress fast-b-gate-run fast-b-hold-buffers fast-b-hold-buffers-selftest \
 	  fast-b-readiness fast-b-readiness-selftest fast-b-rail-feed-selftest fast-b-check-floorplan-selftest \
