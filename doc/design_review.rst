@@ -652,8 +652,8 @@ the RTL and the records before the plan changed. Four faults were found
 Faults found after release 2.3
 ------------------------------
 
-Five faults were found against the requirements after every level had been
-laid out, each with an input that shows it (DR-31 to DR-35). DR-33 is in
+Six faults were found against the requirements after every level had been
+laid out, each with an input that shows it (DR-31 to DR-36). DR-33 is in
 every copy with the read response check, DR-34 in the rule that writes the
 hand-off constraints, and the others in the RTL of every level.
 
@@ -734,4 +734,22 @@ hand-off constraints, and the others in the RTL of every level.
      - regression run ``cold_follow`` on 1.0, 1.1 and 2.3, failing on the
        RTL before the mend (``make regress-selftest``); the lists' unit
        bench with the rule in its model (``make unit``)
+     - passes
+   * - DR-36
+     - The range R1 holds 33 stripes of each channel, and in the first
+       epoch the cold list fills with 32 untouched channel-0 stripes of it.
+       Software then installs R2 (the channel-0 stripes of R2 take a few
+       hundred requests each) and a stripe H of R2 on another channel takes
+       38% of the requests. The start meets an entry of R1, finds it outside
+       the range and marks it blocked. The walk visits only R2 and no
+       request reaches R1, so the blocked entries stay, every figure of R2
+       is dropped, and H has no partner for good: no swap in 250,000
+       cycles.
+     - serious
+     - A cold candidate outside the installed range leaves the cold list
+       when the start meets it, and the walk lists stripes of the new range
+       in its place. A hot candidate outside the range is still marked
+       blocked.
+     - regression run ``range_follow`` on 1.0, 1.1 and 2.3, failing on the
+       RTL before the mend (``make regress-selftest``)
      - passes

@@ -4,7 +4,7 @@
 REGRESS_DIR := build/regress
 REGRESS_TOP := hre_regress_tb
 REGRESS_SOURCES := tests/hre_regress_pkg.sv tests/hre_regress_tb.sv
-REGRESS_MEND_TESTS := cold_channel sample_parity sample_positions cold_order sample_window cold_follow
+REGRESS_MEND_TESTS := cold_channel sample_parity sample_positions cold_order sample_window cold_follow range_follow
 REGRESS_TESTS := $(REGRESS_MEND_TESTS) block_mark
 REGRESS_ECHO_TESTS := early_response early_match
 
@@ -64,12 +64,16 @@ fast-b-regress: $(foreach test,$(REGRESS_TESTS) $(REGRESS_ECHO_TESTS),$(REGRESS_
 # Self-test: every run must fail on the design before its mend. The 1.0
 # runs take a copy of rtl/ with the mends of the lists and the sketch taken
 # back (tests/cases/unmended_rtl.patch, a diff of the files it names from
-# the mended RTL back to b0b7c34), except cold_follow, whose copy has only
-# the cold list's one-channel rule taken back. The read response runs take
-# a copy of 1.1 without eco/echo_sent.patch. The block mark run has no such
-# design and is held to its mutant below.
+# the mended RTL back to b0b7c34), except two runs with a copy of their
+# own. The copy of cold_follow has only the cold list's one-channel rule
+# taken back. That of range_follow has the start mark a cold entry outside
+# the installed range blocked again instead of taking it off its list
+# (tests/cases/range_block.patch). The read response runs take a copy of
+# 1.1 without eco/echo_sent.patch. The block mark run has no such design
+# and is held to its mutant below.
 REGRESS_SELFTEST := $(REGRESS_DIR)/selftest
-REGRESS_SELFTEST_RUNS := $(foreach test,$(filter-out cold_follow,$(REGRESS_MEND_TESTS)),hre:$(test)) one_channel:cold_follow
+REGRESS_SELFTEST_RUNS := $(foreach test,$(filter-out cold_follow range_follow,$(REGRESS_MEND_TESTS)),hre:$(test)) \
+  one_channel:cold_follow range_block:range_follow
 
 .PHONY: regress-selftest
 
@@ -87,6 +91,12 @@ $(REGRESS_SELFTEST)/one_channel/files.f: $(REGRESS_DIR)/hre/files.f
 	test "$$(diff rtl/hre_lists.sv $(@D)/rtl/hre_lists.sv | grep -c '^>')" = 1
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
+$(REGRESS_SELFTEST)/range_block/files.f: $(REGRESS_DIR)/hre/files.f tests/cases/range_block.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -s -p1 -d $(@D) < tests/cases/range_block.patch
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
 $(REGRESS_SELFTEST)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES)
 	rm -rf $(REGRESS_SELFTEST)/hre_eco && mkdir -p $(REGRESS_SELFTEST)/hre_eco
 	cp -r rtl tb design.json $(REGRESS_SELFTEST)/hre_eco/
@@ -94,7 +104,8 @@ $(REGRESS_SELFTEST)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES)
 	python3 eco/flow/design_paths.py $(REGRESS_SELFTEST)/hre_eco > $(REGRESS_SELFTEST)/hre_eco/design_paths.json
 	$(call regress_files,$(REGRESS_SELFTEST)/hre_eco/design_paths.json,$@)
 
-regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/one_channel/files.f $(REGRESS_SELFTEST)/hre_eco/files.f
+regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/one_channel/files.f \
+    $(REGRESS_SELFTEST)/range_block/files.f $(REGRESS_SELFTEST)/hre_eco/files.f
 	@for pair in $(REGRESS_SELFTEST_RUNS); do \
 	  copy=$${pair%%:*}; test=$${pair#*:}; \
 	  log=$(REGRESS_SELFTEST)/$$copy/$$test.log; \

@@ -408,6 +408,157 @@ package hre_regress_pkg;
       foreach (model.partner[stripe]) read_stripe(stripe);
     endtask
 
+    // Automatic swaps after the installed range moves. In the first epoch
+    // the probes fill the cold list with the untouched channel 0 stripes of
+    // R1. The range then moves to R2, whose channel 0 stripes all carry
+    // requests, and H of R2 on channel 3 turns hot. No probe or sample
+    // reaches R1 again, yet H must be swapped with a channel 0 stripe of R2.
+
+    localparam logic [31:0] RANGE_FIRST_BASE = 32'h000B_0000;
+    localparam logic [31:0] RANGE_FIRST_LIMIT = 32'h000B_0107;
+    localparam logic [31:0] RANGE_SECOND_BASE = 32'h000B_0200;
+    localparam logic [31:0] RANGE_SECOND_LIMIT = 32'h000B_0307;
+    localparam logic [31:0] RANGE_OUTSIDE = 32'h000B_8000;
+    localparam logic [31:0] RANGE_HOT = 32'h000B_0203;
+    localparam int RANGE_FILL_CYCLES = 20000;
+
+    // Each start that meets an R1 entry takes it off its list, so H waits
+    // for about 32 tries. range_follow on 1.0 swapped H 1,626 cycles after
+    // AUTO_SWAP_EN, and 20,000 cycles leave over ten times that. The first
+    // epoch ends within them, but it names channel 0 again, so the list is
+    // not emptied.
+    localparam int RANGE_SWAP_CYCLES = 20000;
+
+    function bit in_first_range(logic [31:0] stripe);
+      return stripe >= RANGE_FIRST_BASE && stripe <= RANGE_FIRST_LIMIT;
+    endfunction
+
+    function string range_summary(list_entry_t entries [$]);
+      int first;
+      int second;
+      int elsewhere;
+      first = 0;
+      second = 0;
+      elsewhere = 0;
+      foreach (entries[index]) begin
+        if (!entries[index].valid) continue;
+        if (in_first_range(entries[index].stripe)) first++;
+        else if (entries[index].stripe >= RANGE_SECOND_BASE && entries[index].stripe <= RANGE_SECOND_LIMIT) second++;
+        else elsewhere++;
+      end
+      return $sformatf("%s, %0d in R1, %0d in R2, %0d elsewhere", cold_summary(entries), first, second, elsewhere);
+    endfunction
+
+    task test_range_follow();
+      list_entry_t cold [$];
+      logic [31:0] epochs;
+      logic [31:0] data0;
+      logic [31:0] data1;
+      int          control_cycle;
+      int          swap_cycle;
+      int          waited;
+      int          ends [2] = '{0, COLD_DEPTH - 1};
+      watchdog_cycles = 80000;
+      model.other_channel = 1'b1;
+      start_run();
+      write_range(RANGE_FIRST_BASE, RANGE_FIRST_LIMIT);
+      write_register(REG_COLD_THRESHOLD, 32'h40);
+      write_register(REG_EPOCH_LENGTH, 32'h4000);
+      write_register(REG_CONTROL, 32'h1);
+
+      // Weights in 1/77 of a percent: two stripes outside both ranges on
+      // each of channels 1 to 7 at 6.7% each, and the 33 channel 0 stripes
+      // of R2 at 6% together. R1 gets no request.
+      for (int channel = 1; channel < 8; channel++) begin
+        add_mix_key(RANGE_OUTSIDE + 32'(channel), 517);
+        add_mix_key(RANGE_OUTSIDE + 32'h8 + 32'(channel), 517);
+      end
+      for (logic [31:0] stripe = RANGE_SECOND_BASE; stripe <= RANGE_SECOND_LIMIT; stripe += 8) begin
+        add_mix_key(stripe, 14);
+      end
+      start_mix(90);
+      wait_cycles(RANGE_FILL_CYCLES);
+
+      // Setup: still in the first epoch, the cold list full of untouched
+      // channel 0 stripes of R1. Entries move while the list is read, but
+      // each read shows one that stood in the list.
+      read_register(REG_EPOCH_COUNT, epochs);
+      if (epochs != 0) fail($sformatf("setup: %0d epochs ended in the first %0d cycles", epochs, RANGE_FILL_CYCLES));
+      read_list(2, cold);
+      foreach (cold[index]) begin
+        if (!cold[index].valid || cold[index].stripe[2:0] != 3'd0 || !in_first_range(cold[index].stripe) ||
+            cold[index].figure != 0) begin
+          fail($sformatf("setup: cold entry %0d (valid %0d) holds %h with figure %0d, expected an untouched channel 0 stripe of R1",
+                         index, cold[index].valid, cold[index].stripe, cold[index].figure));
+        end
+      end
+      $display("cold list after %0d cycles: %s", RANGE_FILL_CYCLES, range_summary(cold));
+
+      // R2 installed. Its channel 0 stripes have figures above 0, so the
+      // full list of R1 entries at 0 keeps them out.
+      write_range(RANGE_SECOND_BASE, RANGE_SECOND_LIMIT);
+      add_mix_key(RANGE_HOT, 4719);
+      foreach (ends[side]) begin
+        read_indirect(2, ends[side], data0, data1);
+        if (!data1[31] || !in_first_range(data0) || data0[2:0] != 3'd0 || data1[17:0] != 0) begin
+          fail($sformatf("setup: after R2 was installed, cold entry %0d holds %h (valid %0d) with figure %0d, expected a stripe of R1 at 0",
+                         ends[side], data0, data1[31], data1[17:0]));
+        end
+      end
+      write_register(REG_CONTROL, 32'h3);
+      control_cycle = cycle;
+      $display("R2 %h to %h installed, H %h (channel 3) takes 38%% of the requests, automatic swaps on at cycle %0d",
+               RANGE_SECOND_BASE, RANGE_SECOND_LIMIT, RANGE_HOT, control_cycle);
+
+      // Swap of H
+      swap_cycle = swap_start(RANGE_HOT);
+      while (swap_cycle < 0 && cycle - control_cycle < RANGE_SWAP_CYCLES) begin
+        wait_cycles(100);
+        swap_cycle = swap_start(RANGE_HOT);
+      end
+      waited = cycle - control_cycle;
+      read_register(REG_EPOCH_COUNT, epochs);
+      read_list(2, cold);
+      if (swap_cycle < 0) begin
+        fail($sformatf("no swap of H %h in %0d cycles after AUTO_SWAP_EN (%0d epochs ended), cold list %s", RANGE_HOT,
+                       waited, epochs, range_summary(cold)));
+      end else begin
+        $display("swap of H %h started %0d cycles after AUTO_SWAP_EN", RANGE_HOT, swap_cycle - control_cycle);
+        $display("cold list read by %0d cycles after AUTO_SWAP_EN (%0d epochs ended): %s", cycle - control_cycle,
+                 epochs, range_summary(cold));
+
+        // The list is sorted by figure and R1 stripes hold 0, so the start
+        // can reach an R2 entry only once every R1 entry has left
+        foreach (cold[index]) begin
+          if (!cold[index].valid) continue;
+          if (in_first_range(cold[index].stripe)) begin
+            fail($sformatf("cold entry %0d holds %h of R1 after the swap of H started", index, cold[index].stripe));
+          end else if (cold[index].stripe[2:0] != 3'd0 || !model.in_range(cold[index].stripe)) begin
+            fail($sformatf("cold entry %0d holds %h, expected a channel 0 stripe of R2", index, cold[index].stripe));
+          end
+        end
+      end
+
+      // Swaps in flight finish, then the partner, the table and the data
+      write_register(REG_CONTROL, 32'h1);
+      stop_mix();
+      stop_traffic();
+      wait_swaps_idle(30000);
+      report_swaps("range_follow swap");
+      if (swap_cycle >= 0) begin
+        if (!model.partner.exists(RANGE_HOT)) begin
+          fail($sformatf("the swap of H %h did not finish", RANGE_HOT));
+        end else if (model.partner[RANGE_HOT][2:0] != 3'd0 || !model.in_range(model.partner[RANGE_HOT])) begin
+          fail($sformatf("H %h was swapped with %h, expected a channel 0 stripe of R2", RANGE_HOT,
+                         model.partner[RANGE_HOT]));
+        end else begin
+          $display("H %h swapped with %h (channel 0 of R2)", RANGE_HOT, model.partner[RANGE_HOT]);
+        end
+      end
+      check_table();
+      foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
     // Sampling against cycle position
 
     // Back to back requests, the key chosen by the cycle number modulo the
@@ -1042,6 +1193,7 @@ package hre_regress_pkg;
       case (test_name)
         "cold_channel":     test_cold_channel();
         "cold_follow":      test_cold_follow();
+        "range_follow":     test_range_follow();
         "sample_parity":    test_sample_parity();
         "sample_positions": test_sample_positions();
         "cold_order":       test_cold_order();
