@@ -132,18 +132,20 @@ clk_cfg more setup slack and less hold slack, and the paths out of clk_cfg
 the opposite. The allowed late offset is therefore the smaller of the hold
 slack into clk_cfg and the setup slack out of it, and the allowed early
 offset the smaller of the setup slack into clk_cfg and the hold slack out of
-it, both at the worse of SS and FF. The constraints already hold back 40 ps
-of setup and 8 ps of hold uncertainty on these paths for clock jitter, so the
-offset below comes on top of them.
+it, at the worst of SS, TT and FF. The constraints hold back the jitter (40
+ps of setup, 8 ps of hold) and the alignment budget of 40 ps on top of it on
+these paths, so each slack below is what the path keeps beyond the budget,
+and the window counts the budget in.
 
 .. include:: integration_figures.rst
    :start-after: .. begin clock alignment
    :end-before: .. end clock alignment
 
 The divider, the clock tree of the parent and their variation must keep the
-offset within this window at every corner. A divider's output lags its
-source, so the parent must delay clk_core to its pin by about the divider's
-delay.
+offset within 40 ps at every corner (Release 2.3, What the parent must hold,
+gives the count), and the rest of the window is margin. A divider's output
+lags its source, so the parent must delay clk_core to its pin by about the
+divider's delay.
 
 Reset and bring-up
 ------------------
@@ -388,6 +390,12 @@ should take from the interface specification:
   walk, and a probe result of another channel empties it. The list
   therefore follows the least-loaded channel that each epoch names
   (Sampling, sketch and lists).
+* A cold entry that a later write of the range leaves outside it leaves the
+  list when the start meets it, and the walk lists stripes of the new range
+  in its place (Start of an automatic swap).
+* The constraints of all three levels carry the clk_cfg alignment budget,
+  so each is timed against plus or minus 40 ps at the pins (Alignment of
+  clk_cfg).
 * Each request since the last sample has the same chance of being sampled.
   An arbiter whose pattern repeats every 16 cycles still sees four
   positions sampled half as often as the others.
@@ -410,6 +418,13 @@ and the per-region trunk table of the 1.1 layout is
 ``doc/eco_trunk_table.rst``. The 1.1 layout adds 88 flops, which join the
 scan chains next to their neighbours, so the chain lengths and order differ
 from 1.0 and patterns must be made from the 1.1 netlist.
+
+The clk_cfg alignment window of the 1.1 layout, by the rule of Alignment of
+clk_cfg:
+
+.. include:: eco_integration_figures.rst
+   :start-after: .. begin clock alignment
+   :end-before: .. end clock alignment
 
 For the channel controllers:
 
@@ -606,8 +621,8 @@ ps clock to output at SS and 28.1 ps at FF; RVT about 17.5 ps), and each
 of the two parent clock paths that the clocks do not share by about 12.5
 ps with 5% OCV if the parent keeps each within 250 ps, about 37 ps in all.
 A parent that builds the divider in RVT, or runs either path longer, must
-count again. Releases 1.0 and 2.0 to 2.2 do not meet this budget (1.0
-keeps 33 ps late, 2.0 to 2.2 keep 9 ps late).
+count again. The 1.0 and 1.1 layouts that ship are timed against the same
+budget. Releases 2.0 to 2.2 do not meet it (they keep 9 ps late).
 
 .. include:: fast_b_integration_figures.rst
    :start-after: .. begin clock alignment

@@ -697,9 +697,11 @@ about 790 ps of logic and wire.
      - two cycles, 640 from the macro read to the registered minimum
      - forwarding per row, minimum registered
 
-Crossings between clk_core and clk_cfg take the clk_cfg uncertainty (40 ps) in
-both directions. Their hold check is on the shared edge, so the difference
-between the arrivals of the two trees is the whole hold margin. This is why
+Crossings between clk_core and clk_cfg take the clk_cfg uncertainty (40 ps)
+and the alignment budget of 40 ps on top of it in both directions, 80 ps for
+setup and 48 ps for hold (see Alignment budget under Release 2.3). Their hold
+check is on the shared edge, so the difference between the arrivals of the two
+trees is the whole hold margin. This is why
 the clk_cfg leaves are balanced to the clk_core mean.
 
 The clock tree has 350 ps to the farthest leaf. An RVT tree would need about
@@ -1478,8 +1480,9 @@ directions than the grade: 80 ps for setup (40 + 40) and 48 ps for hold
 (8 + 40). Sign-off's setup and hold checks then hold the window, and the
 slack that they report is what the block keeps beyond it. The integration
 notes give the parent's contract as the 40 ps and what the crossing script
-measures beyond it. Release 1.0 keeps 33 ps late and 40 ps early, 2.0 to
-2.2 keep 9 ps late: both fall short of the budget on the late side.
+measures beyond it. The constraints of 1.0 and 1.1 carry the same budget,
+so the three levels that ship are timed against it. Releases 2.0 to 2.2 kept
+9 ps late and fall short of it.
 
 Cones of the crossing
 ~~~~~~~~~~~~~~~~~~~~~
