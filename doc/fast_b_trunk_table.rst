@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit bf97101, DEF sha256 c9e35cb84b78a56d.
+Generated from the layout of commit 1b87246, DEF sha256 61e26be1ee083051.
 
 Measured on ``build/hre_fast_b/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,20 +13,20 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 505   74      4      196.3 294.1         314.7         20.6
-sketch clk_core 970   1       4      196.0 292.6         315.8         23.2
-lists  clk_core 5314  1       0      179.7 306.6         313.0         6.4
-swap   clk_core 2690  9       1      162.7 290.2         311.6         21.4
-trunk  clk_core 0     20      0      -     296.3         315.9         19.6
-config clk_core 0     158     0      -     296.2         313.1         16.8
-config clk_cfg  340   4       0      188.0 311.7         316.9         5.1
+remap  clk_core 506   74      4      227.5 311.4         328.3         16.9
+sketch clk_core 969   1       4      201.5 300.8         322.3         21.5
+lists  clk_core 5314  1       0      181.5 305.4         313.6         8.2
+swap   clk_core 2690  9       1      171.1 299.0         322.9         23.9
+trunk  clk_core 0     20      0      -     313.7         322.3         8.7
+config clk_core 0     158     0      -     313.7         321.0         7.3
+config clk_cfg  340   4       0      184.9 304.2         313.7         9.5
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9751  290.2         315.9         25.7
-clk_cfg  344   311.7         316.9         5.1
+clk_core 9751  299.0         328.3         29.3
+clk_cfg  344   304.2         313.7         9.5
 ======== ===== ============= ============= ====
 
 FF corner
@@ -35,20 +35,20 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 505   74      4      116.3 175.1         193.5         18.4
-sketch clk_core 970   1       4      122.2 184.8         197.1         12.3
-lists  clk_core 5314  1       0      112.3 191.7         197.1         5.4
-swap   clk_core 2690  9       1      102.2 186.0         196.0         10.0
-trunk  clk_core 0     20      0      -     177.7         194.9         17.3
-config clk_core 0     158     0      -     177.6         195.2         17.6
-config clk_cfg  340   4       0      110.2 186.0         195.3         9.4
+remap  clk_core 506   74      4      135.2 188.5         201.6         13.1
+sketch clk_core 969   1       4      128.8 192.9         202.2         9.3
+lists  clk_core 5314  1       0      114.8 193.6         198.4         4.8
+swap   clk_core 2690  9       1      109.7 194.9         208.8         13.9
+trunk  clk_core 0     20      0      -     192.4         203.0         10.6
+config clk_core 0     158     0      -     191.0         204.0         13.0
+config clk_cfg  340   4       0      109.0 186.2         192.3         6.0
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9751  175.1         197.1         22.0
-clk_cfg  344   186.0         195.3         9.4
+clk_core 9751  188.5         208.8         20.3
+clk_cfg  344   186.2         192.3         6.0
 ======== ===== ============= ============= ====
 
 Limits

@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit bf97101, DEF sha256 819bed81f8fb2c95.
+Generated from the layout of commit 1b87246, DEF sha256 b277dd910b599192.
 
 Measured on ``build/hre/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      186.5 280.2         292.8         12.6
-sketch clk_core 953   1       4      184.1 279.5         297.5         18.0
-lists  clk_core 5287  1       0      170.4 293.5         302.6         9.2
-swap   clk_core 2581  2       1      152.6 270.4         292.8         22.4
-trunk  clk_core 0     11      0      -     279.6         300.9         21.3
-config clk_cfg  475   2       0      199.2 297.3         305.2         7.9
+remap  clk_core 500   74      4      164.7 279.1         296.5         17.4
+sketch clk_core 953   1       4      190.8 287.5         303.8         16.3
+lists  clk_core 5287  1       0      172.8 292.9         303.5         10.5
+swap   clk_core 2581  2       1      159.8 282.1         300.9         18.9
+trunk  clk_core 0     11      0      -     287.1         296.4         9.3
+config clk_cfg  475   2       0      175.5 290.6         297.7         7.2
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9419  270.4         302.6         32.2
-clk_cfg  477   297.3         305.2         7.9
+clk_core 9419  279.1         303.8         24.7
+clk_cfg  477   290.6         297.7         7.2
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      113.2 172.9         183.1         10.1
-sketch clk_core 953   1       4      116.8 178.2         192.0         13.8
-lists  clk_core 5287  1       0      108.3 181.2         191.0         9.9
-swap   clk_core 2581  2       1      97.9  176.0         191.0         14.9
-trunk  clk_core 0     11      0      -     175.7         186.1         10.4
-config clk_cfg  475   2       0      113.4 175.3         185.0         9.7
+remap  clk_core 500   74      4      100.7 172.6         184.6         12.0
+sketch clk_core 953   1       4      122.5 184.6         198.0         13.3
+lists  clk_core 5287  1       0      110.7 183.0         192.5         9.5
+swap   clk_core 2581  2       1      103.4 185.3         197.3         12.0
+trunk  clk_core 0     11      0      -     177.5         184.2         6.8
+config clk_cfg  475   2       0      98.9  173.0         179.1         6.1
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9419  172.9         192.0         19.0
-clk_cfg  477   175.3         185.0         9.7
+clk_core 9419  172.6         198.0         25.4
+clk_cfg  477   173.0         179.1         6.1
 ======== ===== ============= ============= ====
 
 Limits
