@@ -67,8 +67,11 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 export TOP_SUPPLY_LAYER = M9
 export ROUTING_LAYER_ADJUSTMENT = 0.25
-# Design-rule repair after global routing with scan_en released (route.tcl)
-export SCAN_ENABLE_REPAIR = 0
+# Design-rule repair after global routing with scan_en released (route.tcl).
+# On the layout with the alignment budget sign-off found ten pins of one
+# scan enable net at 395 ps at SS behind an INVx1, which the modes' constant
+# scan_en hid from the repair.
+export SCAN_ENABLE_REPAIR = 1
 
 # Scan
 export SCAN_CHAINS_CORE = 7
