@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 1b87246, DEF sha256 61e26be1ee083051.
+Generated from the layout of commit f306ecc, DEF sha256 61e26be1ee083051.
 
 Measured on ``build/hre_fast_b/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
