@@ -29,8 +29,10 @@ ECO_FINAL_REPORT_DIR := $(ECO_FINAL_DIR)/reports
 ECO_VIEW_DIR := $(ECO_BUILD)/views
 ECO_IR_SOURCES := signoff/$(ECO_NAME)_sources.toml
 
-# Buffer that isolates each start net the new logic reads
+# Buffer that isolates each start net the new logic reads, and the one that
+# drives the scan enable pins of the new flops of each start net
 export TAP_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export SCAN_ENABLE_BUFFER_CELL = BUFx4_ASAP7_75t_R
 
 # What a stage of the ECO's own needs from the rest of the flow
 ECO_LAYOUT = FLOW_DIR=$(CURDIR)/flow
@@ -83,7 +85,8 @@ eco-equiv: $(ECO_SYNTH_NETLIST) $(ECO_DESIGN)
 
 # Insertion, placement beside the logic, clocks, scan and routing on the
 # routed 1.0 database
-ECO_INSERT_SETTINGS := $(LAYOUT_SETTINGS) PORT_BUFFER_CELL TAP_BUFFER_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+ECO_INSERT_SETTINGS := $(LAYOUT_SETTINGS) PORT_BUFFER_CELL TAP_BUFFER_CELL SCAN_ENABLE_BUFFER_CELL MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER
 
 $(ECO_INSERT_DIR)/inputs.sha256: $(FINAL_DB) $(ECO_EDITS) $(LAYOUT_SCRIPTS) eco/flow/insert.tcl FORCE
 	$(call stamp,$(ECO_INSERT_SETTINGS))

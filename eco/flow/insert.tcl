@@ -392,6 +392,7 @@ proc nearest {inst candidates} {
   return $best
 }
 set chain_before [dict create]
+set scan_enable_loads [dict create]
 foreach entry $clock_pins {
   lassign $entry inst region
   set candidates [dict get $region_flops $region]
@@ -403,8 +404,10 @@ foreach entry $clock_pins {
   [$inst findITerm CLK] connect $net
   touch $net
   set se_net [[$reference findITerm SE] getNet]
-  [$inst findITerm SE] connect $se_net
-  touch $se_net
+  if {$se_net eq "NULL"} {
+    error "start flop [$reference getName] has no scan enable net"
+  }
+  dict lappend scan_enable_loads [$se_net getName] $inst
   # Scan: ahead of the nearest start flop of the same region, or of the
   # swap region for the ungated ones
   if {$region eq "free"} {
@@ -435,6 +438,44 @@ dict for {name flops} $chain_before {
   $next_si connect $previous_net
 }
 puts "eco: $stitched flops stitched into the chains"
+
+# Scan enable: the new flops of each start net hang on a buffer of their
+# own at their mean place. The modes hold scan_en constant, so the repair
+# sees no slew on that tree, and a start net that took 45 new SE pins
+# directly reached 428 ps at SS, over the 320 ps limit.
+set scan_enable_buffer [$db findMaster $::env(SCAN_ENABLE_BUFFER_CELL)]
+set index 0
+dict for {name flops} $scan_enable_loads {
+  set net [$block findNet $name]
+  set buffer [odb::dbInst_create $block $scan_enable_buffer eco_scan_enable_$index]
+  set out [odb::dbNet_create $block eco_scan_enable_${index}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    [$flop findITerm SE] connect $out
+    lassign [centre $flop] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  dict set is_new [$buffer getName] 1
+  touch $net
+  incr index
+}
+foreach inst $start_insts {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement {60 20}
+foreach inst $start_insts {
+  $inst setPlacementStatus [dict get $statuses [$inst getName]]
+}
+puts "eco: $index scan enable buffers"
 
 global_connect
 
