@@ -37,3 +37,9 @@ export CTS_UPSIZE_BUFFER = BUFx16f_ASAP7_75t_SL
 # netlist sign-off found ten pins of one scan enable net at 495 ps at SS,
 # which the modes' constant scan_en hid from the repair
 export SCAN_ENABLE_REPAIR = 1
+
+# Hold the input port buffers against the repair: in the layout with the
+# range mend the tree stage's repair took out the buffer of req_valid and
+# left the port on an AND2 and an OR3, which sign-off's port buffer check
+# fails
+export KEEP_PORT_BUFFERS = 1

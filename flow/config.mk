@@ -79,6 +79,8 @@ export SCAN_CHAINS_CFG = 1
 
 # Placement
 export PLACE_DENSITY = 0.62
+# 1: the input port buffers are held against the repair (place.tcl)
+export KEEP_PORT_BUFFERS = 0
 # 1: fence the candidate lists into the lower centre for global placement
 export LISTS_REGION = 1
 export GPL_TIMING_DRIVEN = 1

@@ -16,6 +16,25 @@ foreach port {scan_en scan_mode} {
     -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# With KEEP_PORT_BUFFERS = 1 the input buffers are held against the repair,
+# which may otherwise take one out and leave the port on logic
+if {$::env(KEEP_PORT_BUFFERS)} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::env(PORT_BUFFER_CELL)} {
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+      }
+    }
+  }
+  puts "port buffers held: $kept"
+}
+
 # Lists region
 #
 # With LISTS_REGION = 1 the candidate lists are fenced into the lower centre
