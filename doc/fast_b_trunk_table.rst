@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit f306ecc, DEF sha256 61e26be1ee083051.
+Generated from the layout of commit 52a9068, DEF sha256 a543c62ff5d93ce6.
 
 Measured on ``build/hre_fast_b/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,20 +13,20 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 506   74      4      227.5 311.4         328.3         16.9
-sketch clk_core 969   1       4      201.5 300.8         322.3         21.5
-lists  clk_core 5314  1       0      181.5 305.4         313.6         8.2
-swap   clk_core 2690  9       1      171.1 299.0         322.9         23.9
-trunk  clk_core 0     20      0      -     313.7         322.3         8.7
-config clk_core 0     158     0      -     313.7         321.0         7.3
-config clk_cfg  340   4       0      184.9 304.2         313.7         9.5
+remap  clk_core 505   74      4      199.8 290.8         304.8         14.0
+sketch clk_core 968   1       4      195.6 295.2         315.2         20.0
+lists  clk_core 5314  1       0      180.4 301.4         310.0         8.6
+swap   clk_core 2692  9       1      162.1 292.3         310.0         17.8
+trunk  clk_core 0     20      0      -     299.2         315.3         16.1
+config clk_core 0     158     0      -     299.5         309.8         10.3
+config clk_cfg  340   4       0      196.5 292.2         313.0         20.8
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9751  299.0         328.3         29.3
-clk_cfg  344   304.2         313.7         9.5
+clk_core 9751  290.8         315.3         24.5
+clk_cfg  344   292.2         313.0         20.8
 ======== ===== ============= ============= ====
 
 FF corner
@@ -35,20 +35,20 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 506   74      4      135.2 188.5         201.6         13.1
-sketch clk_core 969   1       4      128.8 192.9         202.2         9.3
-lists  clk_core 5314  1       0      114.8 193.6         198.4         4.8
-swap   clk_core 2690  9       1      109.7 194.9         208.8         13.9
-trunk  clk_core 0     20      0      -     192.4         203.0         10.6
-config clk_core 0     158     0      -     191.0         204.0         13.0
-config clk_cfg  340   4       0      109.0 186.2         192.3         6.0
+remap  clk_core 505   74      4      119.1 177.1         186.1         9.0
+sketch clk_core 968   1       4      122.3 186.9         198.7         11.8
+lists  clk_core 5314  1       0      113.8 185.3         196.8         11.5
+swap   clk_core 2692  9       1      103.3 187.1         196.5         9.4
+trunk  clk_core 0     20      0      -     179.8         195.0         15.1
+config clk_core 0     158     0      -     180.1         194.8         14.7
+config clk_cfg  340   4       0      113.4 173.9         186.1         12.2
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9751  188.5         208.8         20.3
-clk_cfg  344   186.2         192.3         6.0
+clk_core 9751  177.1         198.7         21.7
+clk_cfg  344   173.9         186.1         12.2
 ======== ===== ============= ============= ====
 
 Limits
