@@ -430,8 +430,10 @@ $(FINAL_DIR)/$(DESIGN_NAME)_final.png: $(FINAL_DEF) scripts/layout_image.tcl
 # the level's own checks. The target fails unless every level has SIGNOFF
 # PASS and its targets passed: an OPEN level is not signed off.
 SIGNOFF_STEPS := build/signoff/steps
-# More options of the three sign-off runs: --release applies the release
-# bars, --record writes the figures to runs/signoff.csv
+# More options of the three sign-off runs: --record writes the figures to
+# runs/signoff.csv, and --release applies the release bars. The command
+# takes them in runs of their own, since a release compares its figures
+# with the record.
 SIGNOFF_OPTIONS ?=
 signoff_verdict = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
   build/signoff/$(1)/report.json 2>/dev/null || echo MISSING)
