@@ -617,8 +617,8 @@ the RTL and the records before the plan changed. Four faults were found
      - The block is timed at 40 ps (80 ps setup and 48 ps hold of
        inter-clock uncertainty), derived per side with the divider on an
        LVT flop and each parent path within 250 ps; the integration notes
-       state it as the parent's contract, and 1.0's 33 ps late is listed
-       against it.
+       state it as the parent's contract. Since DR-37 the constraints of
+       1.0 and 1.1 carry it too.
      - sign-off slack under the 2.3 constraints (run 35); the crossing
        script per direction and corner beyond the budget, with its
        self-test on the 2.1 layout; integration notes of 2.3
@@ -652,10 +652,11 @@ the RTL and the records before the plan changed. Four faults were found
 Faults found after release 2.3
 ------------------------------
 
-Six faults were found against the requirements after every level had been
-laid out, each with an input that shows it (DR-31 to DR-36). DR-33 is in
-every copy with the read response check, DR-34 in the rule that writes the
-hand-off constraints, and the others in the RTL of every level.
+Seven faults were found against the requirements after every level had
+been laid out, each with an input that shows it (DR-31 to DR-37). DR-33 is
+in every copy with the read response check, DR-34 in the rule that writes
+the hand-off constraints, DR-37 in the constraints of 1.0 and 1.1, and the
+others in the RTL of every level.
 
 .. list-table::
    :header-rows: 1
@@ -752,4 +753,18 @@ hand-off constraints, and the others in the RTL of every level.
        blocked.
      - regression run ``range_follow`` on 1.0, 1.1 and 2.3, failing on the
        RTL before the mend (``make regress-selftest``)
+     - passes
+   * - DR-37
+     - The 1.0 constraints carried only the jitter on the crossings, so the
+       window that a layout left was whatever the repair happened to keep:
+       the 1.0 layout with the one-channel cold list let clk_cfg arrive
+       only 23 ps late and 32 ps early (1.1: 29 early), where the parent is
+       held to 40 ps and the release had been given 33 ps late.
+     - moderate
+     - The crossings of 1.0 and 1.1 take the budget on top of the jitter
+       (80 ps setup, 48 ps hold), as those of 2.3, so the repair works to
+       it and sign-off holds it.
+     - sign-off timing of 1.0 and 1.1 under those constraints (run 44);
+       the integration figures of 1.0 and 1.1 beyond the budget at SS, TT
+       and FF, with the budget self-test on the 1.0 layout
      - passes
