@@ -42,3 +42,5 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 40-mended-signoff,02796d2 (1.0 and 1.1) and 1575f6e (2.3) in clean clones,sign-off (hre hre_eco hre_fast_b),4.0,0,7.9,,0,,worst of three levels (setup 60.4 1.0; 24.9 1.1; 4.0 2.3; hold 7.9 / 11.0 / 10.6); --record: SIGNOFF PASS on all three (30 passed each); DEFs a143a7f1 8dafde20 8fe8d31e; own checks unit benches gate run and regression bench pass on all three; mutants 26/30 with the extra bench (24/30 by the locked bench alone)
 41-one-channel-cold-list,bf97101 (layouts) and 5dab94d (make signoff whole: OPEN on all three),sign-off (hre hre_eco hre_fast_b),14.6,0,3.0,,0,,worst of three levels (setup 28.2 1.0; 28.4 1.1; 14.6 2.3; hold 3.0 / 8.3 / 10.2); --record: every layout check passes; locked lists run fails (untouched stripes 4013 and 4052 with shared sketch rows) so bench gatesim coverage mutants fail or stand open; DEFs 819bed81 76c0ceaf c9e35cb8; 1.1 ECO 1883 cells added 2837 nets rerouted after the repair hook took every gain; patched bench 26/30 mutants by the bench alone
 42-make-signoff-whole,c87eecc in a clean clone (make signoff whole),sign-off (hre hre_eco hre_fast_b),14.6,0,3.0,,0,,worst of three levels as in run 41 (DEFs 819bed81 76c0ceaf c9e35cb8 byte for byte); SIGNOFF OPEN on all three (26 / 27 / 27 passed; open bench coverage mutants gatesim from the locked lists run); every step's targets passed; 116 minutes
+43-range-mend-and-budget,7b1d194 to 52a9068 (layouts in the working build; 2.3 in a clean clone),sign-off (hre hre_eco hre_fast_b) local,17.2,0,13.9,,0,,figures of 1.0's last local sign-off (1.1 and 2.3 checked in part after their last mends); cold entry outside the range leaves the list; 1.0 and 1.1 constraints carry the 40 ps alignment budget; electrical misses found and mended (scan enable nets of 1.0 and 1.1 and the req_valid port buffer of 2.3); windows 49/61 49/71 67/68 ps; record failed on wire length until run 44 recorded it
+44-make-signoff-record,974d870 in a clean clone (make signoff SIGNOFF_OPTIONS=--record),sign-off (hre hre_eco hre_fast_b),14.9,0,8.0,,0,,worst of three levels (setup 17.2 1.0; 14.9 1.1; 16.0 2.3; hold 13.9 / 13.7 / 8.0); SIGNOFF PASS on all three (29 / 30 / 30 passed) with pending empty; DEFs 5ab5dcfd ccb37fb5 a543c62f; every step's targets passed; 133 minutes
