@@ -378,7 +378,8 @@ Levels that ship
 ----------------
 
 Three levels ship: ``hre`` and its ECO ``hre_eco`` at 1.0 GHz, and
-``hre_fast_b`` at 1.2 GHz. Pins, pin order, outline, port budgets and the
+``hre_fast_b`` at 1.2 GHz. Each is signed off with the release bars on the
+layout whose figures these notes give. Pins, pin order, outline, port budgets and the
 register map are those of 1.0, 1.1 and 2.3, and the layout of
 ``hre_fast_b`` drops in where 2.1 and 2.2 sat. Their function differs from
 the earlier releases in these points, which chip software and verification
