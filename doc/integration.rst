@@ -623,7 +623,10 @@ of the two parent clock paths that the clocks do not share by about 12.5
 ps with 5% OCV if the parent keeps each within 250 ps, about 37 ps in all.
 A parent that builds the divider in RVT, or runs either path longer, must
 count again. The 1.0 and 1.1 layouts that ship are timed against the same
-budget. Releases 2.0 to 2.2 do not meet it (they keep 9 ps late).
+budget, and the window of each level that ships is generated from its
+layout: 1.0 in Alignment of clk_cfg, 1.1 in Release 1.1 and 2.3 below.
+Releases 2.0 to 2.2 do not meet it: their windows, in Speed grade 1.2 GHz,
+Release 2.1 and Release 2.2, allow at most 24 ps late.
 
 .. include:: fast_b_integration_figures.rst
    :start-after: .. begin clock alignment

@@ -1472,7 +1472,7 @@ Part                           Variation     Basis
 divider, one LVT flop          about 12 ps   DFFHQNx1 clock to output 51.7 ps at SS,
                                              28.1 ps at FF (RVT: about 17.5 ps)
 each unshared parent path      about 12.5 ps 5% OCV on a path of at most 250 ps
-in all                         about 37 ps   signed off at 40 ps
+in all                         about 37 ps   timed at 40 ps
 ============================== ============= =========================================
 
 The crossings therefore take 40 ps more inter-clock uncertainty in both
@@ -1481,8 +1481,8 @@ directions than the grade: 80 ps for setup (40 + 40) and 48 ps for hold
 slack that they report is what the block keeps beyond it. The integration
 notes give the parent's contract as the 40 ps and what the crossing script
 measures beyond it. The constraints of 1.0 and 1.1 carry the same budget,
-so the three levels that ship are timed against it. Releases 2.0 to 2.2 kept
-9 ps late and fall short of it.
+so the three levels that ship are timed against it. Releases 2.0 to 2.2
+fall short of it (2.0 allowed 24 ps late, 2.1 and 2.2 9 ps).
 
 Cones of the crossing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1544,23 +1544,10 @@ that is on the clk_core root on the nearest clk_core tap (in the first
 layout of run 33 it took the config tap, which is on the clk_cfg trunk, and
 the crossing report showed the moved registers launched by clk_cfg).
 
-Crossing slack beyond the budget on the layout of run 34, worst
-register-to-register path of each direction, from the integration figures:
-
-====== ================== ========== ==========
-Corner Direction          Setup (ps) Hold (ps)
-====== ================== ========== ==========
-SS     clk_core->clk_cfg  +89.0      +119.9
-SS     clk_cfg->clk_core  +87.7      +111.9
-TT     clk_core->clk_cfg  +294.8     +62.4
-TT     clk_cfg->clk_core  +288.7     +55.4
-FF     clk_core->clk_cfg  +406.3     +33.4
-FF     clk_cfg->clk_core  +400.2     +26.7
-====== ================== ========== ==========
-
-So clk_cfg may arrive up to 73 ps after clk_core and up to 66 ps before it
-(the 40 ps of the budget and the bounding slack), against 9 ps late and 35
-ps early on 2.1.
+The window that the layout keeps beyond the budget, with the worst
+register-to-register path of each direction at SS, TT and FF, is generated
+from the layout that ships (integration notes, Release 2.3). 2.1 allowed 9
+ps late and 35 ps early.
 
 A setting now takes effect one clk_core cycle earlier than before (at the
 clk_core edge in the middle of the write's clk_cfg cycle), a command or read
