@@ -441,7 +441,7 @@ covered on the 2.1 layout of run 26, and all three pass there.
      - spare-cell table of the 2.1 layout (``doc/fast_spare_table.rst``):
        the ten ungated spare flops on ``clk_free_<region>`` at the five
        taps, in chains 0, 4, 5 and 7, at 296.9 to 312.4 ps at SS; gated
-       flops 98.92% in our gating check; the spare check traces every tap
+       flops 98.92% in the project's gating check; the spare check traces every tap
        flop to its ungated net (run 26)
      - passes
    * - DR-20
@@ -475,7 +475,7 @@ covered on the 2.1 layout of run 26, and all three pass there.
      - 60 ps at SS on every clock in func and shift, with the flop budgets
        re-derived at that slew in the specification (SDFHx1 clock to output
        111 ps, about 5 ps more).
-     - run 26: our clock-slew check at SS, TT and FF in both modes on the
+     - run 26: the project's clock-slew check at SS, TT and FF in both modes on the
        2.1 layout (worst 50.2 ps at SS after the trunk repeater; 68.9 ps
        before it), and its self-test failing on a limit that every pin
        exceeds
@@ -514,8 +514,8 @@ layout of run 29, and all five pass there.
        back. Goals for cells added, removed, resized and moved at 0 and
        nets rerouted at most the fix's own.
      - run 29: goals ``cells_*`` 0 and ``nets_rerouted`` 64 (at most 64);
-       frozen base layers, clock tree and V7 to M9 unchanged; our wiring
-       comparison finds exactly the 64 changed nets different; our mask
+       frozen base layers, clock tree and V7 to M9 unchanged; the project's wiring
+       comparison finds exactly the 64 changed nets different; the project's mask
        comparison finds V1, M2, V2 and M3 changed, every shape within the
        changed nets; clock-path slew 50.2 ps at SS as in 2.1
      - passes
@@ -529,7 +529,7 @@ layout of run 29, and all five pass there.
        cell's role and the net of each pin; the check verifies used cells
        against it and the rest as before; the table gives used and free
        cells by kind and region.
-     - run 29: our spare check passes on the 2.2 DEF (33 used spares on
+     - run 29: the project's spare check passes on the 2.2 DEF (33 used spares on
        their nets, every other gate tied and open) and fails on a copy with
        one used spare's pin moved and on one with an unused spare's tie
        cut; without the file it fails the 2.2 DEF with 98 faults;

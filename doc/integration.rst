@@ -369,7 +369,7 @@ on setup and hold, and it is below the 8 ps hold uncertainty, so a port path
 that the model shows as just met is still met in flat timing. A pessimistic
 model only costs the chip some margin, so that side may reach 1% of the
 shortest clock period of the mode, which is 10 ps in mode func and 100 ps in
-mode shift. We do not use a share of the period on the optimistic side,
+mode shift. The optimistic side takes no share of the period,
 because 1% of scan_clk is 100 ps and would let the driving-cell fault pass
 in shift mode, where scan_in has less than 7 ps of hold slack before the
 chip's own driver is added.

@@ -158,7 +158,7 @@ system, commands for multiple responses: find first responder and reset other
 responders) do. With the vector correction described below a key never holds
 two entries, and the resolver keeps a stray second match out of the count. The
 article builds its resolver as a ripple chain in which each responder blocks
-the lines above it. At 40 entries that chain takes about 1.2 ns, so we build
+the lines above it. At 40 entries that chain takes about 1.2 ns, so the block builds
 the same function as a prefix-OR tree. The same resolver picks the first
 eligible entry for a swap start.
 
@@ -213,8 +213,8 @@ an entry), so its depth moves the area more than anything else, and any depth
 from 32 to 44 is accepted. Throughput does not depend on it. The trial
 synthesis of the whole block at the slow corner, with scan-ready flops, gave
 53,870 cells at the planned depth of 40 and 49,329 cells at 32, about 570
-cells an entry. The plan sized the block at about 48,000 cells, so we took
-the depth nearest to it, 32.
+cells an entry. The plan sized the block at about 48,000 cells, so the
+block takes the depth nearest to it, 32.
 
 Swap engine
 ~~~~~~~~~~~
@@ -471,7 +471,7 @@ a pulse sent into a stopped region would be lost.
 The root muxes, gates and tree buffers are LVT, with SLVT where the insertion
 delay needs it, whatever threshold synthesis uses for the logic. These few
 hundred cells do not move the SLVT share. On the routed database at SS and FF,
-our scripts measure the insertion delay to every flop and macro pin (at most
+the project's scripts measure the insertion delay to every flop and macro pin (at most
 350 ps) and the skew within each clock (at most 80 ps). The clk_cfg leaves are
 balanced to the mean insertion of clk_core, so that the crossings between the
 two keep their hold margin.
@@ -650,7 +650,7 @@ with 8 ps of uncertainty. Port delays count from the mean clock arrival at the
 block's registers, and every port has a minimum delay of 0. The SRAM macros
 have a typical view only, so their 218 ps clock-to-output is derated by 10% to
 240 ps and every figure on a macro path is an estimate. For a flop-to-flop
-path on clk_core we take about 90 ps clock-to-output, 40 ps setup for the scan
+path on clk_core the budget takes about 90 ps clock-to-output, 40 ps setup for the scan
 flop, 30 ps uncertainty and about 50 ps of OCV over a full cycle, which leaves
 about 790 ps of logic and wire.
 
@@ -823,8 +823,8 @@ reset, scan controls, chains 0 to 6  clk_core 416           387
 Internal budgets
 ~~~~~~~~~~~~~~~~
 
-The budgets are at SS, 0.63 V and 100 C with the OCV above. For the flops we
-take the scan flop SDFHx1 (RVT) of the kit's SS Liberty at 40 ps of slew and
+The budgets are at SS, 0.63 V and 100 C with the OCV above. For the flops the
+budgets take the scan flop SDFHx1 (RVT) of the kit's SS Liberty at 40 ps of slew and
 2.88 fF, about 106 ps clock-to-output and 33 ps setup. The regional gates are
 ICGx4 (LVT) in the netlist, with about 52 ps of enable setup in the SS
 Liberty. The Liberty of both macro types gives 218 ps clock-to-output and 50
@@ -1058,7 +1058,7 @@ tap island's gates are LVT and sit beside the enable flops.
 Sizing near EPOCH_LENGTH
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first fix we expect on 2.1 is a clamp on EPOCH_LENGTH. A write of 1 to
+The first fix expected on 2.1 is a clamp on EPOCH_LENGTH. A write of 1 to
 2,047 would store 2,048 (0x00800), so that an epoch can no longer outrun the
 halving walk, which needs at least 2,048 (interface specification,
 Sampling, sketch and lists). The islands near the register are sized for
@@ -1211,7 +1211,7 @@ ps the flop budgets become:
 The SRAM read and the swap port input keep their budgets, because the
 macros' clock-to-output does not depend on slew and the port path starts
 outside the block. The setup of SDFHx1 falls by about 3 ps at the slower
-clock. We do not count on it, since the launch and capture leaves of a path
+clock. The budget does not count on it, since the launch and capture leaves of a path
 need not share a slew.
 
 In the first layout with spares the input of the clk_core spine buffer
@@ -1221,7 +1221,7 @@ down the trunk keeps every clock pin at or below 50.2 ps at SS and 40.8 ps
 at TT, at the cost of about 20 ps more insertion (326.6 ps at SS, limit 350
 ps).
 
-Our clock-slew check reads the slew at every pin of the clock network
+The project's clock-slew check reads the slew at every pin of the clock network
 (buffers, gates, muxes and clock pins) at SS, TT and FF in both modes, and
 ``make signoff`` fails where one is over the limit. Its self-test runs it
 with a limit of 1 ps and must see it fail. The figures of the 2.1 layout are
@@ -1315,7 +1315,7 @@ ten NOR2, two AOI22 with one input of each pair on the tie-high, six NAND2,
 three OR2, one inverter, seven AND2 and four AO22 with their B pair left on
 the tie-low. ``metal/used_spares.txt`` lists every used spare with its role
 and the net of each pin, and the register pins moved onto the clamp. It is
-the input of the edit, of our spare check and of the spare table.
+the input of the edit, of the project's spare check and of the spare table.
 
 .. table:: Used spares by island
 

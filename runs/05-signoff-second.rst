@@ -21,7 +21,7 @@ Failures and their causes::
 The drop is the grid's. Sign-off feeds each SRAM's whole current into one
 node of its M4 stripes. With M7 straps every 21.6 um a rail, way3 had no
 VSS strap on M7 above it and way2 no VDD strap, and their current ran along
-M6 and M7 to the next one. We reproduced it with the macros' power alone in
+M6 and M7 to the next one. It was reproduced with the macros' power alone in
 the router's grid analysis (252 mV at way3 VSS), then tried the grid in
 steps on the floorplan:
 

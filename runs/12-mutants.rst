@@ -2,10 +2,10 @@ Run 12: mutant survivors and new testbench checks
 ==================================================
 
 Source: ``c7fceb1``. The RTL is unchanged, and tb/hre_tb_pkg.sv and
-tb/hre_model.sv are changed in the working tree. We ran the mutant check on
-three draws with the testbench as committed. We read each survivor's line
-and wrote the port-level check that the specification implies. Then we ran
-the three draws again. Every command was ``signoff run signoff/hre.toml
+tb/hre_model.sv are changed in the working tree. The mutant check ran on
+three draws with the testbench as committed. Each survivor's line was read
+and the port-level check that the specification implies was written. Then the
+three draws ran again. Every command was ``signoff run signoff/hre.toml
 --only mutants -j 4``, with the seed and output folder below.
 
 ============ ================ ======= ======= ================ ======= =======
@@ -28,8 +28,8 @@ mut/after2) found a regression before the last change. Moving the probe
 walk of the sketch run from channel 7 to channel 5 let a default-draw
 mutant through (sketch_channels.sv:46, ``scan_index_q[0]`` inverted),
 because that mutant shows only when channel 7, the last one scanned, is
-the least loaded. The walk now runs once on each channel. We stopped the
-interim seed 3 run and ran all three draws again.
+the least loaded. The walk now runs once on each channel. The
+interim seed 3 run was stopped and all three draws ran again.
 
 New checks
 ----------
@@ -184,7 +184,7 @@ unchanged, so no line moves early. The early flag only holds a normal move
 back for the cycle of the full-line write, and the specification leaves the
 cycle of a move free within its conditions.
 
-We still added the phase force_at_limit to forced_moves, because no run
+The phase force_at_limit was still added to forced_moves, because no run
 checked a forced move against an odd limit. With RECOPY_LIMIT 1 and then 3,
 lines 0 to 15 of one slot (staging entries 0 to 15) have only B's copy let
 through, and each partial write to it costs one recopy. A full-line write to

@@ -17,13 +17,13 @@ sketch rows and the staging macro. Global placement left that column empty.
 It split the lists in two: the hot list went over the sketch rows (centroid
 at 30, 121 um) and the cold list over the staging macro (95, 69 um). Of the
 lists, only the gate and its enable flop stand in the column, at the lists
-tap (69.5, 71.0 um). We count as lists logic the cells named ``u_lists.*``
+tap (69.5, 71.0 um). Lists logic here means the cells named ``u_lists.*``
 and the unnamed cells that feed nothing else. After global placement that
 logic had 28,921 cells and 4,361 um2, with its centroid at (64.3, 94.5 um).
 Only a tenth of it lay below 56 um.
 
-We grouped the nets that cross the boundary of that logic after global
-placement by the registers at their far end. Almost all of them end north of
+The nets that cross the boundary of that logic after global
+placement were grouped by the registers at their far end. Almost all of them end north of
 the lists:
 
 ============================================== ==== ========= ===========
@@ -60,7 +60,7 @@ sketch rows::
 
     lists region: 27284 cells of 4235.9 um2 in 6832.1 um2, column 38.8 wide up to 139.4 um, shoulder 28.6 wide above 88.4 um
 
-We first split the shoulder over both sides (14.3 um each). That pushed
+The first run split the shoulder over both sides (14.3 um each). That pushed
 config, the swap engine and the east end of the remap into the corner under
 the last table way. Wirelength rose by 3.7% and that corner became the
 tightest area of the global route (102%). With the shoulder on the west side
@@ -125,4 +125,4 @@ Not checked
 Sign-off of this layout is run 15. During global placement with the fence,
 the placer's own routing estimate reads 6.0 times its target in the top 1% of
 bins (0.91 without the fence). The global route after legal placement shows
-no such area, and we have not found the cause.
+no such area, and the cause was not found.

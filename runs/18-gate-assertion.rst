@@ -4,9 +4,9 @@ Run 18: regional gate check and mutant 113
 Source: ``d02dc99``, whose RTL, design.json and sign-off configuration are
 those of ``4cff986``. The RTL is unchanged, and tb/hre_tb_pkg.sv and
 tb/hre_tb.sv are changed in the working tree. Nine survivors of run 12 act
-only on a regional gate enable, and nothing at the ports shows them. We added
-a check of the gates themselves in idle spells, answered the seed 3 control
-survivor 113, and ran the bench and the three mutant draws again.
+only on a regional gate enable, and nothing at the ports shows them. This run
+adds a check of the gates themselves in idle spells, answers the seed 3 control
+survivor 113, and runs the bench and the three mutant draws again.
 
 The gate check
 --------------
@@ -52,7 +52,7 @@ Sign-off holds the bench to the ports (its design check fails on a
 reference into ``dut``) and runs it on flat netlists in gatesim and in the
 mutant check, where ``u_trunk`` does not exist. hre_tb.sv therefore connects
 the gate pins only when GATE_CHECK is defined, and sign-off builds the bench
-without it. We call that build the gate run. ``make gate-run`` runs it on
+without it. That build is the gate run. ``make gate-run`` runs it on
 the twelve runs with the simulator, and ``make gate-run-selftest`` shows it
 failing on a copy whose sketch gate is never told to close (``BENCH FAIL
 [cycle 5494] sketch gate enable is 1 8 cycles after the region's last cause
@@ -112,7 +112,7 @@ Mutant 113
 ----------
 
 Seed 3 number 113 sets bit 0 of slot 1's settle count, so the slot is
-released one or two cycles early (we applied both readings of the draw).
+released one or two cycles early (both readings of the draw were applied).
 A table write granted in cycle w is made at edge w+1. The last lookup that
 read the old table was made in cycle w-1, passes the ownership stage in
 cycle w+1 and leaves S3 at edge w+3. The RTL keeps the slot active to
@@ -120,7 +120,7 @@ cycle w+4, and the mutant to w+3 or w+2, so that lookup still meets the slot.
 Routing is unchanged. At the ports the mutant moves only the cycle in which
 SLOT1_ACTIVE falls, and with it the outcome of a command or a sample timed
 into those cycles. The specification fixes only the lower bound of the
-release (after the last old lookup has left S3), so we take the mutant as
+release (after the last old lookup has left S3), so the mutant counts as
 equivalent.
 
 To check the routing side, swap_collisions now ends with a phase that holds

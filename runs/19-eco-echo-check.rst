@@ -169,8 +169,8 @@ flops added delay on it.
 Survivors
 ---------
 
-We read each survivor's line in the patched RTL and compared it with the
-survivors of runs 12 and 18, and then added one test to the patched
+Each survivor's line in the patched RTL was read and compared with the
+survivors of runs 12 and 18, and then one test was added to the patched
 testbench (commit after ``c337095``). The mutant check was not run again
 here; the release run counts the draw with the new test.
 
@@ -221,7 +221,7 @@ which the same reset clears. The shortest reset (8 cycles of ``clk_core``)
 gives the lists clock several edges with the reset high, so search_valid is
 0 from the second of them.
 
-Numbers 20 and 105 only hold the lists gate open. We applied each to a copy
+Numbers 20 and 105 only hold the lists gate open. Each was applied to a copy
 of the patched RTL, number 20 at the test pin of ``u_gate_lists`` in
 hre_trunk.sv and number 105 at the busy term of the cold requests alone, and
 ran the twelve runs with the simulator. Without GATE_CHECK all twelve pass.

@@ -132,7 +132,7 @@ logic, on the remap ownership stage and the SRAM inputs, whose paths cross
 the islands of the swap region, and on the crossing into clk_core (-16.3
 ps), a 32-cell path from the config strip to the sketch. Two changes came
 together, the islands and the trunk repeater with its longer balance, and
-we did not separate them by experiment, so the shares are not measured.
+no experiment separated them, so the shares are not measured.
 The swap port class, the plan's limiting one, kept its slack.
 
 The crossing narrows the clk_cfg alignment window to 9 ps late and 35 ps

@@ -74,7 +74,7 @@ Attempts that decided the flow
   ``clk_free_remap``, ``clknet_0_clk_free_remap`` and ``_010648_`` in 32
   places, while the router's final check counted none. Obstructions of the
   rule's spacing over the clock metal near the changed nets, removed after
-  the route, and a spacing check of our own (seen to find those 32) cured
+  the route, and the project's own spacing check (seen to find those 32) cured
   it.
 * Masks. In that first route the edit took the wiring off every changed
   net, and the inverted write enable (``_021111_``), which had an M4
@@ -98,12 +98,12 @@ Routing and masks
 
 The changed nets took 394.0 um of wire: 144.1 um on M2 and 248.5 um on M3,
 and the 1.4 um M4 segment that the inverted write enable kept. The router's
-final check and our own found no violation, open or spacing fault. Our
-wiring comparison of the 2.1 and 2.2 DEFs (``make metal-fix-checks``)::
+final check and the project's own found no violation, open or spacing fault.
+The project's wiring comparison of the 2.1 and 2.2 DEFs (``make metal-fix-checks``)::
 
     64 nets differ, 0 of them not allowed; 0 allowed nets unchanged
 
-and our mask comparison of the two GDS files (``doc/metal_masks.rst``):
+and the project's mask comparison of the two GDS files (``doc/metal_masks.rst``):
 
 ===== ====== ======== =================================
 Layer Shapes Area um2 Bounding box (um)
@@ -122,7 +122,7 @@ changed net left out of the allowed list).
 Timing
 ------
 
-Into ``u_config.epoch_length_q`` (``make fix-paths``, our timing session,
+Into ``u_config.epoch_length_q`` (``make fix-paths``, the project's timing session,
 mode func), against the same session on 2.1:
 
 ======================= ======== ======== ========
@@ -163,7 +163,7 @@ No clock wire changed (the wiring comparison), yet the new wires add
 coupling capacitance of up to 0.4 fF to about 600 nets within a few microns
 of the fix, clock leaves among them, which moves the remap branch's
 insertion by 0.3 ps. The worst setup slack of sign-off rose by 0.2 ps; which
-path moved, and why, was not traced. Our own checks
+path moved, and why, was not traced. The project's own checks
 pass on the layout (``make metal-checks``): SLVT 5.09%, gated flops 98.92%,
 idle power 3.77%, clock-path slew at SS, TT and FF in both modes, IR feed
 points, timing models within 0.16 and 6.54 ps, and the spare check with the
