@@ -173,8 +173,34 @@ module hre #(
   logic wake_sketch;
   logic wake_lists;
 
+  // A write that changes STRIPE_BASE or STRIPE_LIMIT marks the cold list
+  // stale, and the next probe result empties it, as one of another channel
+  // does, whatever entries and block marks the list held. The settings are
+  // compared with their copies of the cycle before on the ungated core
+  // clock, and the lists' gate opens for the pulse one cycle ahead, since
+  // the trunk registers its enables.
+  logic [31:0] range_base_seen_q;
+  logic [31:0] range_limit_seen_q;
+  logic        range_moved;
+  logic        cold_renew_q;
+
+  always_ff @(posedge core_clk_free) begin
+    range_base_seen_q <= cfg_stripe_base;
+    range_limit_seen_q <= cfg_stripe_limit;
+  end
+
+  assign range_moved = (cfg_stripe_base != range_base_seen_q) | (cfg_stripe_limit != range_limit_seen_q);
+
+  always_ff @(posedge core_clk_free) begin
+    if (rst_core) begin
+      cold_renew_q <= 1'b0;
+    end else begin
+      cold_renew_q <= range_moved;
+    end
+  end
+
   assign wake_sketch = busy_sketch | (busy_remap & cfg_track_en);
-  assign wake_lists = busy_lists | busy_sketch | busy_swap;
+  assign wake_lists = busy_lists | busy_sketch | busy_swap | range_moved;
 
   // Swap gate open while a slot is active
   always_ff @(posedge core_clk_free) begin
@@ -313,6 +339,7 @@ module hre #(
     .block_cold_valid   (block_cold_valid),
     .block_cold_stripe  (block_cold_stripe),
     .unblock_all        (unblock_all),
+    .cold_renew         (cold_renew_q),
     .lst_rd_toggle      (lst_rd_toggle),
     .rd_space           (rd_space),
     .rd_index           (rd_index),

@@ -34,6 +34,8 @@ module hre_lists #(
   input  logic        block_cold_valid,
   input  logic [31:0] block_cold_stripe,
   input  logic        unblock_all,
+  // Tied low where it is left open, as in a bench of this unit alone
+  input  logic        cold_renew = 1'b0,
   input  logic        lst_rd_toggle,
   input  logic [1:0]  rd_space,
   input  logic [9:0]  rd_index,
@@ -111,6 +113,7 @@ module hre_lists #(
     .request_value  (hot_request_value),
     .epoch_end      (epoch_end),
     .unblock_all    (unblock_all),
+    .renew          (1'b0),
     .own_active     (own_active),
     .own_stripe_a   (own_stripe_a),
     .own_stripe_b   (own_stripe_b),
@@ -125,8 +128,9 @@ module hre_lists #(
   // Cold list. Every sample, listable or not, takes its stripe off the list.
   // The list holds the stripes of the channel that the probes walk: the first
   // probe result of another channel empties it, so that the list follows
-  // the least-loaded channel that each epoch names. A new figure goes ahead
-  // of equal ones.
+  // the least-loaded channel that each epoch names, and so does the first
+  // probe result after a write that changes the installed range. A new
+  // figure goes ahead of equal ones.
   logic                                cold_request_ready;
   logic                                cold_remove_ready;
   logic                                cold_request_valid;
@@ -190,6 +194,7 @@ module hre_lists #(
     .request_value  (cold_request_value),
     .epoch_end      (epoch_end),
     .unblock_all    (unblock_all),
+    .renew          (cold_renew),
     .own_active     (own_active),
     .own_stripe_a   (own_stripe_a),
     .own_stripe_b   (own_stripe_b),

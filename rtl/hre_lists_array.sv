@@ -8,7 +8,8 @@
 //
 // With ONE_CHANNEL set the list holds the stripes of one channel, the low
 // three bits of the key: an update of another channel than the last one
-// entered empties the list and becomes its only entry.
+// entered empties the list and becomes its only entry, and so does the
+// first update after a renew pulse.
 module hre_lists_array #(
   parameter int DEPTH = 40,
   parameter int KEY_W = 34,
@@ -34,6 +35,7 @@ module hre_lists_array #(
   // Epoch, blocking and swap slots
   input  logic                     epoch_end,
   input  logic                     unblock_all,
+  input  logic                     renew,
   input  logic [1:0]               own_active,
   input  logic [63:0]              own_stripe_a,
   input  logic [63:0]              own_stripe_b,
@@ -394,6 +396,7 @@ module hre_lists_array #(
 
   if (ONE_CHANNEL) begin : g_one_channel
     logic [2:0] list_channel;
+    logic       list_stale;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -403,7 +406,16 @@ module hre_lists_array #(
       end
     end
 
-    assign count_clear = count_update & (count_key[2:0] != list_channel);
+    // A renew that meets an update sets the mark again for the next one
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        list_stale <= 1'b0;
+      end else begin
+        list_stale <= renew | (list_stale & ~count_update);
+      end
+    end
+
+    assign count_clear = count_update & ((count_key[2:0] != list_channel) | list_stale);
   end else begin : g_any_channel
     assign count_clear = 1'b0;
   end
