@@ -4,7 +4,7 @@
 REGRESS_DIR := build/regress
 REGRESS_TOP := hre_regress_tb
 REGRESS_SOURCES := tests/hre_regress_pkg.sv tests/hre_regress_tb.sv
-REGRESS_MEND_TESTS := cold_channel sample_parity sample_positions cold_order sample_window cold_follow range_follow
+REGRESS_MEND_TESTS := cold_channel sample_parity sample_positions cold_order sample_window cold_follow range_follow range_renew
 REGRESS_TESTS := $(REGRESS_MEND_TESTS) block_mark
 REGRESS_ECHO_TESTS := early_response early_match
 
@@ -61,25 +61,31 @@ $(REGRESS_DIR)/hre_fast_b/%.pass: $(REGRESS_DIR)/hre_fast_b/files.f FORCE
 
 fast-b-regress: $(foreach test,$(REGRESS_TESTS) $(REGRESS_ECHO_TESTS),$(REGRESS_DIR)/hre_fast_b/$(test).pass)
 
-# Self-test: every run must fail on the design before its mend. The 1.0
+# Self-test: every run must fail on the design before its mend. Most 1.0
 # runs take a copy of rtl/ with the mends of the lists and the sketch taken
-# back (tests/cases/unmended_rtl.patch, a diff of the files it names from
-# the mended RTL back to b0b7c34), except two runs with a copy of their
-# own. The copy of cold_follow has only the cold list's one-channel rule
-# taken back. That of range_follow has the start mark a cold entry outside
-# the installed range blocked again instead of taking it off its list
-# (tests/cases/range_block.patch). The read response runs take a copy of
-# 1.1 without eco/echo_sent.patch. The block mark run has no such design
-# and is held to its mutant below.
+# back. It applies tests/cases/range_renew.patch, which takes back the
+# emptying of the cold list after a write of the range, and then
+# tests/cases/unmended_rtl.patch, a diff of the files it names from the RTL
+# before that mend back to b0b7c34. Three runs have a copy of their own.
+# The copy of cold_follow has only the cold list's one-channel rule taken
+# back, and that of range_renew only the emptying after a range write. The
+# copy of range_follow takes back that emptying too, and has the start mark
+# a cold entry outside the installed range blocked again instead of taking
+# it off its list (tests/cases/range_block.patch). Either mend alone clears
+# the R1 entries out of the list, and the design before range_follow's mend
+# had neither. The read response runs take a copy of 1.1 without
+# eco/echo_sent.patch. The block mark run has no such design and is held to
+# its mutant below.
 REGRESS_SELFTEST := $(REGRESS_DIR)/selftest
-REGRESS_SELFTEST_RUNS := $(foreach test,$(filter-out cold_follow range_follow,$(REGRESS_MEND_TESTS)),hre:$(test)) \
-  one_channel:cold_follow range_block:range_follow
+REGRESS_SELFTEST_RUNS := $(foreach test,$(filter-out cold_follow range_follow range_renew,$(REGRESS_MEND_TESTS)),hre:$(test)) \
+  one_channel:cold_follow range_block:range_follow range_renew:range_renew
 
 .PHONY: regress-selftest
 
-$(REGRESS_SELFTEST)/hre/files.f: $(REGRESS_DIR)/hre/files.f tests/cases/unmended_rtl.patch
+$(REGRESS_SELFTEST)/hre/files.f: $(REGRESS_DIR)/hre/files.f tests/cases/range_renew.patch tests/cases/unmended_rtl.patch
 	rm -rf $(REGRESS_SELFTEST)/hre && mkdir -p $(REGRESS_SELFTEST)/hre
 	cp -r rtl $(REGRESS_SELFTEST)/hre/
+	patch -s -p1 -d $(REGRESS_SELFTEST)/hre < tests/cases/range_renew.patch
 	patch -s -p1 -d $(REGRESS_SELFTEST)/hre < tests/cases/unmended_rtl.patch
 	sed 's|^rtl/|$(REGRESS_SELFTEST)/hre/rtl/|' $< > $@
 
@@ -91,10 +97,19 @@ $(REGRESS_SELFTEST)/one_channel/files.f: $(REGRESS_DIR)/hre/files.f
 	test "$$(diff rtl/hre_lists.sv $(@D)/rtl/hre_lists.sv | grep -c '^>')" = 1
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
-$(REGRESS_SELFTEST)/range_block/files.f: $(REGRESS_DIR)/hre/files.f tests/cases/range_block.patch
+$(REGRESS_SELFTEST)/range_block/files.f: $(REGRESS_DIR)/hre/files.f tests/cases/range_renew.patch tests/cases/range_block.patch
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp -r rtl $(@D)/
+	patch -s -p1 -d $(@D) < tests/cases/range_renew.patch
 	patch -s -p1 -d $(@D) < tests/cases/range_block.patch
+	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
+
+# A patch that leaves rtl/ as it is stops the self-test
+$(REGRESS_SELFTEST)/range_renew/files.f: $(REGRESS_DIR)/hre/files.f tests/cases/range_renew.patch
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -s -p1 -d $(@D) < tests/cases/range_renew.patch
+	diff -rq rtl $(@D)/rtl > /dev/null; test $$? = 1
 	sed 's|^rtl/|$(@D)/rtl/|' $< > $@
 
 $(REGRESS_SELFTEST)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES)
@@ -105,7 +120,7 @@ $(REGRESS_SELFTEST)/hre_eco/files.f: $(ECO_DESIGN) $(REGRESS_SOURCES)
 	$(call regress_files,$(REGRESS_SELFTEST)/hre_eco/design_paths.json,$@)
 
 regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/one_channel/files.f \
-    $(REGRESS_SELFTEST)/range_block/files.f $(REGRESS_SELFTEST)/hre_eco/files.f
+    $(REGRESS_SELFTEST)/range_block/files.f $(REGRESS_SELFTEST)/range_renew/files.f $(REGRESS_SELFTEST)/hre_eco/files.f
 	@for pair in $(REGRESS_SELFTEST_RUNS); do \
 	  copy=$${pair%%:*}; test=$${pair#*:}; \
 	  log=$(REGRESS_SELFTEST)/$$copy/$$test.log; \

@@ -27,12 +27,13 @@ sdc = ["constraints/hre_shift.sdc"]
 # among equal figures, the block mark of a new hot entry behind blocked
 # entries of other stripes and beside an insert in flight, the share of
 # each request in a sample window, the cold list following a newly named
-# least-loaded channel, and automatic swaps going on after the installed
-# range moves away from a cold list full of its old stripes
+# least-loaded channel, automatic swaps going on after the installed
+# range moves away from a cold list full of its old stripes, and after it
+# moves away from a cold list whose old stripes are all blocked for full sets
 [[extra_bench]]
 top = "hre_regress_tb"
 files = ["build/hre_eco/src/tb/hre_model.sv", "build/hre_eco/src/tb/hre_tb_pkg.sv", "tests/hre_regress_pkg.sv", "tests/hre_regress_tb.sv"]
-plusargs = ["+test=cold_order", "+test=block_mark", "+test=sample_window", "+test=cold_follow", "+test=range_follow"]
+plusargs = ["+test=cold_order", "+test=block_mark", "+test=sample_window", "+test=cold_follow", "+test=range_follow", "+test=range_renew"]
 
 [[macro]]
 name = "fakeram_256x64"

@@ -422,18 +422,22 @@ package hre_regress_pkg;
     localparam logic [31:0] RANGE_HOT = 32'h000B_0203;
     localparam int RANGE_FILL_CYCLES = 20000;
 
-    // Each start that meets an R1 entry takes it off its list, so H waits
-    // for about 32 tries. range_follow on 1.0 swapped H 1,626 cycles after
-    // AUTO_SWAP_EN, and 20,000 cycles leave over ten times that. The first
-    // epoch ends within them, but it names channel 0 again, so the list is
-    // not emptied.
+    // The first probe result after the write of R2 empties the list, so H
+    // waits mostly for its estimate to reach HOT_THRESHOLD. range_follow
+    // swapped H 422 cycles after AUTO_SWAP_EN on 1.0 and 1.1 and 477 on 2.3,
+    // and 20,000 cycles leave a wide margin. On a design that keeps the R1
+    // entries the first epoch ends within them, but it names channel 0
+    // again and does not empty the list.
     localparam int RANGE_SWAP_CYCLES = 20000;
 
     function bit in_first_range(logic [31:0] stripe);
       return stripe >= RANGE_FIRST_BASE && stripe <= RANGE_FIRST_LIMIT;
     endfunction
 
-    function string range_summary(list_entry_t entries [$]);
+    function string range_summary(list_entry_t entries [$], logic [31:0] first_base = RANGE_FIRST_BASE,
+                                  logic [31:0] first_limit = RANGE_FIRST_LIMIT,
+                                  logic [31:0] second_base = RANGE_SECOND_BASE,
+                                  logic [31:0] second_limit = RANGE_SECOND_LIMIT);
       int first;
       int second;
       int elsewhere;
@@ -442,8 +446,8 @@ package hre_regress_pkg;
       elsewhere = 0;
       foreach (entries[index]) begin
         if (!entries[index].valid) continue;
-        if (in_first_range(entries[index].stripe)) first++;
-        else if (entries[index].stripe >= RANGE_SECOND_BASE && entries[index].stripe <= RANGE_SECOND_LIMIT) second++;
+        if (entries[index].stripe >= first_base && entries[index].stripe <= first_limit) first++;
+        else if (entries[index].stripe >= second_base && entries[index].stripe <= second_limit) second++;
         else elsewhere++;
       end
       return $sformatf("%s, %0d in R1, %0d in R2, %0d elsewhere", cold_summary(entries), first, second, elsewhere);
@@ -452,12 +456,9 @@ package hre_regress_pkg;
     task test_range_follow();
       list_entry_t cold [$];
       logic [31:0] epochs;
-      logic [31:0] data0;
-      logic [31:0] data1;
       int          control_cycle;
       int          swap_cycle;
       int          waited;
-      int          ends [2] = '{0, COLD_DEPTH - 1};
       watchdog_cycles = 80000;
       model.other_channel = 1'b1;
       start_run();
@@ -494,17 +495,10 @@ package hre_regress_pkg;
       end
       $display("cold list after %0d cycles: %s", RANGE_FILL_CYCLES, range_summary(cold));
 
-      // R2 installed. Its channel 0 stripes have figures above 0, so the
-      // full list of R1 entries at 0 keeps them out.
+      // R2 installed. The first probe result after the write empties the
+      // list, and the walk then lists the channel 0 stripes of R2.
       write_range(RANGE_SECOND_BASE, RANGE_SECOND_LIMIT);
       add_mix_key(RANGE_HOT, 4719);
-      foreach (ends[side]) begin
-        read_indirect(2, ends[side], data0, data1);
-        if (!data1[31] || !in_first_range(data0) || data0[2:0] != 3'd0 || data1[17:0] != 0) begin
-          fail($sformatf("setup: after R2 was installed, cold entry %0d holds %h (valid %0d) with figure %0d, expected a stripe of R1 at 0",
-                         ends[side], data0, data1[31], data1[17:0]));
-        end
-      end
       write_register(REG_CONTROL, 32'h3);
       control_cycle = cycle;
       $display("R2 %h to %h installed, H %h (channel 3) takes 38%% of the requests, automatic swaps on at cycle %0d",
@@ -553,6 +547,198 @@ package hre_regress_pkg;
                          model.partner[RANGE_HOT]));
         end else begin
           $display("H %h swapped with %h (channel 0 of R2)", RANGE_HOT, model.partner[RANGE_HOT]);
+        end
+      end
+      check_table();
+      foreach (model.partner[stripe]) read_stripe(stripe);
+    endtask
+
+    // Cold list after a range write, with every listed entry blocked.
+    // Software swaps within channel 0 fill the sets 00 to F0, and the
+    // probes fill the cold list with the untouched channel 0 stripes of R1,
+    // which all lie in those sets. With COLD_THRESHOLD at 0 no other cold
+    // entry is eligible, so the first starts mark every entry blocked. The
+    // range then moves to R2 and H of R2 on channel 3 turns hot. Blocked
+    // entries are never taken off by a start, so only the first probe result
+    // after the write can make room for the stripes of R2.
+
+    localparam logic [31:0] RENEW_BASE = 32'h000D_0000;
+    localparam logic [31:0] RENEW_FIRST_LIMIT = 32'h000D_01FF;
+    localparam logic [31:0] RENEW_SECOND_BASE = 32'h000D_0200;
+    localparam logic [31:0] RENEW_SECOND_LIMIT = 32'h000D_0307;
+    localparam logic [31:0] RENEW_OUTSIDE = 32'h000D_8000;
+    localparam logic [31:0] RENEW_FIRST_HOT = 32'h000D_00C7;
+    localparam logic [31:0] RENEW_HOT = 32'h000D_02D3;
+    localparam int RENEW_FILL_CYCLES = 30000;
+    localparam int RENEW_LIST_CYCLES = 15000;
+    localparam int RENEW_BLOCKED_CYCLES = 10000;
+
+    // At 38% H reaches HOT_THRESHOLD in about 400 cycles, and a halving walk
+    // can hold the probes back for up to 4,096. The swap of H started 724
+    // cycles after R2 was installed on 1.0 and 1.1, 480 on 2.3 and 459 to
+    // 479 on 1.0 with seeds 2 to 4, and 20,000 cycles leave a wide margin.
+    localparam int RENEW_SWAP_CYCLES = 20000;
+
+    task test_range_renew();
+      list_entry_t cold [$];
+      int          entries_in_set [logic [7:0]];
+      int          requests [8];
+      logic [31:0] count;
+      logic [31:0] epochs;
+      logic [31:0] partner;
+      int          result;
+      int          reason;
+      int          hot_index;
+      int          reads_before;
+      int          control_cycle;
+      int          range_cycle;
+      int          swap_cycle;
+      int          waited;
+      string       text;
+      watchdog_cycles = 200000;
+      start_run();
+      write_range(RENEW_BASE, RENEW_BASE + 32'hFFF);
+
+      // Two pairs within each of the channel 0 sets 00 to F0, one at a time
+      for (logic [31:0] set = 0; set < 32'h100; set += 32'h10) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          logic [31:0] stripe;
+          stripe = RENEW_BASE + 32'h800 + 32'h200 * pair + set;
+          software_command(COMMAND_SWAP, stripe, stripe + 32'h100, result, reason);
+          if (result != RESULT_STARTED) begin
+            fail($sformatf("setup: software swap of %h and %h gave result %0d reason %0d", stripe,
+                           stripe + 32'h100, result, reason));
+          end
+          wait_swaps_idle(20000);
+        end
+      end
+      foreach (model.partner[stripe]) entries_in_set[stripe[7:0]]++;
+      read_register(REG_ENTRY_COUNT, count);
+      if (count != 64) fail($sformatf("setup: ENTRY_COUNT is %0d after 32 software swaps, expected 64", count));
+      $display("%0d software swaps done by cycle %0d, ENTRY_COUNT %0d", model.finished_episodes.size(), cycle, count);
+      model.other_channel = 1'b1;
+
+      // A range that no request reaches
+      write_range(RENEW_BASE + 32'h1000, RENEW_BASE + 32'h10FF);
+      write_register(REG_COLD_THRESHOLD, 32'h0);
+      write_register(REG_EPOCH_LENGTH, 32'h4000);
+      write_register(REG_CONTROL, 32'h1);
+
+      // Weights in 1/16 of a percent: two stripes outside B to B+1FFF on
+      // each of channels 1 to 7 at 4% each, the 32 channel 0 stripes of R1
+      // ending in 8 at 2% together, the 33 channel 0 stripes of R2 at 2%
+      // together, and the hot stripe of R1 on channel 7 at 38%
+      for (int channel = 1; channel < 8; channel++) begin
+        add_mix_key(RENEW_OUTSIDE + 32'(channel), 64);
+        add_mix_key(RENEW_OUTSIDE + 32'h8 + 32'(channel), 64);
+      end
+      for (logic [31:0] stripe = RENEW_BASE + 32'h8; stripe <= RENEW_FIRST_LIMIT; stripe += 32'h10) begin
+        add_mix_key(stripe, 1);
+      end
+      for (logic [31:0] stripe = RENEW_SECOND_BASE; stripe <= RENEW_SECOND_LIMIT; stripe += 8) begin
+        add_mix_key(stripe, 1);
+      end
+      hot_index = mix_keys.size();
+      add_mix_key(RENEW_FIRST_HOT, 608);
+      start_mix(90);
+      wait_cycles(RENEW_FILL_CYCLES);
+
+      // R1 installed
+      write_range(RENEW_BASE, RENEW_FIRST_LIMIT);
+      wait_cycles(RENEW_LIST_CYCLES);
+
+      // Setup: channel 0 carried the fewest requests, and the cold list
+      // holds the untouched channel 0 stripes of R1 at 0, each in a full set
+      foreach (sent_key[key]) requests[key[2:0]] += sent_key[key];
+      text = "";
+      foreach (requests[channel]) text = {text, $sformatf(" %0d", requests[channel])};
+      $display("requests by channel since reset:%s", text);
+      foreach (requests[channel]) begin
+        if (channel != 0 && requests[channel] <= requests[0]) begin
+          fail($sformatf("setup: channel %0d carried %0d requests, channel 0 %0d", channel, requests[channel],
+                         requests[0]));
+        end
+      end
+      read_register(REG_EPOCH_COUNT, epochs);
+      read_list(2, cold);
+      foreach (cold[index]) begin
+        if (!cold[index].valid || cold[index].stripe < RENEW_BASE || cold[index].stripe > RENEW_FIRST_LIMIT ||
+            cold[index].stripe[3:0] != 4'h0 || cold[index].figure != 0) begin
+          fail($sformatf("setup: cold entry %0d (valid %0d) holds %h with figure %0d, expected an untouched channel 0 stripe of R1 at 0",
+                         index, cold[index].valid, cold[index].stripe, cold[index].figure));
+        end else if (!entries_in_set.exists(cold[index].stripe[7:0]) || entries_in_set[cold[index].stripe[7:0]] < 4) begin
+          fail($sformatf("setup: cold entry %0d holds %h, whose set has a free way", index, cold[index].stripe));
+        end
+      end
+      $display("cold list %0d cycles after R1 was installed (%0d epochs ended): %s", RENEW_LIST_CYCLES, epochs,
+               range_summary(cold, RENEW_BASE, RENEW_FIRST_LIMIT, RENEW_SECOND_BASE, RENEW_SECOND_LIMIT));
+
+      // Every start meets a full set
+      write_register(REG_CONTROL, 32'h3);
+      control_cycle = cycle;
+      reads_before = model.swap_reads;
+      wait_cycles(RENEW_BLOCKED_CYCLES);
+      if (model.swap_reads != reads_before) begin
+        fail($sformatf("setup: %0d swap reads within %0d cycles after AUTO_SWAP_EN, expected no automatic swap",
+                       model.swap_reads - reads_before, RENEW_BLOCKED_CYCLES));
+      end else begin
+        $display("no automatic swap in %0d cycles after AUTO_SWAP_EN at cycle %0d", RENEW_BLOCKED_CYCLES,
+                 control_cycle);
+      end
+
+      // R2 installed, and H of R2 takes the place of the hot stripe of R1
+      write_range(RENEW_SECOND_BASE, RENEW_SECOND_LIMIT);
+      range_cycle = cycle;
+      write_register(REG_COLD_THRESHOLD, 32'h40);
+      mix_keys[hot_index] = sketch_key(2'd0, RENEW_HOT);
+      $display("R2 %h to %h installed at cycle %0d, H %h (channel 3) takes 38%% of the requests", RENEW_SECOND_BASE,
+               RENEW_SECOND_LIMIT, range_cycle, RENEW_HOT);
+
+      // Swap of H
+      swap_cycle = swap_start(RENEW_HOT);
+      while (swap_cycle < 0 && cycle - range_cycle < RENEW_SWAP_CYCLES) begin
+        wait_cycles(100);
+        swap_cycle = swap_start(RENEW_HOT);
+      end
+      waited = cycle - range_cycle;
+      read_register(REG_EPOCH_COUNT, epochs);
+      read_list(2, cold);
+      if (swap_cycle < 0) begin
+        fail($sformatf("no swap of H %h in %0d cycles after R2 was installed (%0d epochs ended), cold list %s",
+                       RENEW_HOT, waited, epochs,
+                       range_summary(cold, RENEW_BASE, RENEW_FIRST_LIMIT, RENEW_SECOND_BASE, RENEW_SECOND_LIMIT)));
+      end else begin
+        $display("swap of H %h started %0d cycles after R2 was installed, %0d after AUTO_SWAP_EN", RENEW_HOT,
+                 swap_cycle - range_cycle, swap_cycle - control_cycle);
+        $display("cold list read by %0d cycles after R2 was installed (%0d epochs ended): %s", cycle - range_cycle,
+                 epochs, range_summary(cold, RENEW_BASE, RENEW_FIRST_LIMIT, RENEW_SECOND_BASE, RENEW_SECOND_LIMIT));
+        foreach (cold[index]) begin
+          if (cold[index].valid && !model.in_range(cold[index].stripe)) begin
+            fail($sformatf("cold entry %0d holds %h outside R2 after the swap of H started", index,
+                           cold[index].stripe));
+          end
+        end
+      end
+
+      // Swaps in flight finish, then the partner, the table and the data
+      write_register(REG_CONTROL, 32'h1);
+      stop_mix();
+      stop_traffic();
+      wait_swaps_idle(30000);
+      report_swaps("range_renew swap");
+      if (swap_cycle >= 0) begin
+        if (!model.partner.exists(RENEW_HOT)) begin
+          fail($sformatf("the swap of H %h did not finish", RENEW_HOT));
+        end else begin
+          partner = model.partner[RENEW_HOT];
+          if (partner[2:0] != 3'd0 || !model.in_range(partner)) begin
+            fail($sformatf("H %h was swapped with %h, expected a channel 0 stripe of R2", RENEW_HOT, partner));
+          end else if (entries_in_set.exists(partner[7:0]) && entries_in_set[partner[7:0]] >= 4) begin
+            fail($sformatf("H %h was swapped with %h, whose set %h was full", RENEW_HOT, partner, partner[7:0]));
+          end else begin
+            $display("H %h swapped with %h (channel 0 of R2, set %h with a free way)", RENEW_HOT, partner,
+                     partner[7:0]);
+          end
         end
       end
       check_table();
@@ -1194,6 +1380,7 @@ package hre_regress_pkg;
         "cold_channel":     test_cold_channel();
         "cold_follow":      test_cold_follow();
         "range_follow":     test_range_follow();
+        "range_renew":      test_range_renew();
         "sample_parity":    test_sample_parity();
         "sample_positions": test_sample_positions();
         "cold_order":       test_cold_order();
