@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit a70c2b6, DEF sha256 ccb37fb5a83b93da.
+Generated from the layout of commit 2637ab5, DEF sha256 ecef127a98b320d9.
 
 Measured on ``build/hre_eco/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      164.6 279.0         298.9         19.9
-sketch clk_core 953   1       4      192.0 288.6         304.9         16.2
-lists  clk_core 5287  1       0      173.6 293.7         303.9         10.2
-swap   clk_core 2661  9       1      160.9 283.4         307.9         24.5
-trunk  clk_core 0     11      0      -     288.4         298.9         10.5
-config clk_cfg  476   2       0      175.3 289.6         301.4         11.8
+remap  clk_core 500   74      4      178.3 281.4         296.0         14.5
+sketch clk_core 953   1       4      154.2 261.3         303.9         42.7
+lists  clk_core 5288  1       0      166.4 282.5         299.2         16.7
+swap   clk_core 2661  9       1      150.0 263.7         295.5         31.8
+trunk  clk_core 0     76      0      -     283.4         288.4         4.9
+config clk_cfg  476   2       0      173.1 273.6         290.0         16.4
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9506  279.0         307.9         28.9
-clk_cfg  478   289.6         301.4         11.8
+clk_core 9572  261.3         303.9         42.7
+clk_cfg  478   273.6         290.0         16.4
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      100.5 172.3         186.5         14.2
-sketch clk_core 953   1       4      123.3 185.4         198.6         13.2
-lists  clk_core 5287  1       0      111.2 183.1         192.7         9.6
-swap   clk_core 2661  9       1      104.1 186.1         198.3         12.2
-trunk  clk_core 0     11      0      -     176.9         185.5         8.6
-config clk_cfg  476   2       0      98.8  172.9         182.1         9.2
+remap  clk_core 500   74      4      107.7 171.3         181.8         10.5
+sketch clk_core 953   1       4      100.1 167.8         190.6         22.7
+lists  clk_core 5288  1       0      105.5 174.4         188.8         14.4
+swap   clk_core 2661  9       1      97.6  171.6         192.7         21.2
+trunk  clk_core 0     76      0      -     172.5         183.7         11.2
+config clk_cfg  476   2       0      98.5  165.3         171.1         5.8
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9506  172.3         198.6         26.3
-clk_cfg  478   172.9         182.1         9.2
+clk_core 9572  167.8         192.7         24.9
+clk_cfg  478   165.3         171.1         5.8
 ======== ===== ============= ============= ====
 
 Limits

@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 52a9068, DEF sha256 a543c62ff5d93ce6.
+Generated from the layout of commit 2637ab5, DEF sha256 b1256539ec27c8b6.
 
 Measured on ``build/hre_fast_b/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,20 +13,20 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 505   74      4      199.8 290.8         304.8         14.0
-sketch clk_core 968   1       4      195.6 295.2         315.2         20.0
-lists  clk_core 5314  1       0      180.4 301.4         310.0         8.6
-swap   clk_core 2692  9       1      162.1 292.3         310.0         17.8
-trunk  clk_core 0     20      0      -     299.2         315.3         16.1
-config clk_core 0     158     0      -     299.5         309.8         10.3
-config clk_cfg  340   4       0      196.5 292.2         313.0         20.8
+remap  clk_core 507   74      4      223.6 312.9         330.5         17.6
+sketch clk_core 966   1       4      193.1 305.2         320.3         15.1
+lists  clk_core 5314  1       0      180.7 305.7         321.8         16.1
+swap   clk_core 2693  9       1      163.7 297.8         328.8         31.0
+trunk  clk_core 0     85      0      -     315.9         327.2         11.3
+config clk_core 0     158     0      -     315.1         329.0         14.0
+config clk_cfg  340   4       0      187.9 300.9         325.8         24.9
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9751  290.8         315.3         24.5
-clk_cfg  344   292.2         313.0         20.8
+clk_core 9817  297.8         330.5         32.7
+clk_cfg  344   300.9         325.8         24.9
 ======== ===== ============= ============= ====
 
 FF corner
@@ -35,20 +35,20 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 505   74      4      119.1 177.1         186.1         9.0
-sketch clk_core 968   1       4      122.3 186.9         198.7         11.8
-lists  clk_core 5314  1       0      113.8 185.3         196.8         11.5
-swap   clk_core 2692  9       1      103.3 187.1         196.5         9.4
-trunk  clk_core 0     20      0      -     179.8         195.0         15.1
-config clk_core 0     158     0      -     180.1         194.8         14.7
-config clk_cfg  340   4       0      113.4 173.9         186.1         12.2
+remap  clk_core 507   74      4      132.5 189.2         204.7         15.5
+sketch clk_core 966   1       4      121.0 193.4         203.5         10.1
+lists  clk_core 5314  1       0      112.9 190.0         198.4         8.4
+swap   clk_core 2693  9       1      102.9 190.9         207.3         16.4
+trunk  clk_core 0     85      0      -     191.0         204.8         13.8
+config clk_core 0     158     0      -     191.2         207.6         16.4
+config clk_cfg  340   4       0      110.5 187.6         191.7         4.1
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9751  177.1         198.7         21.7
-clk_cfg  344   173.9         186.1         12.2
+clk_core 9817  189.2         207.6         18.4
+clk_cfg  344   187.6         191.7         4.1
 ======== ===== ============= ============= ====
 
 Limits

@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit f306ecc, DEF sha256 5ab5dcfdaed124ca.
+Generated from the layout of commit 2637ab5, DEF sha256 3735c8538808d814.
 
 Measured on ``build/hre/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -13,19 +13,19 @@ SS corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      164.5 278.6         298.5         19.9
-sketch clk_core 953   1       4      191.9 288.5         304.8         16.3
-lists  clk_core 5287  1       0      173.5 293.6         303.9         10.2
-swap   clk_core 2581  2       1      160.8 283.0         301.0         18.1
-trunk  clk_core 0     11      0      -     288.3         298.4         10.1
-config clk_cfg  475   2       0      175.2 289.2         297.3         8.2
+remap  clk_core 500   74      4      178.3 281.4         295.8         14.4
+sketch clk_core 953   1       4      154.2 261.3         303.9         42.7
+lists  clk_core 5288  1       0      166.3 282.5         299.2         16.7
+swap   clk_core 2581  2       1      150.0 263.6         289.3         25.7
+trunk  clk_core 0     76      0      -     283.4         288.6         5.2
+config clk_cfg  475   2       0      173.1 273.4         290.0         16.6
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9419  278.6         304.8         26.2
-clk_cfg  477   289.2         297.3         8.2
+clk_core 9485  261.3         303.9         42.7
+clk_cfg  477   273.4         290.0         16.6
 ======== ===== ============= ============= ====
 
 FF corner
@@ -34,19 +34,19 @@ FF corner
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 Region Clock    Gated Ungated Macros Tap   Insertion min Insertion max Skew
 ====== ======== ===== ======= ====== ===== ============= ============= ====
-remap  clk_core 500   74      4      100.5 172.1         186.2         14.1
-sketch clk_core 953   1       4      123.3 185.3         198.6         13.2
-lists  clk_core 5287  1       0      111.1 183.0         192.7         9.7
-swap   clk_core 2581  2       1      104.1 185.6         197.2         11.6
-trunk  clk_core 0     11      0      -     176.8         185.2         8.4
-config clk_cfg  475   2       0      98.8  172.9         179.4         6.5
+remap  clk_core 500   74      4      107.7 171.3         181.3         10.1
+sketch clk_core 953   1       4      100.1 167.8         190.6         22.7
+lists  clk_core 5288  1       0      105.5 174.4         188.8         14.4
+swap   clk_core 2581  2       1      97.6  171.6         191.5         20.0
+trunk  clk_core 0     76      0      -     172.5         183.8         11.4
+config clk_cfg  475   2       0      98.5  165.3         171.1         5.9
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
 ======== ===== ============= ============= ====
 Clock    Sinks Insertion min Insertion max Skew
 ======== ===== ============= ============= ====
-clk_core 9419  172.1         198.6         26.5
-clk_cfg  477   172.9         179.4         6.5
+clk_core 9485  167.8         191.5         23.7
+clk_cfg  477   165.3         171.1         5.9
 ======== ===== ============= ============= ====
 
 Limits
