@@ -768,3 +768,19 @@ others in the RTL of every level.
        the integration figures of 1.0 and 1.1 beyond the budget at SS, TT
        and FF, with the budget self-test on the 1.0 layout
      - passes
+   * - DR-38
+     - Software swaps fill the 16 channel-0 sets of range R1, and the cold
+       list holds the 32 untouched channel-0 stripes of R1 at figure 0,
+       each in a full set. With COLD_THRESHOLD at 0 the start marks every
+       one blocked. Software then installs R2, and a stripe of R2 on
+       channel 3 takes 38% of the requests. A blocked entry is no
+       candidate, so the start never meets the R1 entries and the rule of
+       DR-36 never takes them off. No probe or sample reaches them, every
+       figure of R2 is dropped, and no swap starts in 250,000 cycles.
+     - serious
+     - A write that changes STRIPE_BASE or STRIPE_LIMIT marks the cold
+       list stale, and the next probe result empties it, block marks
+       included, as one of another channel does.
+     - regression run ``range_renew`` on 1.0, 1.1 and 2.3, failing on the
+       RTL before the mend (``make regress-selftest``)
+     - passes

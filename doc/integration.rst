@@ -391,9 +391,11 @@ should take from the interface specification:
   walk, and a probe result of another channel empties it. The list
   therefore follows the least-loaded channel that each epoch names
   (Sampling, sketch and lists).
-* A cold entry that a later write of the range leaves outside it leaves the
-  list when the start meets it, and the walk lists stripes of the new range
-  in its place (Start of an automatic swap).
+* The first probe result after a write that changes STRIPE_BASE or
+  STRIPE_LIMIT empties the cold list, whatever its entries and block marks,
+  and the walk fills it with stripes of the new range. A cold entry outside
+  the range that the start meets leaves the list (Sampling, sketch and
+  lists, and Start of an automatic swap).
 * The constraints of all three levels carry the clk_cfg alignment budget,
   so each is timed against plus or minus 40 ps at the pins (Alignment of
   clk_cfg).

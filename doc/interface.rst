@@ -339,9 +339,11 @@ passed over and can't hold the start for the hot entries behind it. The
 block rescans these channels one at a time after list changes, every
 channel in about 32 cycles under traffic, and once the lists fall quiet a
 channel keeps the finding of its last scan. Both stripes lie inside the
-installed range. A cold entry that a later write of the range has left outside
-it leaves the cold list when the start meets it, and a hot entry outside the
-range is marked blocked. The block reads both table sets. A stripe that already has a table entry leaves
+installed range. A cold entry outside the range, which a write of the
+range can leave listed until the next probe result empties the list (see
+Sampling, sketch and lists), leaves the cold list when the start meets it,
+and a hot entry outside the range is marked blocked. The block reads both
+table sets. A stripe that already has a table entry leaves
 its list. A set with no free way, after the ways that active swaps have
 reserved, marks its entry blocked, and the start tries again with the next
 eligible entry. Blocked marks clear when a restore frees a way. Otherwise
@@ -402,7 +404,8 @@ dropped. Among equal estimates the older entry comes first.
 The cold list holds 32 entries ``{stripe, figure}`` sorted by ascending
 figure, all of them stripes of one channel. A new figure of a stripe on
 another channel than the listed entries empties the list, block marks
-included, and becomes its only entry. Otherwise a new figure for a stripe
+included, and becomes its only entry, and so does the first new figure
+after a write that changes STRIPE_BASE or STRIPE_LIMIT. Otherwise a new figure for a stripe
 that is already listed replaces that entry, a new figure enters ahead of
 the entries with an equal figure, and the last entry falls out if the list
 is full. A figure above every entry of a full list is dropped. A cold
@@ -417,10 +420,15 @@ live, in idle sample slots up to PROBE_BUDGET probes an epoch. Until the
 first epoch ends the probes walk channel 0, and of channels with equal
 counts the lowest is taken. Once an epoch names another channel, its first
 probe result therefore empties the list, whatever the figures listed
-before, and the list follows the channel that each epoch names. After a
-write of the range, entries outside the new range leave the list one at a
-time as the start meets them (see Start of an automatic swap), and the walk
-lists stripes of the new range in their place. A sampled
+before, and the list follows the channel that each epoch names. In the
+same way the first probe result after a write that changes the range
+empties the list, whatever its entries and block marks, and the walk then
+fills it with stripes of the new range. A write that leaves both values as
+they were changes nothing. Until that result arrives the list keeps its
+entries, which can take until the next epoch once the probe budget is
+spent, and the start takes an entry outside the range off the list when it
+meets it. A figure whose probes were made before the write can still enter
+after it. A sampled
 stripe that sits in the cold list leaves it. A later probe can list it
 again, with the figure that its samples left.
 
@@ -521,7 +529,9 @@ Reason Meaning
 ====== ===========================================================
 
 STRIPE_BASE and STRIPE_LIMIT should be written once after reset. A later
-write applies to probes, swaps and restores that start after it. Swaps
+write applies to probes, swaps and restores that start after it, and a
+write that changes either value empties the cold list at the next probe
+result (Sampling, sketch and lists). Swaps
 already in the table keep their entries, but a restore needs both of its
 stripes inside the range, so a pair outside a new range can only be
 restored after the range covers it again.

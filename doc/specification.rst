@@ -229,14 +229,21 @@ second write sets RANGE_VALID. Until it is set, no swap starts, software swaps
 included, and no probe is made. Probes draw stripes only from the range, and
 both stripes of every swap are checked against it.
 
-A later write of the range can leave listed stripes outside it. When the start
-meets such a stripe as the cold candidate, it takes the entry off the cold list.
-The walk no longer visits that stripe and no request need reach it, so nothing
-else would replace it, and a full list of such entries would drop every figure
-of the new range. Each start attempt takes one, and the walk fills the places
-with stripes of the new range. A hot candidate outside the range is marked
-blocked instead. Its estimate halves every epoch, so estimates of the new range
-pass it.
+A later write of the range can leave listed stripes outside it. The walk no
+longer visits them and no request need reach them, so nothing else would
+replace them, and a full list of such entries would drop every figure of the
+new range. Entries that the start has marked blocked (their set full) are no
+candidates either, so the start would never meet them. The block therefore
+compares STRIPE_BASE and STRIPE_LIMIT with their values of the cycle before,
+on the ungated core clock, and a change marks the cold list stale. The next
+probe result empties the list and becomes its only entry, as one of another
+channel does, whatever the entries and block marks held before, and the walk
+fills the list with stripes of the new range. The lists gate opens one cycle
+ahead of the pulse, since the trunk registers its enables. A cold candidate
+outside the range that the start still meets, such as a figure probed before
+the write, leaves the cold list. A hot candidate outside the range is marked
+blocked instead. Its estimate halves every epoch, so estimates of the new
+range pass it.
 
 A swap starts when a slot is free, CONTROL.AUTO_SWAP_EN and RANGE_VALID are
 set, and the resolvers find an eligible pair in the lists:
@@ -449,9 +456,11 @@ config u_gate_config     clk_cfg  AXI4-Lite slave and registers
 The macros hang on the gated leaf tree of their region, not on a separate
 macro tree. A few flops stay ungated and hang on a balanced ungated net at
 their region's tap: the 73 west port flops, the ``swp_out_credit`` capture
-flop, the five enable flops, the two reset flops and the 10 flops of the
-bring-up sweep. Release 1.1 adds the seven flops that catch a response the
-swap clock misses (its flag and id).
+flop, the five enable flops, the two reset flops, the 10 flops of the
+bring-up sweep and the 65 flops that watch the installed range (a copy of
+STRIPE_BASE and of STRIPE_LIMIT and the pulse that renews the cold list).
+Release 1.1 adds the seven flops that catch a response the swap clock
+misses (its flag and id).
 
 Each gate enable is registered one cycle ahead, in a flop placed at its tap.
 The busy terms come from leaf flops all over the region, and the gate latches
@@ -731,9 +740,9 @@ the clock tree, which keeps SLVT under 32% of the cells.
 Gating and idle power
 ---------------------
 
-At least 85% of the flops must sit behind a regional gate. Only the 91 ungated
-flops listed above (98 from release 1.1) are outside, against about 3,700 flops in the lists alone,
-so over 95% are gated.
+At least 85% of the flops must sit behind a regional gate. Only the 156
+ungated flops listed above (163 on 1.1) are outside, against about 3,700
+flops in the lists alone, so over 95% are gated.
 
 ======= ==================================================================
 Gate    Open while
@@ -742,8 +751,8 @@ remap   ``req_valid`` is high, a pipeline valid is set or about to be set,
         the east valid must fall, or a table access is pending
 sketch  sampling is live with TRACK_EN set, a slot or halving pass is in
         progress, or the remap is busy with TRACK_EN set
-lists   an update or read-back is in flight, or the sketch or swap engine is
-        busy
+lists   an update or read-back is in flight, the sketch or swap engine is
+        busy, or STRIPE_BASE or STRIPE_LIMIT has just changed
 swap    a slot is active, a software command is pending, reads or credits
         are outstanding, the credit input flop is set, or (release 1.1) a
         response arrives, the ungated response flop is set or an echo clear
