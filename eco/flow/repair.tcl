@@ -57,6 +57,29 @@ foreach inst [$block getInsts] {
 }
 puts "eco repair: [llength $locked] start cells locked, [dict size $new_cells] new cells free"
 
+# A net that joins start cells alone keeps its buffers too. Those paths met
+# sign-off on the 1.0 layout, and this session reads some of them a few ps
+# below the hold margin, which cost 72 hold buffers on the req_data inputs
+# of the 1.0 layout of the range renew and took the ECO over its 2,000 cells.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set joins_new 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_cells [[$iterm getInst] getName]]} {
+      set joins_new 1
+      break
+    }
+  }
+  if {!$joins_new} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco repair: [llength $held_nets] start nets held"
+
 extract inserted
 report_scenes "inserted"
 puts [report_clock_groups [clock_arrivals]]
@@ -72,5 +95,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
 }
 write_db $::env(RESULT_DIR)/repair.odb
