@@ -1,7 +1,7 @@
 Clock trunk
 ===========
 
-Generated from the layout of commit 2637ab5, DEF sha256 ecef127a98b320d9.
+Generated from the layout of commit 039b955, DEF sha256 7dd3d803010a7ffd.
 
 Measured on ``build/hre_eco/final/hre_final.def`` in mode func with propagated clocks by
 ``scripts/trunk_table.py``. Times are the latest arrival of the rising edge
@@ -17,7 +17,7 @@ remap  clk_core 500   74      4      178.3 281.4         296.0         14.5
 sketch clk_core 953   1       4      154.2 261.3         303.9         42.7
 lists  clk_core 5288  1       0      166.4 282.5         299.2         16.7
 swap   clk_core 2661  9       1      150.0 263.7         295.5         31.8
-trunk  clk_core 0     76      0      -     283.4         288.4         4.9
+trunk  clk_core 0     76      0      -     283.4         288.4         5.0
 config clk_cfg  476   2       0      173.1 273.6         290.0         16.4
 ====== ======== ===== ======= ====== ===== ============= ============= ====
 
