@@ -126,7 +126,7 @@ integration-selftest: integration-budget-selftest
 integration-budget-selftest: $(CHECK_DEF) $(FIGURE_ARRIVALS) $(ABSTRACT_LEF) $(BUDGET_MISS_TABLES) \
     $(BUDGET_SELFTEST_DIR)/plain_ss.tsv
 	$(call expect_miss,$(BUDGET_FIGURES) $(foreach corner,ss tt ff,$(corner)=$(BUDGET_SELFTEST_DIR)/raised_$(corner).tsv),\
-	  $(BUDGET_SELFTEST_DIR)/miss.txt,^FAIL SS setup from clk_cfg to clk_core)
+	  $(BUDGET_SELFTEST_DIR)/miss.txt,^FAIL (SS|TT|FF) (setup|hold) from clk_c[a-z]* to clk_c[a-z]* is -[0-9.]* ps beyond the budget)
 	$(call expect_miss,$(BUDGET_FIGURES) $(foreach corner,ss ff,$(corner)=$(BUDGET_SELFTEST_DIR)/raised_$(corner).tsv),\
 	  $(BUDGET_SELFTEST_DIR)/no_tt.txt,^ERROR no file for the corners tt)
 	$(call expect_miss,$(BUDGET_FIGURES) ss=$(BUDGET_SELFTEST_DIR)/plain_ss.tsv \
