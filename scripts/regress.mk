@@ -5,7 +5,7 @@ REGRESS_DIR := build/regress
 REGRESS_TOP := hre_regress_tb
 REGRESS_SOURCES := tests/hre_regress_pkg.sv tests/hre_regress_tb.sv
 REGRESS_MEND_TESTS := cold_channel sample_parity sample_positions cold_order sample_window cold_follow range_follow range_renew
-REGRESS_TESTS := $(REGRESS_MEND_TESTS) block_mark
+REGRESS_TESTS := $(REGRESS_MEND_TESTS) block_mark slot_high
 REGRESS_ECHO_TESTS := early_response early_match
 
 .PHONY: regress eco-regress fast-b-regress
@@ -139,16 +139,18 @@ regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/one_channe
 	done
 	@echo "self-test: every regression run failed on the design before its mend, as it must"
 
-# Mutants that the sign-off drew on 2.3 and its bench let through, each
+# Mutants that the sign-off drew on 2.3 and its bench let through, and one
+# of the slot check that the bench and the other runs let through, each
 # planted by one sed edit in a copy of rtl/ and named after the run that
 # must catch it. The files edited are the same in every release. Cold cell
 # 10 counts an equal figure as less, a new hot entry takes the block mark of
-# hot entry 12 whatever its stripe, and the sample register counts idle
-# cycles as requests. block_mark_flight is the fault that the block mark run
-# was first written for: a new hot entry takes the block mark of the insert
-# in flight when the stripes differ.
+# hot entry 12 whatever its stripe, the sample register counts idle cycles
+# as requests, and the slot check compares stripe A of each slot with the
+# command's A on bits 30:0 only. block_mark_flight is the fault that the
+# block mark run was first written for: a new hot entry takes the block mark
+# of the insert in flight when the stripes differ.
 REGRESS_MUTANT_DIR := $(REGRESS_DIR)/mutants
-REGRESS_MUTANTS := cold_order block_mark block_mark_flight sample_window
+REGRESS_MUTANTS := cold_order block_mark block_mark_flight sample_window slot_high
 
 mutant_file_cold_order := hre_lists_array.sv
 mutant_edit_cold_order := s/(ASCENDING ? cell_less\[j\]/(ASCENDING ? (cell_less[j] | (j == 10 \&\& cell_equal[j]))/
@@ -159,6 +161,8 @@ mutant_edit_block_mark_flight := s/shifted(stripe_raw \& kept, flight_stripe,/sh
 mutant_test_block_mark_flight := block_mark
 mutant_file_sample_window := hre_sketch.sv
 mutant_edit_sample_window := s/if (sample_arrives \& (held_passed_q/if (1'b1 \& (held_passed_q/
+mutant_file_slot_high := hre_swap_start.sv
+mutant_edit_slot_high := s/if ((slot_stripe_a\[s\*32 +: 32\] == stripe_a)/if ((slot_stripe_a[s*32 +: 31] == stripe_a)/
 
 # Each mutant with its run, as MUTANT:RUN
 REGRESS_MUTANT_RUNS := $(foreach mutant,$(REGRESS_MUTANTS),$(mutant):$(or $(mutant_test_$(mutant)),$(mutant)))

@@ -1239,6 +1239,54 @@ package hre_regress_pkg;
       write_register(REG_CONTROL, 32'h0);
     endtask
 
+    // Software commands against the stripes of active slots where bit 31
+    // sets them apart. A command whose A or B is stripe A of an active
+    // slot is refused with reason 2, ahead of reason 3 when both slots are
+    // busy, and one whose stripes differ from a slot's only in bit 31 is at
+    // home and starts (interface specification, Registers, the reasons of a
+    // refusal and the order of the checks). Each refusal is read while its
+    // slot is still active, since a finished swap gives reason 2 from the
+    // table.
+
+    localparam logic [31:0] HIGH_BASE = 32'h8000_0100;
+    localparam logic [31:0] HIGH_LIMIT = 32'h8000_07FF;
+    localparam logic [31:0] HIGH_LOW_BASE = 32'h0000_0100;
+
+    task high_slot_active(int slot, string what);
+      logic [31:0] status;
+      read_status(status);
+      if (!status[slot == 0 ? STATUS_SLOT0_ACTIVE : STATUS_SLOT1_ACTIVE]) begin
+        fail($sformatf("setup: slot %0d was no longer active after %s (STATUS %h)", slot, what, status));
+      end
+    endtask
+
+    task test_slot_high();
+      watchdog_cycles = 40000;
+      start_run();
+      write_range(HIGH_BASE, HIGH_LIMIT);
+
+      // Slot 0, then slot 1, each with stripes of bit 31 set
+      expect_command(COMMAND_SWAP, 32'h8000_0105, 32'h8000_0205, RESULT_STARTED, 0, "swap into slot 0");
+      expect_command(COMMAND_SWAP, 32'h8000_0105, 32'h8000_0107, RESULT_REFUSED, REASON_HOME, "A is A of slot 0");
+      expect_command(COMMAND_SWAP, 32'h8000_0106, 32'h8000_0105, RESULT_REFUSED, REASON_HOME, "B is A of slot 0");
+      high_slot_active(0, "the commands on A of slot 0");
+      expect_command(COMMAND_SWAP, 32'h8000_0311, 32'h8000_0422, RESULT_STARTED, 0, "swap into slot 1");
+      expect_command(COMMAND_SWAP, 32'h8000_0311, 32'h8000_0133, RESULT_REFUSED, REASON_HOME, "A is A of slot 1");
+      expect_command(COMMAND_SWAP, 32'h8000_0105, 32'h8000_0133, RESULT_REFUSED, REASON_HOME, "A is A of slot 0, both busy");
+      check_slots(32'h8000_0105, 32'h8000_0205, 32'h8000_0311, 32'h8000_0422);
+      wait_swaps_idle(20000);
+      check_table();
+
+      // Stripes that differ from those of the active slot in bit 31 alone
+      write_range(HIGH_LOW_BASE, HIGH_LIMIT);
+      expect_command(COMMAND_SWAP, 32'h8000_0144, 32'h8000_0255, RESULT_STARTED, 0, "swap into slot 0, bit 31 set");
+      expect_command(COMMAND_SWAP, 32'h0000_0144, 32'h0000_0255, RESULT_STARTED, 0,
+                     "swap of the same stripes with bit 31 clear");
+      check_slots(32'h8000_0144, 32'h8000_0255, 32'h0000_0144, 32'h0000_0255);
+      wait_swaps_idle(20000);
+      check_table();
+    endtask
+
 `ifdef READ_RESPONSE_CHECK
     // Responses whose id is that of a read about to leave. One swap runs
     // with every response held and the eight outbound credits spent, so
@@ -1386,6 +1434,7 @@ package hre_regress_pkg;
         "cold_order":       test_cold_order();
         "block_mark":       test_block_mark();
         "sample_window":    test_sample_window();
+        "slot_high":        test_slot_high();
 `ifdef READ_RESPONSE_CHECK
         "early_response":   test_early_response();
         "early_match":      test_early_match();
