@@ -139,7 +139,7 @@ regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/one_channe
 	done
 	@echo "self-test: every regression run failed on the design before its mend, as it must"
 
-# Mutants that the sign-off drew on 2.3 and its bench let through, and one
+# Mutants that the sign-off drew on 2.3 and its bench let through, and two
 # of the slot check that the bench and the other runs let through, each
 # planted by one sed edit in a copy of rtl/ and named after the run that
 # must catch it. The files edited are the same in every release. Cold cell
@@ -148,9 +148,10 @@ regress-selftest: $(REGRESS_SELFTEST)/hre/files.f $(REGRESS_SELFTEST)/one_channe
 # as requests, and the slot check compares stripe A of each slot with the
 # command's A on bits 30:0 only. block_mark_flight is the fault that the
 # block mark run was first written for: a new hot entry takes the block mark
-# of the insert in flight when the stripes differ.
+# of the insert in flight when the stripes differ, and slot_high_b compares
+# stripe B of each slot with the command's A on bits 30:0 only.
 REGRESS_MUTANT_DIR := $(REGRESS_DIR)/mutants
-REGRESS_MUTANTS := cold_order block_mark block_mark_flight sample_window slot_high
+REGRESS_MUTANTS := cold_order block_mark block_mark_flight sample_window slot_high slot_high_b
 
 mutant_file_cold_order := hre_lists_array.sv
 mutant_edit_cold_order := s/(ASCENDING ? cell_less\[j\]/(ASCENDING ? (cell_less[j] | (j == 10 \&\& cell_equal[j]))/
@@ -163,6 +164,9 @@ mutant_file_sample_window := hre_sketch.sv
 mutant_edit_sample_window := s/if (sample_arrives \& (held_passed_q/if (1'b1 \& (held_passed_q/
 mutant_file_slot_high := hre_swap_start.sv
 mutant_edit_slot_high := s/if ((slot_stripe_a\[s\*32 +: 32\] == stripe_a)/if ((slot_stripe_a[s*32 +: 31] == stripe_a)/
+mutant_file_slot_high_b := hre_swap_start.sv
+mutant_edit_slot_high_b := s/| (slot_stripe_b\[s\*32 +: 32\] == stripe_a))/| (slot_stripe_b[s*32 +: 31] == stripe_a))/
+mutant_test_slot_high_b := slot_high
 
 # Each mutant with its run, as MUTANT:RUN
 REGRESS_MUTANT_RUNS := $(foreach mutant,$(REGRESS_MUTANTS),$(mutant):$(or $(mutant_test_$(mutant)),$(mutant)))

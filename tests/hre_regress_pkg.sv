@@ -1240,8 +1240,8 @@ package hre_regress_pkg;
     endtask
 
     // Software commands against the stripes of active slots where bit 31
-    // sets them apart. A command whose A or B is stripe A of an active
-    // slot is refused with reason 2, ahead of reason 3 when both slots are
+    // sets them apart. A command whose A or B is a stripe of an active slot
+    // is refused with reason 2, ahead of reason 3 when both slots are
     // busy, and one whose stripes differ from a slot's only in bit 31 is at
     // home and starts (interface specification, Registers, the reasons of a
     // refusal and the order of the checks). Each refusal is read while its
@@ -1269,7 +1269,9 @@ package hre_regress_pkg;
       expect_command(COMMAND_SWAP, 32'h8000_0105, 32'h8000_0205, RESULT_STARTED, 0, "swap into slot 0");
       expect_command(COMMAND_SWAP, 32'h8000_0105, 32'h8000_0107, RESULT_REFUSED, REASON_HOME, "A is A of slot 0");
       expect_command(COMMAND_SWAP, 32'h8000_0106, 32'h8000_0105, RESULT_REFUSED, REASON_HOME, "B is A of slot 0");
-      high_slot_active(0, "the commands on A of slot 0");
+      expect_command(COMMAND_SWAP, 32'h8000_0205, 32'h8000_0107, RESULT_REFUSED, REASON_HOME, "A is B of slot 0");
+      expect_command(COMMAND_SWAP, 32'h8000_0106, 32'h8000_0205, RESULT_REFUSED, REASON_HOME, "B is B of slot 0");
+      high_slot_active(0, "the commands on the stripes of slot 0");
       expect_command(COMMAND_SWAP, 32'h8000_0311, 32'h8000_0422, RESULT_STARTED, 0, "swap into slot 1");
       expect_command(COMMAND_SWAP, 32'h8000_0311, 32'h8000_0133, RESULT_REFUSED, REASON_HOME, "A is A of slot 1");
       expect_command(COMMAND_SWAP, 32'h8000_0105, 32'h8000_0133, RESULT_REFUSED, REASON_HOME, "A is A of slot 0, both busy");
