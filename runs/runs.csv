@@ -46,3 +46,4 @@ run,source,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_edges,drc,cell_a
 44-make-signoff-record,974d870 in a clean clone (make signoff SIGNOFF_OPTIONS=--record),sign-off (hre hre_eco hre_fast_b),14.9,0,8.0,,0,,worst of three levels (setup 17.2 1.0; 14.9 1.1; 16.0 2.3; hold 13.9 / 13.7 / 8.0); SIGNOFF PASS on all three (29 / 30 / 30 passed) with pending empty; DEFs 5ab5dcfd ccb37fb5 a543c62f; every step's targets passed; 133 minutes
 45-range-renew,2637ab5 (layouts in the working build),sign-off (hre hre_eco hre_fast_b) --only slack electrical,11.5,0,5.4,,0,,worst of three levels (setup 50.8 1.0; 21.2 1.1; 11.5 2.3; hold 5.4 / 13.0 / 10.0); the first probe result after a write that changes the range empties the cold list; windows 64/69 67/73 69/72 ps; DEFs 3735c853 ecef127a b1256539; range_renew fails before the mend and passes on all three
 46-range-renew-signoff,fb76ddd in a clean clone (make signoff SIGNOFF_OPTIONS=--record); 1.1 again at 039b955 in the working build (make eco-signoff),sign-off (hre hre_eco hre_fast_b),11.5,0,5.4,,0,,worst of three levels (setup 50.8 1.0; 21.4 1.1; 11.5 2.3; hold 5.4 / 5.5 / 10.0); clean clone: 1.0 and 2.3 SIGNOFF PASS (29 / 30 passed) but 2.3 targets failed (budget self-test without a judgement; fd9ab74) and 1.1 failed the ECO goal (2011 added cells of 2000; 039b955 holds start nets; relaid 1.1 adds 1866 and ends SIGNOFF PASS with 30 passed); DEFs 3735c853 7dd3d803 b1256539; no release run
+47-make-signoff-range-renew,b2d76e4 in a clean clone (make signoff SIGNOFF_OPTIONS=--record; then signoff run --release on each level),sign-off (hre hre_eco hre_fast_b),11.5,0,5.4,,0,,worst of three levels (setup 50.8 1.0; 21.4 1.1; 11.5 2.3; hold 5.4 / 5.5 / 10.0); SIGNOFF PASS on all three (29 / 30 / 30 passed) and every step's targets passed; release runs SIGNOFF PASS (30 / 31 / 31 passed); DEFs 3735c853 7dd3d803 b1256539 byte for byte; 1.1 ECO 1866 cells added 2792 nets rerouted; 148 minutes
