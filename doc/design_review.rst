@@ -764,7 +764,7 @@ others in the RTL of every level.
      - The crossings of 1.0 and 1.1 take the budget on top of the jitter
        (80 ps setup, 48 ps hold), as those of 2.3, so the repair works to
        it and sign-off holds it.
-     - sign-off timing of 1.0 and 1.1 under those constraints (run 44);
+     - sign-off timing of 1.0 and 1.1 under those constraints (run 47);
        the integration figures of 1.0 and 1.1 beyond the budget at SS, TT
        and FF, with the budget self-test on the 1.0 layout
      - passes
